@@ -1,0 +1,2 @@
+include = "signoff/lourmarin_vr.limits.toml"
+design = "design.json"
