@@ -174,8 +174,9 @@ The plane spacing equals the line pitch and the sample pitch is half of it.
 A tilt of 30 degrees across the lines is therefore an advance of 0.577 line a plane (``adv_line`` = +/-9), and along the samples 1.155 samples a plane (``adv_sample`` = +/-9).
 A view is within the limit when it is the normal view with ``|adv_line|`` and ``|adv_sample|`` at most 9.
 Views outside the limit are rendered exactly as this section says, with no throughput promise.
-A volume has ``VOLUME_PLANES`` planes, at most 96.
-With the origin inside the plane, the largest position of a view within the limit is then 63.5 + 96 * 0.5625 = 117.5 lines and 127.75 + 96 * 1.125 = 235.75 samples, so positions never wrap.
+A volume has ``VOLUME_PLANES`` planes, at most 96, so a view within the limit moves a ray at most 96 * 0.5625 = 54 lines and 96 * 1.125 = 108 samples in a volume.
+A ray that starts inside the plane stays below 64 + 54 = 118 lines and 128 + 108 = 236 samples, so its position never wraps.
+A start or a step that does wrap leaves the ray at least 64 lines or 128 samples away from the plane, farther than a volume can move it, so a wrap never changes the image.
 
 Ray step
 --------
@@ -316,3 +317,397 @@ When the window base moves up by one word, one request is issued.
 A jump (a new column, a new line, or the first ray of a plane) needs two requests on the port, issued on two cycles, so the pipeline stalls one cycle.
 Slab responses wait in a buffer per port until their step reaches the sampling stage.
 A ray that has reached the stop level, or whose lines or words fall outside the plane, issues no request.
+
+Throughput
+----------
+
+Each partition takes 2,048 steps a plane (32 columns of 64 rows).
+Both ray banks are busy in every step, one with the read and the other with the write, so a plane can take no fewer cycles than it has steps.
+On top of the steps a plane pays for:
+
+- The pipeline fill. The last ray is written D cycles after it is read, where D is the odd read-to-write distance. D is 17 + 2 x ``SAMPLES`` (two blender stages a sample), so 21 as planned and 23 at most.
+- The parity wait, at most one cycle at the plane start.
+- The column-change refills. Each slab port needs two requests for the window of a new column, so the pipeline stalls once at each of the 32 column starts.
+- The plane handshake, from the last write through ``ctl_plane_done``, ``plane_control`` and ``ctl_plane_start`` to the first read of the next plane, budgeted at 12 cycles.
+
+.. code-block:: text
+
+   steps               32 x 64          2,048
+   column refills      32 x 1              32
+   parity wait                              1
+   pipeline fill       D <= 23             23
+   plane handshake                         12
+   plane, at most                       2,116
+   limit                                2,500
+   margin                                 384   (15% of the limit)
+
+Within the view limit no step waits for slab data or loses an arbitration (next sections), so 2,116 cycles also bounds the steady plane time that ``FIGURE plane_cycles`` reports for an unthrottled beamformer.
+To keep the partitions busy, the beamformer must deliver a plane in that time, which is 1,024 / 2,116 = 0.48 words a cycle on average.
+Views beyond the limit have no throughput promise.
+
+Slab bank cycles
+----------------
+
+Within the limit the view is the normal one, so all 64 rows of a column use one line pair, and each row moves two samples along it.
+A slab port therefore issues two requests at the column's jump and one more each time its two-word window moves up a word, which happens every fourth row.
+The rows of a column touch samples ``s0`` to ``s0 + 128`` (126 for the rows, one for the interpolation and under one for the spread of the samples), which is at most 17 words, so the window moves at most 15 times.
+
+.. code-block:: text
+
+   requests per port and column    2 + 15                 <= 17
+   cycles per column               64 steps + 1 stall        65
+   read share of one bank          17 / 65 = 0.26, one read in 3.8 cycles
+   planning figure                 one read in 3.5 cycles, rounded to the safe side
+
+A partition reads one even and one odd line, and lockstep partitions are 16 lines apart, so in any column each bank is read by at most one port.
+
+A stream at full rate writes the 16 words of a line to one bank on 16 successive cycles.
+Reads win over writes, so that bank gives about 16 / 3.5 = 4.6 of those cycles to reads, and at most five (four window moves and the second request of a jump).
+The write queue is a single FIFO of 16 words, so a word that waits for its bank also holds back the words behind it.
+
+.. code-block:: text
+
+   stream rate into a bank         1 - 1/3.5 = 0.71 words a cycle   (0.74 at one read in 3.8)
+   plane fill at that rate         1,024 / 0.71 = 1,440 cycles, under the 2,116 of a plane
+   backlog of one full-rate line   at most 5 words
+   write queue                     16 words, the backlog of three lines
+
+``plane_ready`` therefore falls only when more than three lines arrive back to back at full rate.
+The beamformer can then keep sending at about 0.7 words a cycle, which fills a plane well before the partitions finish the previous one, so the stream never sets the plane time.
+
+Slab read timing
+----------------
+
+A slab read crosses four registers after it leaves the partition's request register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Path in the cycle before
+   * - 1
+     - request queue in the top, beside the partition's north edge
+     - partition port (3 ns inside), then the top's 7 ns
+   * - 2
+     - SRAM address
+     - queue head, wire to the bank column, round-robin arbiter, address multiplexer, hold delay cell
+   * - 3
+     - bank read register, beside ``A_DOUT``
+     - SRAM clock to data
+   * - 4
+     - partition input register
+     - crossbar select and wire to the farthest partition (top, 7 ns), then the partition port (3 ns inside)
+
+.. code-block:: text
+
+   edge 2   10.0 - 0.3 uncertainty - 0.5 clock to output - 0.7 hold cell
+            = 8.5 ns for up to 3.5 mm of wire, the arbiter and the multiplexer
+   edge 3   10.0 - 5.2 x 1.05 - 0.3 - 0.3 setup = 3.9 ns spare
+   edge 4   7.0 ns in the top for the select and up to 3.5 mm of wire
+            (bank column 0 to partition 3), 2.7 ns in the partition
+
+A read that wins arbitration thus returns four cycles after it leaves the partition, one cycle inside the five-cycle bound.
+Within the limit every read wins at once, because no two ports meet on a bank and reads win over stream writes.
+
+A credit is away from the partition for four cycles, from the request register through the queue, the grant and the credit register in the top to the partition's input register.
+Four credits a port therefore allow a request every cycle, and a view within the limit needs at most two in a row and then one in four.
+The response buffer of each port holds the four responses that can be in flight when a stall starts.
+
+SRAM timing
+-----------
+
+At the slow corner the clock-to-data time is about 5.2 ns for the 256x64 slab banks and 7.3 ns for the 1024x64 ray banks.
+Each output goes straight into a register within a few tens of microns of the data pins, which keeps the load on ``A_DOUT``, and with it the delay, at the low end of the macro's table.
+
+.. code-block:: text
+
+   ray bank    7.3 x 1.05 OCV = 7.7 ns
+               10.0 - 7.7 - 0.3 uncertainty - 0.3 setup = 1.7 ns spare
+   slab bank   5.2 x 1.05 OCV = 5.5 ns
+               10.0 - 5.5 - 0.3 - 0.3 = 3.9 ns spare
+
+The 1.7 ns at the ray banks must also cover the skew between the macro's clock pin and the register, so no gate may go in front of that register.
+The slab bank has time to spare, but its read register stays because the crossbar and the long wire need a cycle of their own.
+
+The input hold times are 0.7 to 1.05 ns at the slow corner, and a register beside the pins launches in about 0.4 ns, so every SRAM input needs a delay cell.
+One ``sg13g2_dlygate4sd3_1`` gives about 0.7 ns at the slow corner and 0.3 ns at the fast one, enough for most inputs, and some will need two.
+The bit masks are tied high and ``A_DLY`` is tied as the datasheet asks, so they need none.
+
+.. code-block:: text
+
+   functional inputs    64 data + 8 or 10 address + 3 enables = 75 or 77 a macro
+                        8 x 75 + 8 x 77 = 1,216
+   memory-test inputs   8 or 10 address + 3 enables + A_BIST_EN + one background net
+                        = 13 or 15 a macro, 8 x 13 + 8 x 15 = 224
+   delay points         about 1,440: 704 in the top, 184 in each partition
+   area                 1,440 x 16.3 um2 = 23,000 um2, twice that if every input took two cells
+   room                 each channel is 784 x 100 um = 78,000 um2 for two macros
+
+The memory-test data is one background bit repeated on all 64 pins (March C- writes solid backgrounds), so its delay goes in before the fan-out.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers.
+Every input is driven by ``sg13g2_buf_4``, clocks included, and every output drives 10 fF, or 20 fF on ``pix_*`` because the display pipeline is across the die.
+Minimum delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside, after 0.3 ns uncertainty
+   * - ``plane_*``
+     - ``core_clk``
+     - 4.0 ns
+     - 5.7 ns
+   * - ``pix_*``
+     - ``core_clk``
+     - 5.0 ns
+     - 4.7 ns
+   * - ``reg_*``
+     - ``reg_clk``
+     - 22 ns
+     - 17.7 ns
+   * - ``tap_tdo``
+     - ``test_clk``, falling edge
+     - 40 ns
+     - 100 - 50 - 40 - 0.3 = 9.7 ns
+   * - other ports, and every port in ``shift``
+     - their own
+     - half the period
+     - half the period less 0.3 ns
+
+``tap_tdo`` is launched on the falling edge of ``tap_tck`` and sampled on the next rising edge, so its budget counts from the falling edge.
+
+Every partition port is registered at the boundary.
+The partition gets 3 ns of the 10 ns period and the top 7 ns, in both directions.
+
+.. code-block:: text
+
+   partition   3.0 - 0.3 uncertainty = 2.7 ns between its port register and the pin
+   top         7.0 ns from its register to the partition pin, or back,
+               timed against the partition's own timing view
+   flat        the sum, 10.0 ns less one uncertainty, checked with the real arrivals
+
+The partition's clock insertion delay (1.6 to 2.0 ns, an estimate until its tree is built) is not part of the 3 ns, because both levels count from the mean arrival at their own port registers.
+
+Drain FIFO and volume gap
+-------------------------
+
+An image is 128 x 64 = 8,192 beats.
+The drain reads one ray a cycle while the output FIFO has a free entry, counting the reads in flight.
+
+.. code-block:: text
+
+   round trip R     4 from the top's issue register to the partition's response register,
+                    1 to the top's response register, 1 into the FIFO = 6 cycles
+   FIFO entries     an entry is held from the issue of its read until its beat has left,
+                    at least R + 2 cycles, so one read a cycle needs 8
+                    (we use 16, which leaves room for more registers on the way)
+   drain time       8,192 + 6 = 8,198 cycles (82 us) with pix_tready high
+
+Consecutive drain reads go to one partition at a time, and the rays of one image row sit in one ray bank (``i%2`` is the row's parity), so each read takes one bank cycle and nothing waits.
+
+``plane_ready`` stays low from the last word of a volume until the drain has read every ray.
+With an unthrottled beamformer and sink the gap is:
+
+.. code-block:: text
+
+   rest of the previous plane    2,116 - 1,440 = 676 cycles
+   last plane                    2,116
+   drain reads                   8,198
+   plane_ready back              about 3
+   FIGURE volume_gap_cycles      about 11,000 cycles (110 us)
+
+The gap has no limit of its own, and the bench reports it.
+
+Floorplan
+---------
+
+The sizes below are estimates from the macro outlines and about 20 um2 a cell.
+The first synthesis replaces the cell areas, and the outlines are frozen at RTL freeze.
+
+The partition core is 2:3 at 53% utilization, counted with the macros.
+
+.. code-block:: text
+
+   ray banks        2 x 784.48 x 336.46 um   =   527,900 um2
+   cells            16,000 x 20 um2          =   320,000 um2
+   together                                      847,900 um2
+   core at 53%      847,900 / 0.53           = 1,600,000 um2
+   at 2:3           sqrt(1,600,000 x 2/3) = 1,033 um wide, 1,549 um high
+   chosen           1,040 x 1,560 um (52% at the estimate)
+   outline          core plus a margin of 5 to 8 um, about 1,050 x 1,576 um
+
+The width of 1,040 um is the bank width (784.48 um) and a 256 um column east of the banks for logic and vertical routes.
+From the south, the core holds ray bank 0 (mirrored, pins north), the 100 um ray-state channel, ray bank 1 (pins south), and the step pipeline in the remaining 787 um.
+All 365 partition port bits sit on the north edge, about 2.8 um apart on Metal2.
+
+The top is 3:2, long side north, with the four partitions in one row along the south edge, 40 um apart.
+
+.. code-block:: text
+
+   width            4 x 1,050 + 3 x 40      = 4,320 um
+   height           4,320 x 2/3             = 2,880 um
+   die              4,320 x 2,880           = 12.44 mm2
+   partitions       4 x 1,050 x 1,576       =  6.62 mm2
+   slab banks       8 x 784.48 x 118.78     =  0.75 mm2
+   top cells        13,000 x 20 um2         =  0.26 mm2
+   left over                                   4.82 mm2
+
+This is the first estimate of about 4,300 x 2,870 um with the partitions' core margin added.
+The width is set by the four partitions and the height by the 3:2 ratio, not by the content.
+From the south the top holds:
+
+.. code-block:: text
+
+   partitions                               0 to 1,576 um
+   crossbar strip, about 250 um              (8 banks x 64 data bits + about 100 request and
+                                              control wires run east-west, about 150 um of
+                                              Metal3 and Metal5 tracks at 0.48 um pitch)
+   slab rows, 118.78 + 100 + 118.78 = 338 um
+   logic and stream pipeline                 the remaining ~720 um
+
+Banks ``2p`` and ``2p+1`` sit above partition ``p``, one row unmirrored and one mirrored so that their pins face across the 100 um slab channel with the arbiters and read registers.
+The bank columns are 1,090 - 784 = about 300 um apart, and those gaps carry vertical routes on every layer.
+The register port, TAP, memory-test and clock and reset logic sit north of partition 0's slab column, beside the west pins, and ``view_setup``, ``plane_control`` and ``pixel_drain`` sit north of the slab.
+The stream port registers sit at the north edge and are pipelined down to the slab.
+
+The north edge carries 104 pins, west to east: ``plane_data[0]`` to ``plane_data[63]``, ``plane_valid``, ``plane_first``, ``plane_last``, ``plane_ready``, ``pix_tdata[0]`` to ``pix_tdata[31]``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser`` and ``pix_tready``.
+The 102 clock, reset, register, TAP and scan pins sit on the west edge above partition 0.
+
+Clocking
+--------
+
+Each of the core and register-port domains has one ``cell_clock_mux`` at its root in the top, which passes the functional clock when ``test_mode`` is 0 and ``tap_tck`` when it is 1.
+The TAP is always on ``tap_tck``.
+A partition sees only its ``clk`` port, fed from the core domain's root.
+
+- In ``func`` the three clocks are asynchronous to each other.
+  Every crossing keeps a bound of at most 10 ns (``set_max_delay`` without a hold check) instead of a clock group, so that the crossing is still timed.
+- In ``shift`` every register is on ``test_clk`` and there are no asynchronous groups.
+  ``scan_en`` is left free, so shift and capture paths between registers of the former domains are timed for setup and hold.
+
+The top's core tree has the 8 slab macros, the top's own registers and the four partition ``clk`` pins as sinks.
+It takes each partition pin as a sink whose registers lie a further insertion delay behind (1.6 to 2.0 ns, from the partition's timing view), and drives that pin early by that amount.
+The registers on both sides of every partition port then see about the same mean arrival.
+The top's own registers sit at the partitions' insertion delay plus the trunk to the farthest partition, which is latency and costs no port budget.
+
+Power grid and IR drop
+----------------------
+
+Static drop grows in proportion to current, and current to power at a fixed supply, so the limit at 1.25 times virus power becomes a limit at virus power, which is where sign-off computes the drop.
+A partition's cells see the top's drop at the partition's supply pins plus the partition's own, so the two levels share the limit.
+
+.. code-block:: text
+
+   limit at 1.25 x virus power    24 mV = 2.0% of 1.2 V
+   at virus power                 24 / 1.25 = 19.2 mV = 1.6%
+   top                            1.0% = 12.0 mV
+   partition                      0.6% =  7.2 mV
+   worst cell in a partition      12.0 + 7.2 = 19.2 mV
+
+The top gets the larger share because its grid carries the current of the whole block across 4.3 mm from five taps, while a partition carries only its own across 1.6 mm.
+
+- Partition: Metal1 rails, Metal5 straps, which also cross the ray banks' Metal4 supply pins, and TopMetal1 straps, whose shapes are the partition's supply pins.
+- Top: TopMetal2 carries power only and enters at five taps a rail (the four corners and mid-south), which sign-off takes as the sources.
+  TopMetal1 and Metal5 lie below it, and each partition is joined from TopMetal2 down to its TopMetal1 pins.
+  The mid-south tap sits between partitions 1 and 2, next to the row that draws most of the current.
+
+The first grid is set from the current map of the placed virus run.
+Hot spots at virus power are repaired with straps, vias and spread clock buffers, and timing is signed off again after the repair.
+The IR maps from before and after the repair are kept.
+
+Test
+----
+
+The block has full scan with eight chains at the top.
+Chain ``c`` runs from ``scan_in[c]`` through a segment of the top's own registers, then through chain ``c%2`` of partition ``c/2``, to ``scan_out[c]``.
+Each partition has two chains, and the top's registers are shared evenly among the eight segments so that the chains are of equal length.
+Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement.
+No chain ends on the first stage of a synchronizer, to avoid driving ``scan_out`` from a flop that can capture a changing asynchronous input.
+The TAP stays outside the chains.
+Clock gates are ``sg13g2_slgcp_1`` behind ``cell_clock_gate``, with the test enable on ``scan_en`` so that every register shifts, and synchronizers are behind ``cell_sync``.
+
+The memory test runs March C- at speed on ``core_clk`` and is started and read through the TAP.
+Each read is followed by a write or by an idle cycle, so an address costs 11 cycles.
+
+.. code-block:: text
+
+   cycles an address     1 (w) + 4 x 2 (r, w) + 2 (r, idle) = 11
+   ray banks             11 x 1,024 = 11,264 cycles, both banks of a partition together
+   slab banks            11 x 256   =  2,816 cycles, all eight together
+   whole test            about 11,300 core cycles (113 us), with all controllers running together
+
+Power virus
+-----------
+
+The virus keeps every partition stepping in every cycle:
+
+- Opacity stays near zero, so no ray reaches the stop level, and every step fetches its words and composites every sample.
+- Samples are random, so the sampler, classifier and blender switch about half their bits on every step.
+- Views are at the 30-degree limit on both axes, the steepest that keep the throughput promise, so the interpolation weights change from plane to plane and are rarely zero.
+- The next plane streams in at full rate, so the stream port, write queue and slab writes switch together with the reads.
+
+The run prints ``FIGURE virus_start_ns`` when the first word of plane 2 is accepted, which is when plane 1 starts stepping, and ``FIGURE virus_end_ns`` at the first pixel of the image, just after the last plane's steps.
+The next plane streams in during every plane of that window except the last.
+Sign-off takes power and IR drop from that window.
+
+Candidate stimuli are ranked by weighted switching activity.
+We count the toggles of every net over the window, weight each by the net's fanout plus one, so that a toggle counts by the load that it charges, and divide the sum by the cycles.
+The measure needs only simulation and the netlist, so many candidates can be ranked before any of them goes through power analysis.
+"Capture-Power-Aware Multicycle Capture Test Generation" (section 6.3.3) uses weighted switching activity the same way to sort test patterns, marking a pattern as high-power when its activity exceeds a set fraction (50 to 80%) of the highest in the test set.
+We use the ranking the other way round, to find the stimulus that draws most.
+The virus must rank above the sustained workload both in weighted switching activity and in sign-off's power.
+
+Verification
+------------
+
+The self-checking testbench compares every image with the reference model, bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - two volumes of a sustained realistic workload back to back, and the activity for the workload's power
+   * - ``+test=virus``
+     - the power virus above, with the window for power and IR drop
+   * - ``+test=views``
+     - views at plus and minus 30 degrees on both axes, a view far beyond the limit, and rays that start or move outside the plane
+   * - ``+test=backpressure``
+     - random gaps on ``plane_valid``, so that plane starts fall at every gap length, and random ``pix_tready``
+   * - ``+test=registers``
+     - reset values, writes and sign extension, views committed before and during a volume, and ``VOLUME_PLANES`` of 0
+   * - ``+test=framing``
+     - an early and a late ``plane_last``, a volume without ``plane_first``, and ``plane_first`` in mid-plane and at a plane boundary, with the error flag and the next volume
+   * - ``+test=tap``
+     - IDCODE and BYPASS, a memory test while idle, a request in mid-volume (refused), and a TAP reset during a running test
+   * - ``+test=resets``
+     - each reset alone in traffic (core reset while streaming, rendering, draining and testing memory, register-port reset during an access, TAP reset during a shift), an access in the first cycle after each, and all resets together at their minimum lengths
+   * - ``+test=reset_sweep``
+     - a core reset and a register-port reset at 56 points across a register handshake, and all resets at their minimum lengths followed by normal work
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Printed by
+     - Meaning
+   * - ``FIGURE plane_cycles N``
+     - every run with an unthrottled beamformer and sink
+     - longest interval, in core cycles, between the acceptance of the first words of two consecutive planes of one volume, at most 2,500 over all runs (2,116 or less expected within the view limit)
+   * - ``FIGURE volume_gap_cycles N``
+     - the same runs
+     - interval between the last word of a volume and the first word of the next, about 11,000 cycles
+   * - ``FIGURE virus_start_ns``, ``FIGURE virus_end_ns``
+     - ``+test=virus``
+     - the steady stepping window for power and IR drop
+
+The assertion in ``ray_state`` on a read and a write to one ray bank in a cycle is active in every run.
+Our own scripts add a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
