@@ -1,0 +1,316 @@
+// Slab word windows: request decision, request queues, credits and response buffers.
+module slab_fetch (
+  input  logic        clk,
+  input  logic        step_clk,
+  input  logic        rst_n,
+  input  logic        plane_init,
+  input  logic        advance,
+
+  // DECIDE STAGE
+  input  logic        decide_valid,     // step in stage 4 that samples the plane
+  input  logic [7:0]  decide_line,      // first line of the pair, signed
+  input  logic [5:0]  decide_word,      // window base word, signed
+  output logic        decide_stall,
+  output logic        consume_stall,
+
+  // WINDOWS OF THE STEP IN STAGE 11
+  output logic [63:0] window_even_low,
+  output logic [63:0] window_even_high,
+  output logic [63:0] window_odd_low,
+  output logic [63:0] window_odd_high,
+
+  // SLAB PORTS
+  output logic        slab_even_req_valid,
+  output logic [8:0]  slab_even_req_addr,
+  input  logic        slab_even_credit,
+  input  logic        slab_even_resp_valid,
+  input  logic [63:0] slab_even_resp_data,
+  output logic        slab_odd_req_valid,
+  output logic [8:0]  slab_odd_req_addr,
+  input  logic        slab_odd_credit,
+  input  logic        slab_odd_resp_valid,
+  input  logic [63:0] slab_odd_resp_data
+);
+
+  // The queue and the buffer together hold the requests of every step from
+  // the decide stage to the consume stage (six steps of two words, and the
+  // first word of a jump), so a full queue always drains and never deadlocks
+  // the frozen pipeline.
+  localparam int QUEUE_DEPTH  = 10;
+  localparam int BUFFER_DEPTH = 4;
+  localparam int FIRST_OP     = 5;
+  localparam int CONSUME      = 10;
+
+  logic [6:0]  word_next;
+  logic        low_in_plane;
+  logic        high_in_plane;
+  logic        port_ready   [2];
+  logic        port_consume [2];
+  logic        pin_credit    [2];
+  logic        pin_resp_valid [2];
+  logic [63:0] pin_resp_data  [2];
+  logic        request_valid [2];
+  logic [8:0]  request_addr  [2];
+  logic [63:0] window_low  [2];
+  logic [63:0] window_high [2];
+
+  assign pin_credit[0]     = slab_even_credit;
+  assign pin_credit[1]     = slab_odd_credit;
+  assign pin_resp_valid[0] = slab_even_resp_valid;
+  assign pin_resp_valid[1] = slab_odd_resp_valid;
+  assign pin_resp_data[0]  = slab_even_resp_data;
+  assign pin_resp_data[1]  = slab_odd_resp_data;
+
+  assign slab_even_req_valid = request_valid[0];
+  assign slab_even_req_addr  = request_addr[0];
+  assign slab_odd_req_valid  = request_valid[1];
+  assign slab_odd_req_addr   = request_addr[1];
+
+  assign window_even_low  = window_low[0];
+  assign window_even_high = window_high[0];
+  assign window_odd_low   = window_low[1];
+  assign window_odd_high  = window_high[1];
+
+  // WINDOW WORDS
+  assign word_next     = {decide_word[5], decide_word} + 7'd1;
+  assign low_in_plane  = (decide_word[5:4] == 2'b00);
+  assign high_in_plane = (word_next[6:4] == 3'b000);
+
+  assign decide_stall  = !(port_ready[0] && port_ready[1]);
+  assign consume_stall = !(port_consume[0] && port_consume[1]);
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+
+    logic        credit_in;
+    logic        resp_valid_in;
+    logic [63:0] resp_data_in;
+
+    logic [8:0]  line;
+    logic        line_in_plane;
+    logic        need;
+    logic        same_line;
+    logic        hold;
+    logic        shift;
+    logic        need_low;
+    logic        need_high;
+    logic        pending_low;
+    logic        pending_high;
+    logic        push;
+    logic [8:0]  push_addr;
+    logic        low_done;
+    logic        high_done;
+
+    logic        tag_valid;
+    logic [5:0]  tag_line;
+    logic [5:0]  tag_word;
+    logic [6:0]  tag_word_next;
+
+    logic [8:0]  queue [QUEUE_DEPTH];
+    logic [3:0]  queue_count;
+    logic [3:0]  queue_tail;
+    logic        queue_nonempty;
+    logic        issue;
+    logic        enqueue;
+    logic        dequeue;
+    logic [8:0]  issue_addr;
+    logic [2:0]  credits;
+    logic [2:0]  reserved;
+
+    logic        op_load  [FIRST_OP:CONSUME];
+    logic        op_shift [FIRST_OP:CONSUME];
+    logic        op_low   [FIRST_OP:CONSUME];
+    logic        op_high  [FIRST_OP:CONSUME];
+
+    logic [63:0] buffer [BUFFER_DEPTH];
+    logic [1:0]  buffer_read;
+    logic [1:0]  buffer_write;
+    logic [2:0]  buffer_count;
+    logic [1:0]  pops;
+    logic [1:0]  pops_taken;
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+    logic [63:0] next_low;
+    logic [63:0] next_high;
+
+    // PORT INPUT REGISTERS
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit_in     <= 1'b0;
+        resp_valid_in <= 1'b0;
+      end else begin
+        credit_in     <= pin_credit[port];
+        resp_valid_in <= pin_resp_valid[port];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      resp_data_in <= pin_resp_data[port];
+    end
+
+    // DECIDE
+    // The even port carries the even line of the pair and the odd port the
+    // odd line, whichever of the two is the first.
+    assign line          = (decide_line[0] == 1'(port)) ? {decide_line[7], decide_line}
+                         : ({decide_line[7], decide_line} + 9'd1);
+    assign line_in_plane = (line[8:6] == 3'b000);
+    assign need          = decide_valid && line_in_plane;
+    assign tag_word_next = {tag_word[5], tag_word} + 7'd1;
+    assign same_line     = tag_valid && (tag_line == line[5:0]);
+    assign hold          = same_line && (tag_word == decide_word);
+    assign shift         = same_line && (tag_word_next == {decide_word[5], decide_word});
+    assign need_low      = need && !hold && !shift && low_in_plane;
+    assign need_high     = need && !hold && high_in_plane;
+    assign pending_low   = need_low && !low_done;
+    assign pending_high  = need_high && !high_done;
+    assign push          = (pending_low || pending_high) && (queue_count != 4'(QUEUE_DEPTH));
+    assign push_addr     = {line[5:1], pending_low ? decide_word[3:0] : word_next[3:0]};
+    assign port_ready[port] = !(pending_low || pending_high)
+                            || (push && !(pending_low && pending_high));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_done  <= 1'b0;
+        high_done <= 1'b0;
+      end else if (advance) begin
+        low_done  <= 1'b0;
+        high_done <= 1'b0;
+      end else if (push) begin
+        if (pending_low) begin
+          low_done <= 1'b1;
+        end else begin
+          high_done <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_valid <= 1'b0;
+        tag_line  <= 6'd0;
+        tag_word  <= 6'd0;
+      end else if (plane_init) begin
+        tag_valid <= 1'b0;
+      end else if (advance && need) begin
+        tag_valid <= 1'b1;
+        tag_line  <= line[5:0];
+        tag_word  <= decide_word;
+      end
+    end
+
+    // REQUEST QUEUE
+    // A request goes straight to the port register when the queue is empty
+    // and a credit and a buffer entry are free. The queue shifts towards
+    // entry 0, which is always the oldest request.
+    assign queue_nonempty = (queue_count != 4'd0);
+    assign issue          = (queue_nonempty || push) && (credits != 3'd0)
+                          && (reserved != 3'(BUFFER_DEPTH));
+    assign issue_addr     = queue_nonempty ? queue[0] : push_addr;
+    assign enqueue        = push && (queue_nonempty || !issue);
+    assign dequeue        = queue_nonempty && issue;
+    assign queue_tail     = dequeue ? (queue_count - 4'd1) : queue_count;
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (enqueue && (queue_tail == 4'(entry))) begin
+          queue[entry] <= push_addr;
+        end else if (dequeue && (entry < QUEUE_DEPTH - 1)) begin
+          queue[entry] <= queue[(entry < QUEUE_DEPTH - 1) ? entry + 1 : entry];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_count <= 4'd0;
+      end else begin
+        queue_count <= queue_count + 4'(enqueue) - 4'(dequeue);
+      end
+    end
+
+    // PORT OUTPUT REGISTERS AND COUNTERS
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_valid[port] <= 1'b0;
+        request_addr[port]  <= 9'd0;
+        credits             <= 3'd4;
+        reserved            <= 3'd0;
+      end else begin
+        request_valid[port] <= issue;
+        if (issue) begin
+          request_addr[port] <= issue_addr;
+        end
+        credits  <= credits - 3'(issue) + 3'(credit_in);
+        reserved <= reserved + 3'(issue) - 3'(pops_taken);
+      end
+    end
+
+    // OPERATIONS IN FLIGHT
+    always_ff @(posedge step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int stage = FIRST_OP; stage <= CONSUME; stage++) begin
+          op_load[stage]  <= 1'b0;
+          op_shift[stage] <= 1'b0;
+          op_low[stage]   <= 1'b0;
+          op_high[stage]  <= 1'b0;
+        end
+      end else begin
+        op_load[FIRST_OP]  <= need && !hold && !shift;
+        op_shift[FIRST_OP] <= need && shift;
+        op_low[FIRST_OP]   <= need_low;
+        op_high[FIRST_OP]  <= need_high;
+        for (int stage = FIRST_OP + 1; stage <= CONSUME; stage++) begin
+          op_load[stage]  <= op_load[stage-1];
+          op_shift[stage] <= op_shift[stage-1];
+          op_low[stage]   <= op_low[stage-1];
+          op_high[stage]  <= op_high[stage-1];
+        end
+      end
+    end
+
+    // RESPONSE BUFFER
+    assign pops        = 2'(op_low[CONSUME]) + 2'(op_high[CONSUME]);
+    assign pops_taken  = advance ? pops : 2'd0;
+    assign first_word  = buffer[buffer_read];
+    assign second_word = buffer[buffer_read + 2'd1];
+    assign port_consume[port] = ({1'b0, pops} <= buffer_count);
+
+    always_ff @(posedge clk) begin
+      if (resp_valid_in) begin
+        buffer[buffer_write] <= resp_data_in;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_read  <= 2'd0;
+        buffer_write <= 2'd0;
+        buffer_count <= 3'd0;
+      end else begin
+        buffer_write <= buffer_write + 2'(resp_valid_in);
+        buffer_read  <= buffer_read + pops_taken;
+        buffer_count <= buffer_count + 3'(resp_valid_in) - 3'(pops_taken);
+      end
+    end
+
+    // WINDOW UPDATE
+    // A word outside the plane is not fetched and reads as zero.
+    always_comb begin
+      next_low  = window_low[port];
+      next_high = window_high[port];
+      if (op_load[CONSUME]) begin
+        next_low  = op_low[CONSUME] ? first_word : 64'd0;
+        next_high = op_high[CONSUME] ? (op_low[CONSUME] ? second_word : first_word) : 64'd0;
+      end else if (op_shift[CONSUME]) begin
+        next_low  = window_high[port];
+        next_high = op_high[CONSUME] ? first_word : 64'd0;
+      end
+    end
+
+    always_ff @(posedge step_clk) begin
+      window_low[port]  <= next_low;
+      window_high[port] <= next_high;
+    end
+
+  end
+
+endmodule
