@@ -1,0 +1,65 @@
+#!/bin/bash
+# Proves the netlist through global placement, scan stitched, equal to the RTL.
+# Usage: tools/equiv.sh BLOCK BUILD_DIR [NETLIST]
+set -euo pipefail
+
+block=$1
+build=$(realpath "$2")
+netlist=$(realpath "${3:-$build/3_1_global.v}")
+json=designs/$block.json
+[ "$block" = lourmarin_vr ] && json=design.json
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+work=$build/equiv
+
+files=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$json")
+libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+for macro in $(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$json"); do
+    libs="$libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
+done
+parameters=""
+[ "$block" = compositor ] && parameters="-G SAMPLES=${SAMPLES:-2}"
+
+# eqcheck refuses inputs in its working folder and paths through links.
+rm -rf "$work"
+mkdir -p "$work/ref" "$work/net"
+cp -r "$build/synth/stages" "$work/ref/stages"
+
+gatesyn ref --top "$block" $(for lib in $libs; do echo --lib "$lib"; done) $parameters \
+    --remove-port scan_out --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $files \
+    > "$work/ref.log" 2>&1
+
+# The scan outputs are wired only in the layout, so they leave the netlist too.
+python3 - "$netlist" "$work/net/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r'output\s+(\[\d+:\d+\]\s+)?scan_out\s*;', r'wire \1scan_out;', text)
+text = re.sub(r'(module\s+\w+\s*\()([^;]*?)\);', lambda m: m.group(1) + re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', m.group(2)) + ');', text, count=1, flags=re.S)
+open(sys.argv[2], 'w').write(text)
+PY
+
+golden_x=free
+grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/ref/findings.txt" && golden_x=dont_care
+
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['ref/ref.v', 'ref/ref.v.boxes']
+  - ['net/net.v', 'ref/ref.v.boxes']
+verilog_design1_top: '$block'
+verilog_design2_top: '$block'
+liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
+mode: replace
+coarse_cells: true
+golden_x: $golden_x
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['ref/stages']
+threads: ${THREADS:-4}
+budget_wall_s: 1800
+report_json: 'report.json'
+JOB
+
+cd "$work"
+eqcheck --config job.yaml > equiv.log 2>&1 && status=0 || status=$?
+tail -5 equiv.log
+echo "equivalence: exit $status (0 is equal)"
+exit $status
