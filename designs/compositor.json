@@ -1,0 +1,52 @@
+{
+  "top": "compositor",
+  "files": [
+    "rtl/cell_clock_gate.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/ray_state_bank.sv",
+    "rtl/ray_state.sv",
+    "rtl/ray_walker.sv",
+    "rtl/slab_fetch.sv",
+    "rtl/sampler.sv",
+    "rtl/classifier.sv",
+    "rtl/blender.sv",
+    "rtl/step_control.sv",
+    "rtl/compositor.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 10, "target_ns": 10}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "lourmarin_vr_tb",
+    "files": [
+      "rtl/cell_sync.sv",
+      "rtl/cell_clock_mux.sv",
+      "rtl/clock_reset.sv",
+      "rtl/reg_port.sv",
+      "rtl/reg_file.sv",
+      "rtl/tap_controller.sv",
+      "rtl/slab_bank.sv",
+      "rtl/slab.sv",
+      "rtl/slab_crossbar.sv",
+      "rtl/plane_input.sv",
+      "rtl/view_setup.sv",
+      "rtl/plane_control.sv",
+      "rtl/pixel_drain.sv",
+      "rtl/lourmarin_vr.sv",
+      "model/render_model_pkg.sv",
+      "tb/lourmarin_vr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=virus"],
+    "instance": "dut.u_compositor_0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/render_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/compositor/setup.tcl", "sdc": ["constraints/compositor.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

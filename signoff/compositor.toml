@@ -1,0 +1,42 @@
+include = "signoff/compositor.limits.toml"
+design = "designs/compositor.json"
+
+[files]
+synth = "build/compositor/1_synth.v"
+def = "build/compositor/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/compositor.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/compositor.sdc"]
+vars = { MODE = "shift" }
+
+# The top takes 7 ns of each functional period outside the partition; in shift every port gets half.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
