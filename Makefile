@@ -94,3 +94,18 @@ early-%: build/%/3_place.odb
 .SECONDARY:
 .DELETE_ON_ERROR:
 -include flow/lourmarin_vr/rules.mk
+
+# FLOORPLAN CHECK ON A FAULTY LAYOUT
+# A copy of the placed partition with ray bank 0 unmirrored, which the check must reject.
+build/%/fault/3_place.def: build/%/3_place.odb
+	mkdir -p $(@D)
+	awk '/RM_IHPSG13_1P_1024x64_c2_bm_bist/ && !done { sub(/\) FS ;/, ") N ;"); done = 1 } { print }' build/$*/3_place.def > $@
+
+.PHONY: check-fault-%
+check-fault-%: build/%/fault/3_place.def
+	CHECK_DEF=$< BUILD_DIR=build/$* $(PNR_RUN) flow/check_floorplan.tcl
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
