@@ -1,2 +1,75 @@
 include = "signoff/lourmarin_vr.limits.toml"
 design = "design.json"
+
+[files]
+synth = "build/lourmarin_vr/1_synth.v"
+def = "build/lourmarin_vr/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lourmarin_vr.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lourmarin_vr.sdc"]
+vars = { MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "compositor"
+lef = "build/compositor_views/compositor.lef"
+lib = { slow = "build/compositor_views/compositor_slow.lib", typical = "build/compositor_views/compositor_typ.lib", fast = "build/compositor_views/compositor_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's segments of the eight chains are stitched by location after global placement, ahead of the partitions' chains"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n", "tap_trst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer on its own domain's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n", "tap_trst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives the resets on the test clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req", "u_reg_file.xfer_ack"]
+reason = "four-phase request and acknowledge of the register port, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_reset_sync.stage2"]
+to = ["u_reg_port.u_core_reset_sync.stage1"]
+reason = "the register port sees the core domain's reset as data, through a two-stage synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.mbist_req", "u_plane_control.mbist_ack", "u_plane_control.test_busy", "u_plane_control.test_done", "u_plane_control.test_fail", "u_plane_control.test_refused"]
+reason = "memory-test request from the TAP and its acknowledge and status back, one two-stage synchronizer a bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_we", "u_reg_port.xfer_addr", "u_reg_port.xfer_wdata", "u_reg_file.xfer_rdata"]
+reason = "access and read data held stable from before the synchronized request or acknowledge that enables their use until the handshake ends"
+
+# POWER
+# Each rail enters the TopMetal2 straps at the four corners and in the middle of the south edge.
+[power]
+sources.VDD = [["TopMetal2", 5.00, 51.34], ["TopMetal2", 2169.36, 51.34], ["TopMetal2", 4333.72, 51.34], ["TopMetal2", 5.00, 2851.34], ["TopMetal2", 4333.72, 2851.34]]
+sources.VSS = [["TopMetal2", 5.00, 31.34], ["TopMetal2", 2169.36, 31.34], ["TopMetal2", 4333.72, 31.34], ["TopMetal2", 5.00, 2831.34], ["TopMetal2", 4333.72, 2831.34]]

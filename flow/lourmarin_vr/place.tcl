@@ -1,0 +1,103 @@
+source flow/lourmarin_vr/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+
+top_open 3_pdn
+set_dont_use $kit_dont_use
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -timing_driven -routability_driven
+
+# SCAN CHAINS
+# Chain c runs from scan_in[c] through a segment of the top's own flops into chain c%2 of
+# partition c/2, and from that chain's end to scan_out[c]. The flops are split into eight
+# equal groups from west to east, in the order of the partitions' chains, and a segment runs
+# down and up its group in an odd number of columns, so that it ends at the group's south end,
+# towards the partitions.
+set block [ord::get_db_block]
+set keyed {}
+foreach inst [scan_flops] {
+    if {![string match $scan_outside [$inst getName]]} {
+        lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+set keyed [lsort -integer -index 0 $keyed]
+set share [expr {int(ceil(double([llength $keyed]) / $scan_chains))}]
+set partitions [insts_of_master $partition]
+
+# Removes a net that nothing reads, with its buffer or tie driver, and so on back through the
+# buffer's input.
+proc drop_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isOutputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_tie* $master])} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        drop_unloaded $input
+    }
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lmap entry [lrange $keyed [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] { lindex $entry 1 }]
+    set members [scan_serpentine $members $scan_columns]
+
+    # The segment's last flop drives a partition's scan input, so it is never a synchronizer's
+    # first stage.
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index > 0 && [string match $scan_sync_first [[lindex $members $index] getName]]} {incr index -1} {}
+    set moved [lindex $members $index]
+    lset members $index [lindex $members $last]
+    lset members $last $moved
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $members {
+        set scd [$inst findITerm SCD]
+        if {[$scd getNet] ne "NULL"} {
+            $scd disconnect
+        }
+        $scd connect $previous
+        set previous [pin_net $inst Q]
+    }
+
+    set target [lindex $partitions [expr {$chain / 2}]]
+    set scan_in [$target findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    $scan_in disconnect
+    $scan_in connect $previous
+
+    # The RTL drives the scan outputs low until stitching; that driver goes.
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set tie [$bterm getNet]
+    if {$tie ne "NULL"} {
+        $bterm disconnect
+        drop_unloaded $tie
+    }
+    $bterm connect [pin_net $target "scan_out\[[expr {$chain % 2}]\]"]
+    puts "scan: chain $chain has [llength $members] top flops, from [[lindex $members 0] getName] to [[lindex $members end] getName], then [$target getName]"
+}
+stage_save 3_1_global
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+stage_save 3_place
+stage_report 3_place
