@@ -29,28 +29,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "reg_clk", "period_ns": 40, "target_ns": 40},
-    {"port": "tap_tck", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false},
-    {"port": "tap_trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lourmarin_vr_tb",
-    "files": ["model/render_model_pkg.sv", "tb/lourmarin_vr_tb.sv"],
+    "files": [
+      "model/render_model_pkg.sv",
+      "tb/lourmarin_vr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=virus"]
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=views",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=plane_gaps",
+      "+test=registers",
+      "+test=framing",
+      "+test=tap",
+      "+test=resets",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/render_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "compositor"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/lourmarin_vr/config.mk", "sdc": ["constraints/lourmarin_vr.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lourmarin_vr/setup.tcl",
+    "sdc": [
+      "constraints/lourmarin_vr.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1790 @@
+// Self-checking top-level testbench of the volume renderer.
+`timescale 1ns / 1ps
+
+module lourmarin_vr_tb;
+  import render_model_pkg::*;
+
+  // REGISTER NUMBERS
+  localparam logic [7:0] REGISTER_ID = 8'h00;
+  localparam logic [7:0] REGISTER_STATUS = 8'h01;
+  localparam logic [7:0] REGISTER_VOLUME_PLANES = 8'h02;
+  localparam logic [7:0] REGISTER_ORIGIN_LINE = 8'h10;
+  localparam logic [7:0] REGISTER_ORIGIN_SAMPLE = 8'h11;
+  localparam logic [7:0] REGISTER_COL_LINE = 8'h12;
+  localparam logic [7:0] REGISTER_COL_SAMPLE = 8'h13;
+  localparam logic [7:0] REGISTER_ROW_LINE = 8'h14;
+  localparam logic [7:0] REGISTER_ROW_SAMPLE = 8'h15;
+  localparam logic [7:0] REGISTER_ADV_LINE = 8'h16;
+  localparam logic [7:0] REGISTER_ADV_SAMPLE = 8'h17;
+  localparam logic [7:0] REGISTER_VIEW_COMMIT = 8'h18;
+  localparam logic [7:0] REGISTER_RAMP = 8'h19;
+  localparam logic [7:0] REGISTER_TINT = 8'h1A;
+  localparam logic [7:0] REGISTER_STOP_LEVEL = 8'h1B;
+
+  localparam logic [31:0] IDENTIFICATION = 32'h4C56_5201;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0000_1001;
+
+  localparam int STATUS_FRAMING_ERROR = 0;
+  localparam int STATUS_VOLUME_ACTIVE = 1;
+  localparam int STATUS_DRAINING = 2;
+  localparam int STATUS_MEMORY_TEST = 3;
+
+  // TAP INSTRUCTIONS
+  localparam logic [3:0] INSTRUCTION_IDCODE = 4'h1;
+  localparam logic [3:0] INSTRUCTION_MBIST = 4'h8;
+  localparam logic [3:0] INSTRUCTION_BYPASS = 4'hF;
+
+  // LIMITS
+  localparam real CORE_RESET_NS = 200.0;
+  localparam real REGISTER_RESET_NS = 200.0;
+  localparam real TAP_RESET_NS = 300.0;
+  localparam int PLANE_CYCLES_LIMIT = 2500;
+  localparam int REGISTER_TIMEOUT = 64;        // reg_clk cycles outside a core reset
+  localparam int BENCH_PLANES = 24;
+  localparam int EXPECTED_SLOTS = 4;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [63:0] plane_data = '0;
+  logic plane_valid = 1'b0;
+  logic plane_first = 1'b0;
+  logic plane_last = 1'b0;
+  wire plane_ready;
+  wire [31:0] pix_tdata;
+  wire pix_tvalid;
+  wire pix_tlast;
+  wire pix_tuser;
+  logic pix_tready = 1'b1;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic tap_tck = 1'b0;
+  logic tap_trst_n = 1'b1;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
+  wire tap_tdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  // DESIGN
+  lourmarin_vr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .plane_data(plane_data),
+    .plane_valid(plane_valid),
+    .plane_first(plane_first),
+    .plane_last(plane_last),
+    .plane_ready(plane_ready),
+    .pix_tdata(pix_tdata),
+    .pix_tvalid(pix_tvalid),
+    .pix_tlast(pix_tlast),
+    .pix_tuser(pix_tuser),
+    .pix_tready(pix_tready),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .tap_tck(tap_tck),
+    .tap_trst_n(tap_trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 10.0;
+  real register_period = 40.0;
+  real test_period = 100.0;
+  real core_phase = 1.3;
+  real register_phase = 7.1;
+  real test_phase = 23.9;
+  real watchdog_ns = 2_000_000.0;
+  real core_drive_delay = 2.0;
+  real register_drive_delay = 4.0;
+
+  // ERRORS
+  int error_count = 0;
+  bit checks_armed = 1'b0;
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= 30) begin
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      report_error(message);
+    end
+  endfunction
+
+  // CLOCKS
+  // Inputs change a little after the rising edge and outputs are judged at the falling edge, so that
+  // no result depends on the order in which the simulator runs processes at an edge.
+  task automatic next_core_cycle();
+    @(posedge clk);
+    #(core_drive_delay);
+  endtask
+
+  task automatic next_register_cycle();
+    @(posedge reg_clk);
+    #(register_drive_delay);
+  endtask
+
+  task automatic run_core_clock();
+    #(core_phase);
+    forever begin
+      clk = 1'b1;
+      #(core_period / 2.0);
+      clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  endtask
+
+  task automatic run_register_clock();
+    #(register_phase);
+    forever begin
+      reg_clk = 1'b1;
+      #(register_period / 2.0);
+      reg_clk = 1'b0;
+      #(register_period / 2.0);
+    end
+  endtask
+
+  task automatic run_test_clock();
+    #(test_phase);
+    forever begin
+      tap_tck = 1'b1;
+      #(test_period / 2.0);
+      tap_tck = 1'b0;
+      #(test_period / 2.0);
+    end
+  endtask
+
+  longint core_cycle = 0;
+
+  always @(posedge clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // MODEL STATE
+  plane_t volume_planes [BENCH_PLANES];
+  view_t pending_view;
+  view_t committed_view;
+  view_t active_view;
+  int register_volume_planes = 64;
+  int active_volume_planes = 0;
+  ray_image_t model_rays;
+  image_t model_image;
+  image_t expected_images [EXPECTED_SLOTS];
+  int expected_written = 0;
+  int expected_checked = 0;
+  int model_stopped_rays = 0;
+
+  function automatic int effective_planes(int register_value);
+    return (register_value == 0) ? 1 : register_value;
+  endfunction
+
+  function automatic void push_expected_image(int plane_count);
+    start_rays(model_rays, active_view);
+    for (int plane = 0; plane < plane_count; plane++) begin
+      step_plane(model_rays, volume_planes[plane], active_view);
+    end
+    image_of(model_rays, model_image);
+    model_stopped_rays = 0;
+    for (int pixel = 0; pixel < IMAGE_SIZE; pixel++) begin
+      if (model_rays[pixel].opacity >= int'(active_view.stop_level)) begin
+        model_stopped_rays++;
+      end
+    end
+    if (expected_written - expected_checked >= EXPECTED_SLOTS) begin
+      report_error("testbench: too many images outstanding");
+    end
+    expected_images[expected_written % EXPECTED_SLOTS] = model_image;
+    expected_written++;
+  endfunction
+
+  function automatic void drop_expected_images();
+    expected_checked = expected_written;
+  endfunction
+
+  // PLANE CONTENTS
+  function automatic int structure_noise(int line, int sample, int plane);
+    int mixed;
+    mixed = (line * 73856093) ^ (sample * 19349663) ^ (plane * 83492791);
+    return (mixed >> 9) & 15;
+  endfunction
+
+  // Three soft ellipsoids over a speckled background, as a smooth organ-like scene.
+  function automatic void make_structure_volume(int volume, int plane_count);
+    int centre_line [3];
+    int centre_sample [3];
+    int centre_plane [3];
+    int radius [3];
+    int peak [3];
+    int value;
+    int distance;
+    for (int blob = 0; blob < 3; blob++) begin
+      centre_line[blob] = 14 + 18 * blob + 3 * volume;
+      centre_sample[blob] = 30 + 34 * blob - 5 * volume;
+      centre_plane[blob] = blob % 3;
+      radius[blob] = 12 + 5 * blob;
+      peak[blob] = 190 + 25 * blob;
+    end
+    for (int plane = 0; plane < plane_count; plane++) begin
+      for (int line = 0; line < PLANE_LINES; line++) begin
+        for (int sample = 0; sample < LINE_SAMPLES; sample++) begin
+          value = 20 + structure_noise(line, sample, plane + 7 * volume);
+          for (int blob = 0; blob < 3; blob++) begin
+            distance = (line - centre_line[blob]) * (line - centre_line[blob]);
+            distance += (sample - centre_sample[blob]) * (sample - centre_sample[blob]) / 4;
+            distance += 16 * (plane - centre_plane[blob]) * (plane - centre_plane[blob]);
+            distance = distance * 256 / (radius[blob] * radius[blob]);
+            if (distance < 256) begin
+              value += peak[blob] * (256 - distance) / 256;
+            end
+          end
+          volume_planes[plane][line * LINE_SAMPLES + sample] = byte'((value > 255) ? 255 : value);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void make_random_volume(int plane_count);
+    for (int plane = 0; plane < plane_count; plane++) begin
+      for (int index = 0; index < PLANE_SIZE; index++) begin
+        volume_planes[plane][index] = byte'($urandom);
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] stream_word(int plane, int word);
+    return plane_word(volume_planes[plane], word % PLANE_WORDS);
+  endfunction
+
+  // PLANE STREAM
+  bit stream_abort = 1'b0;
+  int plane_throttle_percent = 0;
+  int plane_gap_max = 0;
+  bit measure_planes = 1'b0;
+  longint word_cycle = 0;
+  real word_time = 0.0;
+  longint plane_start_cycle [BENCH_PLANES];
+  real plane_start_time [BENCH_PLANES];
+  longint max_plane_cycles = 0;
+  longint max_volume_gap_cycles = 0;
+  int volume_gaps_measured = 0;
+  longint previous_volume_end_cycle = -1;
+  longint volume_first_cycle = 0;
+  int volumes_started = 0;
+  int plane_pace [BENCH_PLANES];               // earliest cycle of a plane's last word after its second, 0 for none
+  longint second_word_cycle = 0;
+
+  // Called just after a rising edge; returns just after the edge that took the word.
+  task automatic send_word(input logic [63:0] data, input logic first, input logic last, output bit accepted);
+    bit taken;
+    accepted = 1'b0;
+    while (plane_throttle_percent > 0 && $urandom_range(99) < plane_throttle_percent) begin
+      plane_valid = 1'b0;
+      next_core_cycle();
+      if (stream_abort) begin
+        return;
+      end
+    end
+    plane_data = data;
+    plane_first = first;
+    plane_last = last;
+    plane_valid = 1'b1;
+    do begin
+      taken = (plane_ready === 1'b1);
+      next_core_cycle();
+      if (stream_abort) begin
+        plane_valid = 1'b0;
+        return;
+      end
+    end while (!taken);
+    accepted = 1'b1;
+    word_cycle = core_cycle;
+    word_time = $realtime;
+  endtask
+
+  task automatic stream_idle();
+    plane_valid = 1'b0;
+    plane_first = 1'b0;
+    plane_last = 1'b0;
+  endtask
+
+  // Sends words 0 to word_count-1 of a stored plane, plane_last on last_word.
+  task automatic drive_plane(input int plane, input bit first_flag, input int last_word, input int word_count, output bit completed);
+    bit accepted;
+    completed = 1'b0;
+    for (int word = 0; word < word_count; word++) begin
+      if (word == word_count - 1 && word > 0) begin
+        while (core_cycle < second_word_cycle + plane_pace[plane]) begin
+          plane_valid = 1'b0;
+          next_core_cycle();
+        end
+      end
+      send_word(stream_word(plane, word), first_flag && word == 0, word == last_word, accepted);
+      if (!accepted) begin
+        return;
+      end
+      if (word == 1) begin
+        second_word_cycle = word_cycle;
+      end
+      if (word == 0) begin
+        plane_start_cycle[plane] = word_cycle;
+        plane_start_time[plane] = word_time;
+        if (first_flag) begin
+          // the drain must have read every ray, so only the output queue may be left
+          if (expected_checked < expected_written && (!image_open || image_beat < IMAGE_SIZE - 512)) begin
+            report_error($sformatf("volume started after %0d beats of the previous image", image_open ? image_beat : 0));
+          end
+          active_view = committed_view;
+          active_volume_planes = effective_planes(register_volume_planes);
+          volume_first_cycle = word_cycle;
+          volumes_started++;
+        end
+      end
+    end
+    completed = 1'b1;
+  endtask
+
+  task automatic drive_volume(input int plane_count, output bit completed);
+    bit plane_completed;
+    completed = 1'b0;
+    for (int plane = 0; plane < plane_count; plane++) begin
+      if (plane_gap_max > 0) begin
+        plane_valid = 1'b0;
+        repeat ($urandom_range(plane_gap_max)) next_core_cycle();
+      end
+      drive_plane(plane, plane == 0, PLANE_WORDS - 1, PLANE_WORDS, plane_completed);
+      if (!plane_completed) begin
+        return;
+      end
+      if (measure_planes) begin
+        if (plane == 0 && previous_volume_end_cycle >= 0) begin
+          volume_gaps_measured++;
+          if (plane_start_cycle[0] - previous_volume_end_cycle > max_volume_gap_cycles) begin
+            max_volume_gap_cycles = plane_start_cycle[0] - previous_volume_end_cycle;
+          end
+        end
+        if (plane > 0 && plane_start_cycle[plane] - plane_start_cycle[plane - 1] > max_plane_cycles) begin
+          max_plane_cycles = plane_start_cycle[plane] - plane_start_cycle[plane - 1];
+        end
+      end
+    end
+    stream_idle();
+    previous_volume_end_cycle = word_cycle;
+    if (active_volume_planes != plane_count) begin
+      report_error($sformatf("testbench: volume of %0d planes sent with VOLUME_PLANES at %0d", plane_count, active_volume_planes));
+    end
+    push_expected_image(plane_count);
+    completed = 1'b1;
+  endtask
+
+  // One process drives the stream, so that the driver is built once; tests post requests to it.
+  int stream_requests = 0;
+  int stream_replies = 0;
+  bit stream_whole_volume = 1'b0;
+  int stream_plane_count = 0;
+  int stream_plane_index = 0;
+  bit stream_first_flag = 1'b0;
+  int stream_last_word = 0;
+  int stream_word_count = 0;
+  bit stream_completed = 1'b0;
+
+  initial begin
+    forever begin
+      wait (stream_requests != stream_replies);
+      next_core_cycle();
+      if (stream_whole_volume) begin
+        drive_volume(stream_plane_count, stream_completed);
+      end else begin
+        drive_plane(stream_plane_index, stream_first_flag, stream_last_word, stream_word_count, stream_completed);
+      end
+      stream_replies++;
+    end
+  end
+
+  // The start tasks return at once, so that a test can act while the stream runs.
+  function automatic void start_volume(input int plane_count);
+    stream_whole_volume = 1'b1;
+    stream_plane_count = plane_count;
+    stream_requests++;
+  endfunction
+
+  function automatic void start_plane(input int plane, input bit first_flag, input int last_word, input int word_count);
+    stream_whole_volume = 1'b0;
+    stream_plane_index = plane;
+    stream_first_flag = first_flag;
+    stream_last_word = last_word;
+    stream_word_count = word_count;
+    stream_requests++;
+  endfunction
+
+  task automatic finish_stream(output bit completed);
+    wait (stream_replies == stream_requests);
+    completed = stream_completed;
+  endtask
+
+  task automatic send_volume(input int plane_count, output bit completed);
+    start_volume(plane_count);
+    finish_stream(completed);
+  endtask
+
+  task automatic send_plane(input int plane, input bit first_flag, input int last_word, input int word_count, output bit completed);
+    start_plane(plane, first_flag, last_word, word_count);
+    finish_stream(completed);
+  endtask
+
+  task automatic finish_checked_volume();
+    bit completed;
+    finish_stream(completed);
+    check(completed, "volume not accepted");
+  endtask
+
+  task automatic send_checked_volume(input int plane_count);
+    bit completed;
+    send_volume(plane_count, completed);
+    check(completed, "volume not accepted");
+  endtask
+
+  // PIXEL SINK
+  int pixel_throttle_percent = 0;
+  int pixel_stall_left = 0;
+
+  always @(posedge clk) begin
+    #(core_drive_delay);
+    if (pixel_throttle_percent == 0) begin
+      pix_tready = 1'b1;
+    end else if (pixel_stall_left > 0) begin
+      pix_tready = 1'b0;
+      pixel_stall_left--;
+    end else if ($urandom_range(999) < 4) begin
+      pix_tready = 1'b0;
+      pixel_stall_left = $urandom_range(150, 20);
+    end else begin
+      pix_tready = ($urandom_range(99) >= pixel_throttle_percent);
+    end
+  end
+
+  // PIXEL CHECKER
+  bit image_open = 1'b0;
+  int image_beat = 0;
+  int image_mismatches = 0;
+  int images_received = 0;
+  real image_first_pixel_time = 0.0;
+  longint image_last_pixel_cycle = 0;
+  bit pixel_held = 1'b0;
+  logic [33:0] pixel_held_beat = '0;
+  int core_release_edges = 100;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      core_release_edges = 0;
+    end else if (core_release_edges < 100) begin
+      core_release_edges++;
+    end
+  end
+
+  // A beat moves on the rising edge after a falling edge that sees valid and ready.
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (checks_armed && plane_ready !== 1'b0) begin
+        report_error("plane_ready high during core reset");
+      end
+      if (checks_armed && pix_tvalid !== 1'b0) begin
+        report_error("pix_tvalid high during core reset");
+      end
+      image_open = 1'b0;
+      pixel_held = 1'b0;
+    end else begin
+      if (checks_armed && core_release_edges < 4 && plane_ready !== 1'b0) begin
+        report_error($sformatf("plane_ready high %0d cycles after core reset release", core_release_edges));
+      end
+      if (checks_armed && ($isunknown(plane_ready) || $isunknown(pix_tvalid))) begin
+        report_error("plane_ready or pix_tvalid unknown");
+      end
+      if (pixel_held) begin
+        if (pix_tvalid !== 1'b1) begin
+          report_error("pix_tvalid fell before the beat was taken");
+        end else if ({pix_tdata, pix_tlast, pix_tuser} !== pixel_held_beat) begin
+          report_error("pixel beat changed while pix_tready was low");
+        end
+      end
+      pixel_held = (pix_tvalid === 1'b1 && pix_tready === 1'b0);
+      pixel_held_beat = {pix_tdata, pix_tlast, pix_tuser};
+      if (pix_tvalid === 1'b1 && pix_tready === 1'b1) begin
+        take_pixel();
+      end
+    end
+  end
+
+  function automatic void take_pixel();
+    logic [31:0] expected;
+    if (pix_tuser === 1'b1) begin
+      if (image_open) begin
+        report_error($sformatf("new image after %0d beats of the previous one", image_beat));
+      end
+      image_open = 1'b1;
+      image_beat = 0;
+      image_mismatches = 0;
+      image_first_pixel_time = $realtime;
+      if (expected_checked == expected_written) begin
+        report_error("image sent with no volume to match");
+      end
+    end else if (!image_open) begin
+      report_error("pixel beat outside an image");
+      return;
+    end
+    if (pix_tlast !== ((image_beat % IMAGE_WIDTH) == IMAGE_WIDTH - 1)) begin
+      report_error($sformatf("pix_tlast %b on beat %0d", pix_tlast, image_beat));
+    end
+    if (pix_tuser !== (image_beat == 0)) begin
+      report_error($sformatf("pix_tuser %b on beat %0d", pix_tuser, image_beat));
+    end
+    if (expected_checked < expected_written) begin
+      expected = expected_images[expected_checked % EXPECTED_SLOTS][image_beat];
+      if (pix_tdata !== expected) begin
+        image_mismatches++;
+        if (image_mismatches <= 4) begin
+          report_error($sformatf("image %0d pixel (%0d, %0d) is %h, model %h", images_received, image_beat % IMAGE_WIDTH, image_beat / IMAGE_WIDTH, pix_tdata, expected));
+        end
+      end
+    end
+    image_beat++;
+    if (image_beat == IMAGE_SIZE) begin
+      if (image_mismatches > 0) begin
+        report_error($sformatf("image %0d has %0d wrong pixels", images_received, image_mismatches));
+      end
+      image_open = 1'b0;
+      images_received++;
+      image_last_pixel_cycle = core_cycle;
+      if (expected_checked < expected_written) begin
+        expected_checked++;
+      end
+    end
+  endfunction
+
+  task automatic wait_images(input int count, input real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (images_received < count && $realtime < limit) begin
+      @(posedge clk);
+    end
+    check(images_received >= count, $sformatf("%0d images received, %0d expected", images_received, count));
+  endtask
+
+  // REGISTER HOST
+  bit host_abort = 1'b0;
+  logic previous_ack = 1'b0;
+  logic previous_request = 1'b0;
+
+  task automatic drive_register_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit completed);
+    int waited;
+    completed = 1'b0;
+    read_data = '0;
+    next_register_cycle();
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      next_register_cycle();
+      waited++;
+      if (host_abort) begin
+        return;
+      end
+      if (waited > REGISTER_TIMEOUT) begin
+        report_error("reg_ack stuck high before an access");
+        return;
+      end
+    end
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      next_register_cycle();
+      if (host_abort) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (rst_n === 1'b1) begin
+        waited++;
+      end
+      if (waited > REGISTER_TIMEOUT) begin
+        report_error($sformatf("no reg_ack for access to register %h", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      next_register_cycle();
+      if (host_abort) begin
+        return;
+      end
+      waited++;
+      if (waited > REGISTER_TIMEOUT) begin
+        report_error($sformatf("reg_ack stays high after access to register %h", address));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+    completed = 1'b1;
+  endtask
+
+  function automatic void update_mirror(logic [7:0] address, logic [31:0] data);
+    case (address)
+      REGISTER_VOLUME_PLANES: register_volume_planes = int'(data[6:0]);
+      REGISTER_ORIGIN_LINE: pending_view.origin_line = data[11:0];
+      REGISTER_ORIGIN_SAMPLE: pending_view.origin_sample = data[11:0];
+      REGISTER_COL_LINE: pending_view.col_line = data[11:0];
+      REGISTER_COL_SAMPLE: pending_view.col_sample = data[11:0];
+      REGISTER_ROW_LINE: pending_view.row_line = data[11:0];
+      REGISTER_ROW_SAMPLE: pending_view.row_sample = data[11:0];
+      REGISTER_ADV_LINE: pending_view.adv_line = data[11:0];
+      REGISTER_ADV_SAMPLE: pending_view.adv_sample = data[11:0];
+      REGISTER_VIEW_COMMIT: committed_view = pending_view;
+      REGISTER_RAMP: begin
+        pending_view.ramp_low = data[7:0];
+        pending_view.ramp_slope = data[15:8];
+      end
+      REGISTER_TINT: begin
+        pending_view.tint_red = data[7:0];
+        pending_view.tint_green = data[15:8];
+        pending_view.tint_blue = data[23:16];
+      end
+      REGISTER_STOP_LEVEL: pending_view.stop_level = data[9:0];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] sign_extend(logic [11:0] value);
+    return {{20{value[11]}}, value};
+  endfunction
+
+  // Read value of a register as the mirror holds it (STATUS excluded).
+  function automatic logic [31:0] mirror_value(logic [7:0] address);
+    case (address)
+      REGISTER_ID: return IDENTIFICATION;
+      REGISTER_VOLUME_PLANES: return 32'(register_volume_planes);
+      REGISTER_ORIGIN_LINE: return sign_extend(pending_view.origin_line);
+      REGISTER_ORIGIN_SAMPLE: return sign_extend(pending_view.origin_sample);
+      REGISTER_COL_LINE: return sign_extend(pending_view.col_line);
+      REGISTER_COL_SAMPLE: return sign_extend(pending_view.col_sample);
+      REGISTER_ROW_LINE: return sign_extend(pending_view.row_line);
+      REGISTER_ROW_SAMPLE: return sign_extend(pending_view.row_sample);
+      REGISTER_ADV_LINE: return sign_extend(pending_view.adv_line);
+      REGISTER_ADV_SAMPLE: return sign_extend(pending_view.adv_sample);
+      REGISTER_RAMP: return {16'h0000, pending_view.ramp_slope, pending_view.ramp_low};
+      REGISTER_TINT: return {8'h00, pending_view.tint_blue, pending_view.tint_green, pending_view.tint_red};
+      REGISTER_STOP_LEVEL: return {22'h0, pending_view.stop_level};
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // One process drives the register port; a completed write updates the mirror there.
+  int register_requests = 0;
+  int register_replies = 0;
+  bit register_busy = 1'b0;
+  bit register_request_write = 1'b0;
+  logic [7:0] register_request_address = '0;
+  logic [31:0] register_request_data = '0;
+  logic [31:0] register_reply_data = '0;
+  bit register_reply_completed = 1'b0;
+  real register_reply_time = 0.0;
+
+  initial begin
+    forever begin
+      wait (register_requests != register_replies);
+      drive_register_access(register_request_write, register_request_address, register_request_data, register_reply_data, register_reply_completed);
+      if (register_reply_completed && register_request_write) begin
+        update_mirror(register_request_address, register_request_data);
+      end
+      register_reply_time = $realtime;
+      register_replies++;
+    end
+  end
+
+  task automatic start_register_access(input bit write, input logic [7:0] address, input logic [31:0] data);
+    while (register_busy) begin
+      next_register_cycle();
+    end
+    register_busy = 1'b1;
+    register_request_write = write;
+    register_request_address = address;
+    register_request_data = data;
+    register_requests++;
+  endtask
+
+  task automatic finish_register_access(output logic [31:0] read_data, output bit completed);
+    wait (register_replies == register_requests);
+    read_data = register_reply_data;
+    completed = register_reply_completed;
+    register_busy = 1'b0;
+  endtask
+
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit completed);
+    start_register_access(write, address, data);
+    finish_register_access(read_data, completed);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit completed;
+    register_access(1'b1, address, data, ignored, completed);
+    check(completed, $sformatf("write to register %h not completed", address));
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] data);
+    bit completed;
+    register_access(1'b0, address, 32'h0, data, completed);
+    check(completed, $sformatf("read of register %h not completed", address));
+  endtask
+
+  task automatic register_expect(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    register_read(address, data);
+    check(data === expected, $sformatf("register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic status_expect(input logic [3:0] expected, input string when);
+    logic [31:0] data;
+    register_read(REGISTER_STATUS, data);
+    check(data === {28'h0, expected}, $sformatf("STATUS %h %s, expected %h", data, when, expected));
+  endtask
+
+  task automatic write_view(input view_t view);
+    register_write(REGISTER_ORIGIN_LINE, sign_extend(view.origin_line));
+    register_write(REGISTER_ORIGIN_SAMPLE, sign_extend(view.origin_sample));
+    register_write(REGISTER_COL_LINE, sign_extend(view.col_line));
+    register_write(REGISTER_COL_SAMPLE, sign_extend(view.col_sample));
+    register_write(REGISTER_ROW_LINE, sign_extend(view.row_line));
+    register_write(REGISTER_ROW_SAMPLE, sign_extend(view.row_sample));
+    register_write(REGISTER_ADV_LINE, sign_extend(view.adv_line));
+    register_write(REGISTER_ADV_SAMPLE, sign_extend(view.adv_sample));
+    register_write(REGISTER_RAMP, {16'h0, view.ramp_slope, view.ramp_low});
+    register_write(REGISTER_TINT, {8'h0, view.tint_blue, view.tint_green, view.tint_red});
+    register_write(REGISTER_STOP_LEVEL, {22'h0, view.stop_level});
+  endtask
+
+  task automatic configure(input view_t view, input int planes);
+    register_write(REGISTER_VOLUME_PLANES, 32'(planes));
+    write_view(view);
+    register_write(REGISTER_VIEW_COMMIT, 32'h1);
+  endtask
+
+  // reg_ack may change only on an edge that saw the request in the state that allows it.
+  always @(negedge reg_clk) begin
+    if (checks_armed) begin
+      if (reg_rst_n !== 1'b1) begin
+        if (reg_ack !== 1'b0) begin
+          report_error("reg_ack high during register-port reset");
+        end
+      end else begin
+        if ($isunknown(reg_ack)) begin
+          report_error("reg_ack unknown");
+        end
+        if (reg_ack === 1'b1 && previous_ack === 1'b0 && previous_request !== 1'b1) begin
+          report_error("reg_ack rose with no request");
+        end
+        if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_request === 1'b1) begin
+          report_error("reg_ack fell while reg_req was high");
+        end
+      end
+    end
+    previous_ack = reg_ack;
+    previous_request = reg_req;
+  end
+
+  // TAP DRIVER
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE,
+    SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  int tap_resets = 0;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms ? UPDATE_IR : SHIFT_IR;
+      default: return tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // TMS and TDI change on the falling edge, TDO is taken on the rising edge.
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    int resets;
+    resets = tap_resets;
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+    if (tap_resets != resets || tap_trst_n !== 1'b1) begin
+      return;
+    end
+    if (tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_tdo !== 1'b0) begin
+      report_error($sformatf("tap_tdo %b outside a shift state", tap_tdo));
+    end
+    tap_state = tap_next(tap_state, tms);
+  endtask
+
+  task automatic drive_tap_reset();
+    bit tdo;
+    repeat (5) begin
+      tap_step(1'b1, 1'b0, tdo);
+    end
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // From Run-Test/Idle through Capture and Shift to Update and back; a TAP reset on the way ends it.
+  task automatic drive_tap_shift(input bit instruction, input logic [31:0] data_in, input int length, output logic [31:0] data_out, output bit completed);
+    bit tdo;
+    int resets;
+    int select_steps;
+    completed = 1'b0;
+    data_out = '0;
+    resets = tap_resets;
+    check(tap_state == RUN_TEST_IDLE, "testbench: TAP access outside Run-Test/Idle");
+    select_steps = instruction ? 2 : 1;
+    for (int step = 0; step < select_steps + 2; step++) begin
+      tap_step(step < select_steps, 1'b0, tdo);
+      if (tap_resets != resets) begin
+        return;
+      end
+    end
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      tap_step(bit_index == length - 1, data_in[bit_index], tdo);
+      data_out[bit_index] = tdo;
+      if (tap_resets != resets) begin
+        return;
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    completed = (tap_resets == resets);
+  endtask
+
+  // One process drives the TAP.
+  int tap_requests = 0;
+  int tap_replies = 0;
+  bit tap_request_reset = 1'b0;
+  bit tap_request_instruction = 1'b0;
+  logic [31:0] tap_request_data = '0;
+  int tap_request_length = 0;
+  logic [31:0] tap_reply_data = '0;
+  bit tap_reply_completed = 1'b0;
+
+  initial begin
+    forever begin
+      wait (tap_requests != tap_replies);
+      if (tap_request_reset) begin
+        drive_tap_reset();
+      end else begin
+        drive_tap_shift(tap_request_instruction, tap_request_data, tap_request_length, tap_reply_data, tap_reply_completed);
+      end
+      tap_replies++;
+    end
+  end
+
+  task automatic tap_reset_by_tms();
+    tap_request_reset = 1'b1;
+    tap_requests++;
+    wait (tap_replies == tap_requests);
+  endtask
+
+  function automatic void start_tap_shift(input bit instruction, input logic [31:0] data_in, input int length);
+    tap_request_reset = 1'b0;
+    tap_request_instruction = instruction;
+    tap_request_data = data_in;
+    tap_request_length = length;
+    tap_requests++;
+  endfunction
+
+  task automatic finish_tap_shift(output logic [31:0] data_out, output bit completed);
+    wait (tap_replies == tap_requests);
+    data_out = tap_reply_data;
+    completed = tap_reply_completed;
+  endtask
+
+  task automatic tap_shift(input bit instruction, input logic [31:0] data_in, input int length, output logic [31:0] data_out, output bit completed);
+    start_tap_shift(instruction, data_in, length);
+    finish_tap_shift(data_out, completed);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [31:0] captured;
+    bit completed;
+    tap_shift(1'b1, 32'(instruction), 4, captured, completed);
+    check(completed && captured[3:0] === 4'b0001, $sformatf("Capture-IR gave %b", captured[3:0]));
+  endtask
+
+  task automatic tap_data(input logic [31:0] data_in, input int length, output logic [31:0] data_out);
+    bit completed;
+    tap_shift(1'b0, data_in, length, data_out, completed);
+    check(completed, "TAP data shift not completed");
+  endtask
+
+  task automatic idcode_expect(input string when);
+    logic [31:0] data;
+    tap_data(32'h0, 32, data);
+    check(data === IDCODE_VALUE, $sformatf("IDCODE %h %s", data, when));
+  endtask
+
+  // Returns {refused, fail, done, busy} and shifts in the request bit.
+  task automatic memory_test_access(input bit request, output logic [3:0] result);
+    logic [31:0] data;
+    tap_data({31'h0, request}, 4, data);
+    result = data[3:0];
+  endtask
+
+  int tap_reset_edges = 0;
+
+  always @(posedge tap_tck) begin
+    if (tap_trst_n !== 1'b1) begin
+      tap_reset_edges++;
+      if (checks_armed && tap_reset_edges >= 2 && tap_tdo !== 1'b0) begin
+        report_error("tap_tdo not 0 during TAP reset");
+      end
+    end else begin
+      tap_reset_edges = 0;
+    end
+  end
+
+  // RESETS
+  function automatic void core_reset_on();
+    stream_abort = 1'b1;
+    rst_n = 1'b0;
+    drop_expected_images();
+    pending_view = reset_view();
+    committed_view = reset_view();
+    register_volume_planes = 64;
+    previous_volume_end_cycle = -1;
+  endfunction
+
+  function automatic void core_reset_off();
+    rst_n = 1'b1;
+    stream_abort = 1'b0;
+  endfunction
+
+  function automatic void register_reset_on();
+    host_abort = 1'b1;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+  endfunction
+
+  function automatic void register_reset_off();
+    reg_rst_n = 1'b1;
+    host_abort = 1'b0;
+  endfunction
+
+  function automatic void tap_reset_on();
+    tap_resets++;
+    tap_trst_n = 1'b0;
+    tap_state = TEST_LOGIC_RESET;
+    tap_tms = 1'b1;
+  endfunction
+
+  // Every clock edge and bench action falls on a 0.1 ns grid; resets are asserted off it, so that no
+  // check samples a port in the same instant as the reset reaches it.
+  localparam real RESET_SKEW = 0.35;
+
+  task automatic assert_core_reset(input real length);
+    #(RESET_SKEW);
+    core_reset_on();
+    #(length);
+    core_reset_off();
+  endtask
+
+  task automatic assert_register_reset(input real length);
+    #(RESET_SKEW);
+    register_reset_on();
+    #0.001;
+    check(reg_ack === 1'b0, "reg_ack did not fall at once on register-port reset");
+    #(length - 0.001);
+    register_reset_off();
+  endtask
+
+  task automatic assert_tap_reset(input real length);
+    #(RESET_SKEW);
+    tap_reset_on();
+    #(length);
+    tap_trst_n = 1'b1;
+  endtask
+
+  // All three at once, each released after its own minimum length.
+  task automatic assert_all_resets();
+    #(RESET_SKEW);
+    core_reset_on();
+    register_reset_on();
+    tap_reset_on();
+    #(CORE_RESET_NS);
+    core_reset_off();
+    register_reset_off();
+    #(TAP_RESET_NS - CORE_RESET_NS);
+    tap_trst_n = 1'b1;
+  endtask
+
+  // Waits for the core reset to pass the register port's synchronizer.
+  task automatic settle_after_reset();
+    repeat (4) @(posedge reg_clk);
+    repeat (3) @(posedge tap_tck);
+  endtask
+
+  // VIEWS
+  function automatic view_t position_view(int origin_line, int origin_sample, int adv_line, int adv_sample);
+    view_t view;
+    view = reset_view();
+    view.origin_line = 12'(origin_line);
+    view.origin_sample = 12'(origin_sample);
+    view.adv_line = 12'(adv_line);
+    view.adv_sample = 12'(adv_sample);
+    return view;
+  endfunction
+
+  function automatic view_t random_view_settings(view_t view);
+    view.ramp_low = 8'($urandom_range(24));
+    view.ramp_slope = 8'($urandom_range(3, 1));
+    view.tint_red = 8'($urandom_range(255, 64));
+    view.tint_green = 8'($urandom_range(255, 64));
+    view.tint_blue = 8'($urandom_range(255, 64));
+    view.stop_level = 10'($urandom_range(1023, 900));
+    return view;
+  endfunction
+
+  function automatic view_t workload_view();
+    view_t view;
+    view = position_view(0, 8, 4, -3);
+    view.ramp_low = 8'd48;
+    view.ramp_slope = 8'd6;
+    view.tint_red = 8'd255;
+    view.tint_green = 8'd180;
+    view.tint_blue = 8'd120;
+    view.stop_level = 10'd960;
+    return view;
+  endfunction
+
+  // Renders one volume and waits for its image.
+  task automatic render_checked_volume(input int plane_count);
+    int target;
+    target = images_received + 1;
+    send_checked_volume(plane_count);
+    wait_images(target, 400_000.0);
+  endtask
+
+  task automatic print_plane_figures();
+    $display("FIGURE plane_cycles %0d", max_plane_cycles);
+    if (volume_gaps_measured > 0) begin
+      $display("FIGURE volume_gap_cycles %0d", max_volume_gap_cycles);
+    end
+    check(max_plane_cycles <= PLANE_CYCLES_LIMIT, $sformatf("plane_cycles %0d over %0d", max_plane_cycles, PLANE_CYCLES_LIMIT));
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    longint start_cycle;
+    configure(workload_view(), 4);
+    measure_planes = 1'b1;
+    make_structure_volume(0, 4);
+    start_cycle = core_cycle;
+    send_checked_volume(4);
+    $display("workload volume 0: %0d of %0d rays stopped", model_stopped_rays, IMAGE_SIZE);
+    make_structure_volume(1, 4);
+    send_checked_volume(4);
+    $display("workload volume 1: %0d of %0d rays stopped", model_stopped_rays, IMAGE_SIZE);
+    wait_images(2, 600_000.0);
+    print_plane_figures();
+    $display("FIGURE cycles %0d", image_last_pixel_cycle - start_cycle);
+  endtask
+
+  // TEST: POWER VIRUS
+  task automatic test_virus();
+    view_t view;
+    real start_time;
+    view = position_view(0, 0, 9, 9);
+    view.ramp_low = 8'd0;
+    view.ramp_slope = 8'd1;
+    view.stop_level = 10'd1023;
+    configure(view, 4);
+    measure_planes = 1'b1;
+    make_random_volume(4);
+    send_checked_volume(4);
+    start_time = plane_start_time[2];
+    wait_images(1, 400_000.0);
+    print_plane_figures();
+    $display("FIGURE virus_start_ns %0.0f", start_time);
+    $display("FIGURE virus_end_ns %0.0f", image_first_pixel_time);
+    check(model_stopped_rays == 0, "testbench: a virus ray reached the stop level");
+  endtask
+
+  // TEST: VIEWS AT THE LIMIT
+  task automatic test_views();
+    view_t view;
+    int origin_line [4] = '{0, 0, 640, 320};
+    int origin_sample [4] = '{0, 16, 0, 800};
+    int adv_line [4] = '{9, -9, 9, -9};
+    int adv_sample [4] = '{9, -9, -9, 9};
+    int target;
+    target = 0;
+    for (int index = 0; index < 4; index++) begin
+      view = random_view_settings(position_view(origin_line[index], origin_sample[index], adv_line[index], adv_sample[index]));
+      configure(view, 4);
+      make_random_volume(4);
+      measure_planes = 1'b1;
+      send_checked_volume(4);
+      target++;
+    end
+
+    // rotated view far beyond the limit, so the window and the clamp cut samples
+    view = random_view_settings(position_view(-40, 600, 43, -150));
+    view.col_line = 12'd6;
+    view.col_sample = 12'd3;
+    view.row_line = -12'sd2;
+    view.row_sample = 12'd17;
+    configure(view, 2);
+    make_random_volume(2);
+    measure_planes = 1'b0;
+    send_checked_volume(2);
+    target++;
+    wait_images(target, 600_000.0);
+    print_plane_figures();
+  endtask
+
+  // TEST: GAPS AT PLANE STARTS
+  // Each plane holds its last word back one cycle more than the plane before, so that plane starts
+  // fall at every distance from the previous plane's end. The reference is the plane's second word,
+  // since the first can enter the write queue before the plane's half is free.
+  task automatic test_plane_gaps();
+    view_t view;
+    longint render_cycles;
+    view = position_view(32, 16, 0, 0);
+    view.ramp_low = 8'd100;
+    view.ramp_slope = 8'd1;
+    view.stop_level = 10'd1023;
+    configure(view, 4);
+    make_random_volume(4);
+    send_checked_volume(4);
+    render_cycles = plane_start_cycle[3] - plane_start_cycle[2];
+    $display("plane period %0d cycles", render_cycles);
+    register_write(REGISTER_VOLUME_PLANES, 32'(BENCH_PLANES));
+    make_random_volume(BENCH_PLANES);
+    for (int plane = 0; plane < BENCH_PLANES; plane++) begin
+      plane_pace[plane] = int'(render_cycles) - 12 + plane;
+    end
+    send_checked_volume(BENCH_PLANES);
+    wait_images(2, 1_000_000.0);
+  endtask
+
+  // TEST: BACK-PRESSURE
+  task automatic test_backpressure();
+    view_t view;
+    plane_throttle_percent = $urandom_range(60, 15);
+    plane_gap_max = 400;
+    pixel_throttle_percent = $urandom_range(60, 20);
+    $display("beamformer idle %0d%%, sink idle %0d%%", plane_throttle_percent, pixel_throttle_percent);
+    view = random_view_settings(position_view($urandom_range(200), $urandom_range(200), $urandom_range(18) - 9, $urandom_range(18) - 9));
+    configure(view, 3);
+    make_random_volume(3);
+    send_checked_volume(3);
+    register_write(REGISTER_VOLUME_PLANES, 32'd2);
+    make_structure_volume(seed, 2);
+    send_checked_volume(2);
+    wait_images(2, 1_200_000.0);
+  endtask
+
+  // TEST: REGISTER PORT
+  task automatic test_registers();
+    logic [31:0] data;
+    view_t view_a;
+    view_t view_b;
+    view_t view_c;
+    logic [7:0] readable [14] = '{8'h00, 8'h01, 8'h02, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19, 8'h1A};
+
+    // reset values
+    for (int index = 0; index < 14; index++) begin
+      register_expect(readable[index], (readable[index] == REGISTER_STATUS) ? 32'h0 : mirror_value(readable[index]));
+    end
+    register_expect(REGISTER_STOP_LEVEL, 32'd1020);
+    register_expect(REGISTER_VOLUME_PLANES, 32'd64);
+    register_expect(REGISTER_RAMP, 32'h0000_0400);
+    register_expect(REGISTER_TINT, 32'h00FF_FFFF);
+    register_expect(8'h03, 32'h0);
+    register_expect(8'h1C, 32'h0);
+    register_expect(8'hFF, 32'h0);
+
+    // writes and sign extension
+    register_write(8'h03, 32'hFFFF_FFFF);
+    register_expect(8'h03, 32'h0);
+    register_write(REGISTER_ID, 32'h1234_5678);
+    register_expect(REGISTER_ID, IDENTIFICATION);
+    register_write(REGISTER_ORIGIN_LINE, 32'h0000_0FFF);
+    register_expect(REGISTER_ORIGIN_LINE, 32'hFFFF_FFFF);
+    register_write(REGISTER_ORIGIN_SAMPLE, 32'h0000_07FF);
+    register_expect(REGISTER_ORIGIN_SAMPLE, 32'h0000_07FF);
+    register_write(REGISTER_ADV_SAMPLE, 32'hFFFF_F800);
+    register_expect(REGISTER_ADV_SAMPLE, 32'hFFFF_F800);
+    register_write(REGISTER_STOP_LEVEL, 32'h0000_0155);
+    register_expect(REGISTER_STOP_LEVEL, 32'h0000_0155);
+    register_write(REGISTER_TINT, 32'h00A5_5A3C);
+    register_expect(REGISTER_TINT, 32'h00A5_5A3C);
+    register_expect(REGISTER_VIEW_COMMIT, 32'h0);
+    register_write(REGISTER_STATUS, 32'hFFFF_FFFF);
+    status_expect(4'b0000, "after a write of ones");
+
+    // view A for volume 1, committed before it
+    view_a = random_view_settings(position_view(48, 32, 5, -4));
+    configure(view_a, 2);
+    register_expect(REGISTER_VOLUME_PLANES, 32'd2);
+    make_random_volume(2);
+    plane_throttle_percent = 70;
+    view_b = random_view_settings(position_view(16, 96, -7, 6));
+    view_c = random_view_settings(position_view(100, 100, 2, 2));
+
+    // view B committed and view C left pending while volume 1 streams
+    start_volume(2);
+    wait (volumes_started > 0);
+    status_expect(4'b0010, "while a volume streams");
+    write_view(view_b);
+    register_write(REGISTER_VOLUME_PLANES, 32'd3);
+    register_write(REGISTER_VIEW_COMMIT, 32'h0);
+    write_view(view_c);
+    finish_checked_volume();
+    plane_throttle_percent = 0;
+    wait (image_open);
+    status_expect(4'b0110, "while draining");
+    wait_images(1, 300_000.0);
+    status_expect(4'b0000, "after the last pixel");
+
+    // volume 2 takes view B and three planes
+    for (int index = 3; index < 11; index++) begin
+      register_expect(readable[index], mirror_value(readable[index]));
+    end
+    make_random_volume(3);
+    render_checked_volume(3);
+    check(active_view.origin_sample == view_b.origin_sample && active_view.tint_blue == view_b.tint_blue, "testbench: volume 2 did not take view B");
+
+    // VOLUME_PLANES of 0 acts as 1, with view C committed now
+    register_write(REGISTER_VOLUME_PLANES, 32'd0);
+    register_write(REGISTER_VIEW_COMMIT, 32'h1);
+    make_random_volume(1);
+    render_checked_volume(1);
+  endtask
+
+  // TEST: FRAMING
+  task automatic framing_error_expect(input string when);
+    status_expect(4'b0001, when);
+    register_write(REGISTER_STATUS, 32'h0000_0000);
+    status_expect(4'b0001, {when, ", after a write of 0"});
+    register_write(REGISTER_STATUS, 32'h0000_0001);
+    status_expect(4'b0000, {when, ", after a write of 1"});
+  endtask
+
+  task automatic test_framing();
+    bit completed;
+    view_t view;
+    view = random_view_settings(position_view(24, 40, 3, 5));
+    configure(view, 2);
+
+    // words before any plane_first are discarded
+    make_random_volume(2);
+    send_plane(1, 1'b0, 99, 100, completed);
+    stream_idle();
+    render_checked_volume(2);
+    status_expect(4'b0000, "after a clean volume");
+
+    // early plane_last, late plane_last, and a volume without plane_first
+    send_plane(0, 1'b1, 500, 501, completed);
+    send_plane(1, 1'b0, 1023, 1024, completed);
+    stream_idle();
+    framing_error_expect("after an early plane_last");
+    send_plane(0, 1'b1, 1100, 1101, completed);
+    send_plane(1, 1'b0, 1023, 1024, completed);
+    stream_idle();
+    framing_error_expect("after a late plane_last");
+    make_random_volume(2);
+    render_checked_volume(2);
+    status_expect(4'b0000, "after the volume that follows framing errors");
+    send_plane(0, 1'b0, 1023, 1024, completed);
+    send_plane(1, 1'b0, 1023, 1024, completed);
+    stream_idle();
+    framing_error_expect("after a volume without plane_first");
+    make_random_volume(2);
+    render_checked_volume(2);
+
+    // plane_first in mid-plane and at a plane boundary of a volume
+    send_plane(0, 1'b1, 1023, 1024, completed);
+    send_plane(1, 1'b0, 1023, 300, completed);
+    make_random_volume(2);
+    render_checked_volume(2);
+    framing_error_expect("after plane_first in mid-plane");
+    send_plane(0, 1'b1, 1023, 1024, completed);
+    make_random_volume(2);
+    render_checked_volume(2);
+    framing_error_expect("after plane_first at a plane boundary");
+
+    // core reset in mid-plane
+    start_plane(0, 1'b1, 1023, 1024);
+    repeat (500) @(posedge clk);
+    assert_core_reset(CORE_RESET_NS);
+    finish_stream(completed);
+    stream_idle();
+    check(!completed, "plane completed across a core reset");
+    status_expect(4'b0000, "after a core reset");
+    configure(view, 2);
+    send_plane(1, 1'b0, 1023, 1024, completed);
+    stream_idle();
+    make_random_volume(2);
+    render_checked_volume(2);
+  endtask
+
+  // TEST: TAP AND MEMORY TEST
+  real last_busy_time = 0.0;
+
+  // The request crosses two clock domains, so the first polls may still show the previous result.
+  task automatic memory_test_request(output logic [3:0] result);
+    logic [3:0] previous;
+    memory_test_access(1'b1, previous);
+    for (int polls = 0; polls < 6; polls++) begin
+      memory_test_access(1'b0, result);
+      if (result === 4'b0001 || (result === 4'b1000 && previous !== 4'b1000)) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic memory_test_finish(input string when);
+    logic [3:0] result;
+    result = 4'b0001;
+    for (int polls = 0; polls < 400 && result === 4'b0001; polls++) begin
+      last_busy_time = $realtime;
+      memory_test_access(1'b0, result);
+    end
+    check(result === 4'b0010, $sformatf("memory test %s ends with %b, expected done", when, result));
+  endtask
+
+  task automatic test_tap();
+    logic [31:0] data;
+    logic [3:0] result;
+    view_t view;
+    int started;
+    int target;
+
+    // IDCODE after reset, BYPASS for other codes
+    tap_reset_by_tms();
+    idcode_expect("after TAP reset");
+    tap_instruction(INSTRUCTION_BYPASS);
+    tap_data(32'h0000_00B5, 9, data);
+    check(data[8:0] === 9'h16A, $sformatf("BYPASS gave %h", data[8:0]));
+    tap_instruction(4'h3);
+    tap_data(32'h0000_0001, 2, data);
+    check(data[1:0] === 2'b10, $sformatf("code 3 is not BYPASS: %b", data[1:0]));
+    tap_instruction(INSTRUCTION_IDCODE);
+    idcode_expect("selected by instruction");
+
+    // memory test while idle, with a volume waiting at the stream
+    view = random_view_settings(position_view(8, 8, -6, 7));
+    configure(view, 2);
+    tap_instruction(INSTRUCTION_MBIST);
+    memory_test_access(1'b0, result);
+    check(result === 4'b0000, $sformatf("memory-test register %b before any request", result));
+    memory_test_request(result);
+    check(result === 4'b0001, $sformatf("memory test while idle gives %b, expected busy", result));
+    register_read(REGISTER_STATUS, data);
+    check(data === 32'h8, $sformatf("STATUS %h while the memory test runs", data));
+    make_random_volume(2);
+    target = images_received + 1;
+    start_volume(2);
+    memory_test_finish("while idle");
+    finish_checked_volume();
+    check(plane_start_time[0] > last_busy_time - 400.0, "plane word accepted while the memory test was busy");
+    wait_images(target, 300_000.0);
+    status_expect(4'b0000, "after the memory test and a volume");
+
+    // request in mid-volume is refused and the image is unharmed
+    make_random_volume(2);
+    target = images_received + 1;
+    started = volumes_started;
+    start_volume(2);
+    wait_volume_start(started, 300);
+    memory_test_request(result);
+    check(result === 4'b1000, $sformatf("memory test in mid-volume gives %b, expected refused", result));
+    finish_checked_volume();
+    wait_images(target, 300_000.0);
+
+    // a TAP reset leaves a running memory test alone
+    memory_test_request(result);
+    check(result === 4'b0001, $sformatf("second memory test gives %b, expected busy", result));
+    assert_tap_reset(TAP_RESET_NS);
+    tap_reset_by_tms();
+    idcode_expect("after TAP reset during a memory test");
+    tap_instruction(INSTRUCTION_MBIST);
+    memory_test_finish("across a TAP reset");
+    make_random_volume(2);
+    render_checked_volume(2);
+  endtask
+
+  // TEST: RESETS IN TRAFFIC
+  task automatic wait_volume_start(input int started, input int cycles);
+    while (volumes_started == started) begin
+      @(posedge clk);
+    end
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic test_resets();
+    view_t view;
+    logic [31:0] data;
+    logic [3:0] result;
+    bit completed;
+    int started;
+    int target;
+    real release_time;
+
+    view = random_view_settings(position_view(16, 24, 5, -6));
+    configure(view, 2);
+    tap_reset_by_tms();
+    tap_instruction(INSTRUCTION_BYPASS);
+
+    // core reset while a plane streams; the TAP keeps its instruction
+    make_random_volume(2);
+    started = volumes_started;
+    start_volume(2);
+    wait_volume_start(started, 400);
+    assert_core_reset(CORE_RESET_NS);
+    finish_stream(completed);
+    stream_idle();
+    check(!completed, "volume completed across a core reset");
+    register_expect(REGISTER_VOLUME_PLANES, 32'd64);
+    tap_data(32'h1, 2, data);
+    check(data[1:0] === 2'b10, "core reset changed the TAP instruction");
+    configure(view, 2);
+    render_checked_volume(2);
+
+    // core reset while the last plane renders
+    make_random_volume(2);
+    send_checked_volume(2);
+    target = images_received;
+    repeat (600) @(posedge clk);
+    assert_core_reset(CORE_RESET_NS);
+    configure(view, 2);
+    render_checked_volume(2);
+    check(images_received == target + 1, "image of a volume reset while rendering");
+
+    // core reset while draining, then a register access in the first cycle after it
+    make_random_volume(2);
+    send_checked_volume(2);
+    wait (image_open && image_beat > 1000);
+    assert_core_reset(CORE_RESET_NS);
+    register_expect(REGISTER_VOLUME_PLANES, 32'd64);
+    configure(view, 2);
+    render_checked_volume(2);
+
+    // a register write started during a core reset waits for its end
+    #(RESET_SKEW);
+    core_reset_on();
+    #20.0;
+    start_register_access(1'b1, REGISTER_VOLUME_PLANES, 32'd3);
+    #(6.0 * CORE_RESET_NS);
+    core_reset_off();
+    release_time = $realtime;
+    finish_register_access(data, completed);
+    check(completed && register_reply_time > release_time, "register write finished during a core reset");
+    register_expect(REGISTER_VOLUME_PLANES, 32'd3);
+
+    // words offered from the first cycle after a core reset, without plane_first
+    assert_core_reset(CORE_RESET_NS);
+    make_random_volume(2);
+    start_plane(1, 1'b0, 1023, 1024);
+    configure(view, 2);
+    finish_stream(completed);
+    stream_idle();
+    render_checked_volume(2);
+
+    // register-port reset during an access, while a volume renders
+    make_random_volume(2);
+    target = images_received + 1;
+    start_volume(2);
+    start_register_access(1'b1, REGISTER_ORIGIN_LINE, 32'h0000_0123);
+    repeat (3) @(posedge reg_clk);
+    #7.0;
+    assert_register_reset(REGISTER_RESET_NS);
+    finish_register_access(data, completed);
+    register_read(REGISTER_ORIGIN_LINE, data);
+    check(data === 32'h0000_0123 || data === mirror_value(REGISTER_ORIGIN_LINE), $sformatf("ORIGIN_LINE %h after a register-port reset", data));
+    register_write(REGISTER_ORIGIN_LINE, 32'h0000_0123);
+    register_expect(REGISTER_ORIGIN_LINE, 32'h0000_0123);
+    register_expect(REGISTER_VOLUME_PLANES, 32'd2);
+    finish_checked_volume();
+    wait_images(target, 300_000.0);
+
+    // access in the first register-port cycle after its reset
+    assert_register_reset(REGISTER_RESET_NS);
+    register_expect(REGISTER_ID, IDENTIFICATION);
+
+    // TAP reset during a data shift, while a volume renders
+    make_random_volume(2);
+    target = images_received + 1;
+    start_volume(2);
+    start_tap_shift(1'b0, 32'h0, 32);
+    repeat (6) @(posedge tap_tck);
+    #31.0;
+    assert_tap_reset(TAP_RESET_NS);
+    finish_tap_shift(data, completed);
+    tap_reset_by_tms();
+    idcode_expect("after a TAP reset during a shift");
+    register_expect(REGISTER_VOLUME_PLANES, 32'd2);
+    finish_checked_volume();
+    wait_images(target, 300_000.0);
+
+    // core reset during a memory test stops it
+    tap_instruction(INSTRUCTION_MBIST);
+    memory_test_request(result);
+    check(result === 4'b0001, $sformatf("memory test gives %b, expected busy", result));
+    assert_core_reset(CORE_RESET_NS);
+    settle_after_reset();
+    memory_test_access(1'b0, result);
+    check(result[0] === 1'b0, "memory test still busy after a core reset");
+    status_expect(4'b0000, "after a core reset during a memory test");
+
+    // every reset at its minimum length, together, in traffic
+    configure(view, 2);
+    make_random_volume(2);
+    started = volumes_started;
+    start_volume(2);
+    wait_volume_start(started, 700);
+    assert_all_resets();
+    finish_stream(completed);
+    stream_idle();
+    tap_reset_by_tms();
+    idcode_expect("after all resets together");
+    register_expect(REGISTER_ID, IDENTIFICATION);
+    configure(view, 2);
+    make_random_volume(2);
+    render_checked_volume(2);
+  endtask
+
+  // TEST: RESETS ACROSS A REGISTER HANDSHAKE
+  // Each point starts one access and asserts a reset a little later, stepping through a whole transfer.
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit completed;
+    bit write;
+    real offset;
+    real reset_time;
+    real acknowledge_time;
+    view_t view;
+
+    // core reset
+    for (int point = 0; point < 56; point++) begin
+      offset = 3.0 + 10.3 * point;
+      write = (point % 2 == 0);
+      old_value = 32'(5 + point % 7);
+      new_value = 32'(40 + point % 11);
+      register_write(REGISTER_VOLUME_PLANES, old_value);
+      reset_time = 0.0;
+      acknowledge_time = 0.0;
+      start_register_access(write, REGISTER_VOLUME_PLANES, new_value);
+      @(posedge reg_clk);
+      #(offset);
+      reset_time = $realtime;
+      assert_core_reset(CORE_RESET_NS);
+      finish_register_access(data, completed);
+      acknowledge_time = register_reply_time;
+      check(completed, $sformatf("access at core-reset offset %0.1f ns not completed", offset));
+      if (!write) begin
+        check(data === old_value || (data === 32'd64 && acknowledge_time > reset_time), $sformatf("read at core-reset offset %0.1f ns gave %h", offset, data));
+      end
+      register_read(REGISTER_VOLUME_PLANES, data);
+      if (write) begin
+        check(data === 32'd64 || (data === new_value && acknowledge_time > reset_time), $sformatf("write at core-reset offset %0.1f ns left %h", offset, data));
+      end else begin
+        check(data === 32'd64, $sformatf("register %h after core reset at offset %0.1f ns", data, offset));
+      end
+    end
+
+    // register-port reset
+    register_write(REGISTER_VOLUME_PLANES, 32'd2);
+    register_write(REGISTER_STOP_LEVEL, 32'd1000);
+    for (int point = 0; point < 44; point++) begin
+      offset = 1.0 + 13.7 * point;
+      write = (point % 2 == 0);
+      old_value = mirror_value(REGISTER_ORIGIN_SAMPLE);
+      new_value = 32'(point * 37 + 11);
+      start_register_access(write, REGISTER_ORIGIN_SAMPLE, new_value);
+      @(posedge reg_clk);
+      #(offset);
+      assert_register_reset(REGISTER_RESET_NS);
+      finish_register_access(data, completed);
+      if (completed && !write) begin
+        check(data === old_value, $sformatf("read at register-reset offset %0.1f ns gave %h", offset, data));
+      end
+      register_read(REGISTER_ORIGIN_SAMPLE, data);
+      if (write) begin
+        check(data === old_value || data === new_value, $sformatf("write at register-reset offset %0.1f ns left %h", offset, data));
+        register_write(REGISTER_ORIGIN_SAMPLE, new_value);
+      end else begin
+        check(data === old_value, $sformatf("read at register-reset offset %0.1f ns changed the register to %h", offset, data));
+      end
+      register_expect(REGISTER_VOLUME_PLANES, 32'd2);
+      register_expect(REGISTER_STOP_LEVEL, 32'd1000);
+      register_expect(REGISTER_ID, IDENTIFICATION);
+    end
+
+    // all resets at minimum length, then normal work
+    assert_all_resets();
+    tap_reset_by_tms();
+    idcode_expect("after the sweep");
+    for (int index = 0; index < 12; index++) begin
+      register_expect(8'h10 + 8'(index), mirror_value(8'h10 + 8'(index)));
+    end
+    view = random_view_settings(position_view(0, 0, 9, -9));
+    configure(view, 2);
+    make_random_volume(2);
+    render_checked_volume(2);
+  endtask
+
+  // WATCHDOG
+  task automatic run_watchdog();
+    #(watchdog_ns);
+    $display("ERROR at %0.1f ns: watchdog, test %s did not finish", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // MAIN
+  bit settings_ready = 1'b0;
+
+  initial begin
+    wait (settings_ready);
+    run_core_clock();
+  end
+
+  initial begin
+    wait (settings_ready);
+    run_register_clock();
+  end
+
+  initial begin
+    wait (settings_ready);
+    run_test_clock();
+  end
+
+  initial begin
+    wait (settings_ready);
+    run_watchdog();
+  end
+
+  initial begin
+    int test_number;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_drive_delay = 0.2 * core_period;
+    void'($urandom(seed));
+
+    // clock phases differ from run to run, none at a common edge
+    test_number = seed;
+    for (int index = 0; index < test_name.len(); index++) begin
+      test_number = test_number * 31 + int'(test_name[index]);
+    end
+    test_number = (test_number < 0) ? -test_number : test_number;
+    core_phase = 1.3 + 0.7 * (test_number % 7);
+    register_phase = 3.1 + 2.3 * (test_number % 11);
+    test_phase = 11.9 + 6.7 * (test_number % 13);
+    case (test_name)
+      "workload": watchdog_ns = 1_000_000.0;
+      "virus": watchdog_ns = 500_000.0;
+      "views": watchdog_ns = 1_500_000.0;
+      "backpressure": watchdog_ns = 1_500_000.0;
+      "plane_gaps": watchdog_ns = 2_000_000.0;
+      "registers": watchdog_ns = 1_000_000.0;
+      "framing": watchdog_ns = 1_500_000.0;
+      "tap": watchdog_ns = 2_000_000.0;
+      "resets": watchdog_ns = 2_000_000.0;
+      "reset_sweep": watchdog_ns = 1_000_000.0;
+      default: watchdog_ns = 100_000.0;
+    endcase
+    $display("test %s, seed %0d, core period %0.2f ns, phases %0.1f %0.1f %0.1f ns", test_name, seed, core_period, core_phase, register_phase, test_phase);
+
+    pending_view = reset_view();
+    committed_view = reset_view();
+    active_view = reset_view();
+    for (int plane = 0; plane < BENCH_PLANES; plane++) begin
+      plane_pace[plane] = 0;
+    end
+    settings_ready = 1'b1;
+
+    // power-up reset, every reset at its minimum length
+    #1.0;
+    checks_armed = 1'b1;
+    assert_all_resets();
+    settle_after_reset();
+
+    case (test_name)
+      "workload": test_workload();
+      "virus": test_virus();
+      "views": test_views();
+      "backpressure": test_backpressure();
+      "plane_gaps": test_plane_gaps();
+      "registers": test_registers();
+      "framing": test_framing();
+      "tap": test_tap();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    // nothing left over
+    repeat (200) @(posedge clk);
+    check(!image_open, "image still open at the end");
+    check(expected_checked == expected_written, $sformatf("%0d images never came", expected_written - expected_checked));
+    $display("test %s: %0d images, %0d core cycles, %0.0f ns", test_name, images_received, core_cycle, $realtime);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
