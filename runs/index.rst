@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow from committed files, named by the stage it reached.
+Slack is at the slow corner with 5% derates and 0.3 ns setup uncertainty, read by the flow's own report of that stage.
+Hold before the clock tree is read with ideal clocks and is not repaired yet.
+Overflow and DRC count are empty until global and detailed routing have run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - samples-1, -2, -3
+     - compositor
+     - e89c1ce
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13,150, 18,254 and 23,414 cells
+     - :doc:`trial_synthesis`
+   * - compositor-place-1
+     - compositor
+     - e89c1ce
+     - detailed placement
+     - +0.430
+     - 0
+     - -0.681
+     - 
+     - 
+     - 927,987 um2 cells and macros, 57.1% of the core
+     - :doc:`compositor_place`
+   * - compositor-cts-1
+     - compositor
+     - e89c1ce
+     - clock tree, hold repaired
+     - +0.341
+     - 0
+     - +0.100
+     - 
+     - 
+     - 507 hold buffers
+     - :doc:`compositor_place`
+   * - top-place-1
+     - lourmarin_vr
+     - e0dda4b
+     - detailed placement
+     - +0.163
+     - 0
+     - -0.056
+     - 
+     - 
+     - 7,762,215 um2 cells and macros, 62.5% of the core
+     - :doc:`top_place`
