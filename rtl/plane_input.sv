@@ -85,6 +85,8 @@ module plane_input (
   logic [5:0]        words_in_flight;
   logic              room;
   logic              half_open;
+  logic              plane_end_near;
+  logic              next_half_free;
   logic              end_near;
   logic              ready_next;
 
@@ -241,12 +243,14 @@ module plane_input (
 
   // READY
   // plane_ready is a register, so it assumes that a word is taken on every edge where it was 1.
-  // Near the last word of a volume it falls early to avoid taking a word of the next volume.
+  // Near the last word of a plane it falls early when the next plane's half is not free, and near
+  // the last word of a volume always, so that no word of the next plane or volume is taken early.
   assign words_in_flight = {1'b0, queue_count} + {5'd0, port_valid} + {5'd0, plane_ready};
   assign room            = (words_in_flight <= 6'd15);
   assign half_open       = (half_state[fill_half] == HALF_FREE) || (half_state[fill_half] == HALF_FILLING);
-  assign end_near        = (frame_state == FRAME_IN_VOLUME) && (plane_count == last_plane) &&
-                           ((port_valid && (word_count == LAST_WORD)) || (plane_ready && ((word_count + {9'd0, port_valid}) >= LAST_WORD)));
+  assign plane_end_near  = (port_valid && (word_count == LAST_WORD)) || (plane_ready && ((word_count + {9'd0, port_valid}) >= LAST_WORD));
+  assign next_half_free  = (half_state[!fill_half] == HALF_FREE);
+  assign end_near        = (frame_state == FRAME_IN_VOLUME) && plane_end_near && ((plane_count == last_plane) || !next_half_free);
   assign ready_next      = startup[1] && room && half_open && !end_near && !hold_ready && !volume_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
