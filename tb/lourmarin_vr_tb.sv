@@ -289,6 +289,7 @@ module lourmarin_vr_tb;
   longint word_cycle = 0;
   real word_time = 0.0;
   longint plane_start_cycle [BENCH_PLANES];
+  longint plane_end_cycle [BENCH_PLANES];
   real plane_start_time [BENCH_PLANES];
   longint max_plane_cycles = 0;
   longint max_volume_gap_cycles = 0;
@@ -380,6 +381,12 @@ module lourmarin_vr_tb;
       drive_plane(plane, plane == 0, PLANE_WORDS - 1, PLANE_WORDS, plane_completed);
       if (!plane_completed) begin
         return;
+      end
+      plane_end_cycle[plane] = word_cycle;
+
+      // A half is free only when its plane is done, and a plane takes at least 2,048 steps once full.
+      if (plane >= 2 && plane_start_cycle[plane] < plane_end_cycle[plane - 2] + 2048) begin
+        report_error($sformatf("plane %0d started %0d cycles after the last word of plane %0d, before its half can be free", plane, plane_start_cycle[plane] - plane_end_cycle[plane - 2], plane - 2));
       end
       if (measure_planes) begin
         if (plane == 0 && previous_volume_end_cycle >= 0) begin
@@ -1023,9 +1030,9 @@ module lourmarin_vr_tb;
     tap_tms = 1'b1;
   endfunction
 
-  // Every clock edge and bench action falls on a 0.1 ns grid; resets are asserted off it, so that no
-  // check samples a port in the same instant as the reset reaches it.
-  localparam real RESET_SKEW = 0.35;
+  // Clock edges and bench actions fall on a grid of 5 ps or coarser. Resets are asserted 13 ps off it,
+  // so that no check samples a port in the same instant as the reset reaches it.
+  localparam real RESET_SKEW = 0.013;
 
   task automatic assert_core_reset(input real length);
     #(RESET_SKEW);
@@ -1390,12 +1397,17 @@ module lourmarin_vr_tb;
     end
   endtask
 
+  // A poll that shows busy was captured after its start, so the test was running at that start.
   task automatic memory_test_finish(input string when);
     logic [3:0] result;
+    real poll_time;
     result = 4'b0001;
     for (int polls = 0; polls < 400 && result === 4'b0001; polls++) begin
-      last_busy_time = $realtime;
+      poll_time = $realtime;
       memory_test_access(1'b0, result);
+      if (result === 4'b0001) begin
+        last_busy_time = poll_time;
+      end
     end
     check(result === 4'b0010, $sformatf("memory test %s ends with %b, expected done", when, result));
   endtask
@@ -1434,7 +1446,7 @@ module lourmarin_vr_tb;
     start_volume(2);
     memory_test_finish("while idle");
     finish_checked_volume();
-    check(plane_start_time[0] > last_busy_time - 400.0, "plane word accepted while the memory test was busy");
+    check(plane_start_time[0] > last_busy_time, "plane word accepted while the memory test was busy");
     wait_images(target, 300_000.0);
     status_expect(4'b0000, "after the memory test and a volume");
 
@@ -1626,7 +1638,7 @@ module lourmarin_vr_tb;
       start_register_access(write, REGISTER_VOLUME_PLANES, new_value);
       @(posedge reg_clk);
       #(offset);
-      reset_time = $realtime;
+      reset_time = $realtime + RESET_SKEW;
       assert_core_reset(CORE_RESET_NS);
       finish_register_access(data, completed);
       acknowledge_time = register_reply_time;
