@@ -14,8 +14,18 @@
     "rtl/compositor.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 10, "target_ns": 10}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "lourmarin_vr_tb",
     "files": [
@@ -39,14 +49,39 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=virus"],
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=views",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=plane_gaps",
+      "+test=registers",
+      "+test=framing",
+      "+test=tap",
+      "+test=resets",
+      "+test=reset_sweep"
+    ],
     "instance": "dut.u_compositor_0"
   },
   "spec": "doc/plan.rst",
   "model": "model/render_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/compositor/setup.tcl", "sdc": ["constraints/compositor.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/compositor/setup.tcl",
+    "sdc": [
+      "constraints/compositor.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -30,7 +30,7 @@ build/lourmarin_vr/synth.sum: $(top_views) FORCE
 build/lourmarin_vr/1_synth.v: build/lourmarin_vr/synth.sum
 	mkdir -p $(@D)/synth
 	SYNTH_TOP=lourmarin_vr SYNTH_FILES="$(call json_list,lourmarin_vr,files)" SYNTH_SDC=constraints/lourmarin_vr.sdc \
-	SYNTH_MACROS="$(call json_list,lourmarin_vr,macros)" SYNTH_PARTITIONS="$(top_partitions)" SYNTH_PARTITION_VIEWS=$(view_dir) \
+	SYNTH_MACROS="$(filter-out $(top_partitions),$(call json_list,lourmarin_vr,macros))" SYNTH_PARTITIONS="$(top_partitions)" SYNTH_PARTITION_VIEWS=$(view_dir) \
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/synth/stages SYNTH_REPORTS=$(@D)/synth MODE=func \
 	$(SYNTH_TOP_RUN) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	grep -h "FLOW-040" $(@D)/logs/1_synth.log
