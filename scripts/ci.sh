@@ -56,7 +56,7 @@ step "floorplan check rejects an unmirrored ray bank" \
 step "partition early sign-off" make early-compositor
 
 # TOP
-step "top synthesis" make synth-lourmarin_vr
+step "partition views and top synthesis" make views-compositor synth-lourmarin_vr
 step "top early sign-off" \
     signoff run signoff/lourmarin_vr.toml --early build/lourmarin_vr/1_synth.v --out build/ci/top_early
 
