@@ -109,3 +109,5 @@ check-fault-%: build/%/fault/3_place.def
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+-include scripts/checks.mk

@@ -1,0 +1,122 @@
+# PROJECT CHECKS
+# Scan shift, four-state reset, flat timing of the hierarchy and the outline targets, on the
+# layouts that CHECK_LAYOUT names. "final" takes the routed layouts and the parasitics that
+# sign-off extracted, "placed" the placed layouts with wires estimated from the placement.
+# Every input can also be set on its own.
+
+CHECK_LAYOUT ?= final
+CHECK_DIR    := build/checks
+
+ifeq ($(CHECK_LAYOUT),placed)
+CHECK_PARTITION_NETLIST ?= build/compositor/4_cts.v
+CHECK_PARTITION_DEF     ?= build/compositor/4_cts.def
+CHECK_PARTITION_ODB     ?= build/compositor/4_cts.odb
+CHECK_TOP_NETLIST       ?= build/lourmarin_vr/3_place.v
+CHECK_TOP_DEF           ?= build/lourmarin_vr/3_place.def
+CHECK_TOP_ODB           ?= build/lourmarin_vr/3_place.odb
+CHECK_CLOCKS            ?= ideal
+else
+CHECK_PARTITION_NETLIST ?= build/compositor/final.v
+CHECK_PARTITION_DEF     ?= build/compositor/final.def
+CHECK_PARTITION_ODB     ?= build/compositor/final.odb
+CHECK_TOP_NETLIST       ?= build/lourmarin_vr/final.v
+CHECK_TOP_DEF           ?= build/lourmarin_vr/final.def
+CHECK_TOP_ODB           ?= build/lourmarin_vr/final.odb
+CHECK_PARTITION_SIGNOFF ?= build/signoff_compositor
+CHECK_TOP_SIGNOFF       ?= build/signoff_top
+CHECK_PARTITION_SPEF_slow ?= $(CHECK_PARTITION_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CHECK_PARTITION_SPEF_fast ?= $(CHECK_PARTITION_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+CHECK_TOP_SPEF_slow       ?= $(CHECK_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CHECK_TOP_SPEF_fast       ?= $(CHECK_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+CHECK_CLOCKS            ?= propagated
+endif
+CHECK_PARTITION_LEF ?= build/compositor_views/compositor.lef
+CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
+
+.PHONY: checks check-faults
+checks: check-scan check-xcheck check-flat-timing check-outline
+check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault
+
+# SCAN SHIFT
+.PHONY: check-scan check-scan-partition check-scan-top
+check-scan: check-scan-partition check-scan-top
+
+check-scan-partition:
+	tools/scan_shift.sh compositor $(CHECK_PARTITION_NETLIST) $(CHECK_DIR)/scan_compositor
+
+check-scan-top:
+	tools/scan_shift.sh lourmarin_vr $(CHECK_TOP_NETLIST) $(CHECK_DIR)/scan_lourmarin_vr $(CHECK_PARTITION_NETLIST)
+
+# FOUR-STATE RESET CHECK
+.PHONY: check-xcheck check-xcheck-rtl check-xcheck-netlist
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+
+check-xcheck-rtl:
+	mkdir -p $(CHECK_DIR)/xcheck_rtl
+	printf '%s\n' $(call json_list,lourmarin_vr,files) > $(CHECK_DIR)/xcheck_rtl/design.f
+	tools/xcheck.sh $(CHECK_DIR)/xcheck_rtl/design.f $(CHECK_DIR)/xcheck_rtl
+
+check-xcheck-netlist:
+	mkdir -p $(CHECK_DIR)/xcheck_netlist
+	printf '%s\n' $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) > $(CHECK_DIR)/xcheck_netlist/design.f
+	tools/xcheck.sh $(CHECK_DIR)/xcheck_netlist/design.f $(CHECK_DIR)/xcheck_netlist
+
+# FLAT TIMING
+flat_inputs = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
+	FLAT_TOP_ODB=$(CHECK_TOP_ODB) FLAT_PARTITION_ODB=$(CHECK_PARTITION_ODB) FLAT_PARTITION_LIB=$(CHECK_PARTITION_LIB) \
+	FLAT_TOP_SPEF_slow=$(CHECK_TOP_SPEF_slow) FLAT_TOP_SPEF_fast=$(CHECK_TOP_SPEF_fast) \
+	FLAT_PARTITION_SPEF_slow=$(CHECK_PARTITION_SPEF_slow) FLAT_PARTITION_SPEF_fast=$(CHECK_PARTITION_SPEF_fast) \
+	FLAT_CLOCKS=$(CHECK_CLOCKS)
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	$(flat_inputs) tools/flat_timing.sh $(CHECK_DIR)/flat_$(CHECK_LAYOUT)
+
+# OUTLINE
+.PHONY: check-outline check-outline-partition check-outline-top
+check-outline: check-outline-partition check-outline-top
+
+check-outline-partition:
+	tools/outline.sh compositor $(CHECK_PARTITION_DEF) $(CHECK_DIR)/outline
+
+check-outline-top:
+	tools/outline.sh lourmarin_vr $(CHECK_TOP_DEF) $(CHECK_DIR)/outline $(CHECK_PARTITION_LEF)
+
+# CHECKS ON FAULTY INPUTS
+# Each check must fail on a damaged copy, and for the named reason.
+expect_failure = tests/expect_failure.sh
+
+.PHONY: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault
+check-scan-fault:
+	mkdir -p $(CHECK_DIR)/scan_fault
+	tests/cases/scan_swap.py $(CHECK_PARTITION_NETLIST) $(CHECK_DIR)/scan_fault/swap.v
+	$(expect_failure) "scan flops with a live scan input are on no chain" \
+	    tools/scan_shift.sh compositor $(CHECK_DIR)/scan_fault/swap.v $(CHECK_DIR)/scan_fault/swap
+	tests/cases/scan_enable_low.py $(CHECK_PARTITION_NETLIST) $(CHECK_DIR)/scan_fault/enable.v
+	$(expect_failure) "SCAN SHIFT FAIL (1 of 2 chains)" \
+	    tools/scan_shift.sh compositor $(CHECK_DIR)/scan_fault/enable.v $(CHECK_DIR)/scan_fault/enable
+
+check-xcheck-fault:
+	mkdir -p $(CHECK_DIR)/xcheck_fault
+	printf '%s\n' $(call json_list,lourmarin_vr,files) > $(CHECK_DIR)/xcheck_fault/source.f
+	tests/cases/xcheck_open_reset.sh $(CHECK_DIR)/xcheck_fault/source.f $(CHECK_DIR)/xcheck_fault
+	$(expect_failure) "xcheck: pix_tvalid is x" \
+	    tools/xcheck.sh $(CHECK_DIR)/xcheck_fault/design.f $(CHECK_DIR)/xcheck_fault
+
+# The partition's slow parasitics with one register-to-register net stretched, timed in the
+# functional mode at the slow corner alone. The worst setup path must then start at that net's
+# driver, whatever the slack was before.
+check-flat-timing-fault:
+	mkdir -p $(CHECK_DIR)/flat_fault
+	rm -f $(CHECK_DIR)/flat_fault/compositor.spef
+	$(if $(CHECK_PARTITION_SPEF_slow),cp $(CHECK_PARTITION_SPEF_slow) $(CHECK_DIR)/flat_fault/compositor.spef,\
+	    tools/estimate_spef.sh compositor $(CHECK_PARTITION_ODB) $(CHECK_DIR)/flat_fault/compositor.spef)
+	tests/cases/flat_long_wire.py $(CHECK_DIR)/flat_fault/compositor.spef $(CHECK_DIR)/flat_fault/long_wire.spef
+	$(expect_failure) "$$(cat $(CHECK_DIR)/flat_fault/long_wire.spef.expect)" \
+	    env $(flat_inputs) FLAT_PARTITION_SPEF_slow=$(CHECK_DIR)/flat_fault/long_wire.spef FLAT_MODES=func FLAT_CORNERS=slow \
+	    tools/flat_timing.sh $(CHECK_DIR)/flat_fault
+
+check-outline-fault:
+	tests/cases/outline_moved_partition.sh $(CHECK_TOP_DEF) $(CHECK_DIR)/outline_fault/lourmarin_vr.def u_compositor_2 60
+	$(expect_failure) "FAIL lourmarin_vr channel_2" \
+	    tools/outline.sh lourmarin_vr $(CHECK_DIR)/outline_fault/lourmarin_vr.def $(CHECK_DIR)/outline_fault $(CHECK_PARTITION_LEF)

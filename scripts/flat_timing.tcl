@@ -1,0 +1,104 @@
+source flow/lib/kit.tcl
+
+set corner $::env(FLAT_CORNER)
+set ::MODE $::env(FLAT_MODE)
+set partitions {u_compositor_0 u_compositor_1 u_compositor_2 u_compositor_3}
+
+# LIBERTY AND NETLISTS
+# Timing only, so the design is linked from Liberty without LEF. The partitions are their own
+# netlists, not their timing views.
+foreach lib [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$kit_cell_corner($corner).lib \
+                 $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$kit_sram_corner($corner).lib \
+                 $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$kit_sram_corner($corner).lib] {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {![link_design lourmarin_vr -no_black_boxes]} {
+    error "flat: a cell of the netlists is in no Liberty file"
+}
+puts "flat: [llength [get_cells -hierarchical *]] cells linked"
+
+# PARASITICS
+# Each level's own file: the top's nets, then each partition instance from the partition's.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $partitions {
+    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+}
+
+# CONSTRAINTS
+# With the top's tree built, clocks are propagated through both levels and the port budgets
+# count from the mean arrival, as at sign-off. Before it, the top's clock net is one unbuffered
+# net, so clocks stay ideal at both levels.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
+read_sdc constraints/lourmarin_vr.sdc
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+# ANNOTATION
+# A driver without parasitics counts only when a timed path runs through it, so tie cells and
+# unused inputs are left out.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set missing {}
+foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            continue
+        }
+    } else {
+        set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    if {[get_property $driver slack_max] ne "INF" || [get_property $driver slack_min] ne "INF"} {
+        lappend missing $name
+    }
+}
+puts "flat: [llength $missing] timed drivers without parasitics [lrange $missing 0 4]"
+
+# REPORTS
+set report $::env(FLAT_REPORT)
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -digits 3 > $report
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 3 >> $report
+report_tns -digits 3 >> $report
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "flat: mode $::MODE corner $corner clocks $::env(FLAT_CLOCKS) setup [format %.3f $setup] hold [format %.3f $hold]"
+foreach {check side} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    if {$path ne ""} {
+        puts "flat: worst $check path from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    }
+}
+
+# BOUNDARY
+# Paths through a partition port, which neither level's own timing sees whole
+set ports [get_pins {u_compositor_*/*}]
+foreach {check side} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $side -through $ports -group_path_count 1 -sort_by_slack] 0]
+    if {$path ne ""} {
+        puts "flat: boundary $check slack [format %.3f [get_property $path slack]] from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    }
+}
+
+# VERDICT
+# A slack this large means that no path was timed.
+set timed [expr {abs($setup) < 1e6 && abs($hold) < 1e6}]
+if {!$timed} {
+    puts "flat: no timed paths"
+}
+set ok [expr {$timed && $setup >= 0.0 && $hold >= 0.0 && [llength $missing] == 0}]
+puts "FLAT TIMING [expr {$ok ? "PASS" : "FAIL"}] $::MODE $corner"
+if {!$ok} {
+    exit 1
+}
