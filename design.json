@@ -82,7 +82,8 @@
       "+test=framing",
       "+test=tap",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -60,7 +60,8 @@
       "+test=framing",
       "+test=tap",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=test_mode"
     ],
     "instance": "dut.u_compositor_0"
   },

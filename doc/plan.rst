@@ -682,6 +682,8 @@ The self-checking testbench compares every image with the reference model, bit f
      - views at plus and minus 30 degrees on both axes, a view far beyond the limit, and rays that start or move outside the plane
    * - ``+test=backpressure``
      - random gaps on ``plane_valid``, so that plane starts fall at every gap length, and random ``pix_tready``
+   * - ``+test=plane_gaps``
+     - a long volume whose planes each end one cycle later than the one before, so that a plane starts at every distance from the previous plane's last write
    * - ``+test=registers``
      - reset values, writes and sign extension, views committed before and during a volume, and ``VOLUME_PLANES`` of 0
    * - ``+test=framing``
@@ -692,6 +694,8 @@ The self-checking testbench compares every image with the reference model, bit f
      - each reset alone in traffic (core reset while streaming, rendering, draining and testing memory, register-port reset during an access, TAP reset during a shift), an access in the first cycle after each, and all resets together at their minimum lengths
    * - ``+test=reset_sweep``
      - a core reset and a register-port reset at 56 points across a register handshake, and all resets at their minimum lengths followed by normal work
+   * - ``+test=test_mode``
+     - power-up and capture in test mode, the reset synchronizers bypassed, the clock muxes on the test clock, and the return to functional mode
 
 .. list-table::
    :header-rows: 1

@@ -170,9 +170,12 @@ module lourmarin_vr_tb;
     end
   endtask
 
+  bit test_clock_held = 1'b0;
+
   task automatic run_test_clock();
     #(test_phase);
     forever begin
+      wait (!test_clock_held);
       tap_tck = 1'b1;
       #(test_period / 2.0);
       tap_tck = 1'b0;
@@ -479,10 +482,13 @@ module lourmarin_vr_tb;
   // PIXEL SINK
   int pixel_throttle_percent = 0;
   int pixel_stall_left = 0;
+  bit pixel_hold = 1'b0;
 
   always @(posedge clk) begin
     #(core_drive_delay);
-    if (pixel_throttle_percent == 0) begin
+    if (pixel_hold) begin
+      pix_tready = 1'b0;
+    end else if (pixel_throttle_percent == 0) begin
       pix_tready = 1'b1;
     end else if (pixel_stall_left > 0) begin
       pix_tready = 1'b0;
@@ -883,26 +889,39 @@ module lourmarin_vr_tb;
   endtask
 
   // From Run-Test/Idle through Capture and Shift to Update and back; a TAP reset on the way ends it.
-  task automatic drive_tap_shift(input bit instruction, input logic [31:0] data_in, input int length, output logic [31:0] data_out, output bit completed);
+  // A length of 0 goes from Capture straight to Exit1. A pause after some bits goes through Pause and
+  // Exit2 back to Shift, and the last bit then leaves through Pause and Exit2 as well.
+  task automatic drive_tap_shift(input bit instruction, input logic [31:0] data_in, input int length, input int pause_after, output logic [31:0] data_out, output bit completed);
     bit tdo;
     int resets;
     int select_steps;
+    bit pausing;
     completed = 1'b0;
     data_out = '0;
     resets = tap_resets;
     check(tap_state == RUN_TEST_IDLE, "testbench: TAP access outside Run-Test/Idle");
     select_steps = instruction ? 2 : 1;
-    for (int step = 0; step < select_steps + 2; step++) begin
+    pausing = (pause_after > 0 && pause_after < length);
+    for (int step = 0; step < select_steps + 1; step++) begin
       tap_step(step < select_steps, 1'b0, tdo);
       if (tap_resets != resets) begin
         return;
       end
     end
+    tap_step(length == 0, 1'b0, tdo);
     for (int bit_index = 0; bit_index < length; bit_index++) begin
-      tap_step(bit_index == length - 1, data_in[bit_index], tdo);
+      tap_step(bit_index == length - 1 || (pausing && bit_index == pause_after - 1), data_in[bit_index], tdo);
       data_out[bit_index] = tdo;
       if (tap_resets != resets) begin
         return;
+      end
+      if (pausing && (bit_index == pause_after - 1 || bit_index == length - 1)) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        if (bit_index != length - 1) begin
+          tap_step(1'b0, 1'b0, tdo);
+        end
       end
     end
     tap_step(1'b1, 1'b0, tdo);
@@ -917,6 +936,7 @@ module lourmarin_vr_tb;
   bit tap_request_instruction = 1'b0;
   logic [31:0] tap_request_data = '0;
   int tap_request_length = 0;
+  int tap_request_pause = 0;
   logic [31:0] tap_reply_data = '0;
   bit tap_reply_completed = 1'b0;
 
@@ -926,7 +946,7 @@ module lourmarin_vr_tb;
       if (tap_request_reset) begin
         drive_tap_reset();
       end else begin
-        drive_tap_shift(tap_request_instruction, tap_request_data, tap_request_length, tap_reply_data, tap_reply_completed);
+        drive_tap_shift(tap_request_instruction, tap_request_data, tap_request_length, tap_request_pause, tap_reply_data, tap_reply_completed);
       end
       tap_replies++;
     end
@@ -943,6 +963,16 @@ module lourmarin_vr_tb;
     tap_request_instruction = instruction;
     tap_request_data = data_in;
     tap_request_length = length;
+    tap_request_pause = 0;
+    tap_requests++;
+  endfunction
+
+  function automatic void start_tap_paused_shift(input bit instruction, input logic [31:0] data_in, input int length, input int pause_after);
+    tap_request_reset = 1'b0;
+    tap_request_instruction = instruction;
+    tap_request_data = data_in;
+    tap_request_length = length;
+    tap_request_pause = pause_after;
     tap_requests++;
   endfunction
 
@@ -955,6 +985,13 @@ module lourmarin_vr_tb;
   task automatic tap_shift(input bit instruction, input logic [31:0] data_in, input int length, output logic [31:0] data_out, output bit completed);
     start_tap_shift(instruction, data_in, length);
     finish_tap_shift(data_out, completed);
+  endtask
+
+  task automatic tap_paused_shift(input bit instruction, input logic [31:0] data_in, input int length, input int pause_after, output logic [31:0] data_out);
+    bit completed;
+    start_tap_paused_shift(instruction, data_in, length, pause_after);
+    finish_tap_shift(data_out, completed);
+    check(completed, "TAP shift through Pause not completed");
   endtask
 
   task automatic tap_instruction(input logic [3:0] instruction);
@@ -1191,7 +1228,38 @@ module lourmarin_vr_tb;
     measure_planes = 1'b0;
     send_checked_volume(2);
     target++;
-    wait_images(target, 600_000.0);
+
+    // All partitions on the same lines and a new line pair on every row, so that every step fetches
+    // four words and the four partitions meet on one bank pair. The request queues of the top and of
+    // the partitions fill and the credits run out.
+    view = random_view_settings(position_view(0, 4, 40, -100));
+    view.col_line = 12'd0;
+    view.col_sample = 12'd8;
+    view.row_line = 12'd16;
+    view.row_sample = 12'd0;
+    view.ramp_low = 8'd120;
+    view.ramp_slope = 8'd1;
+    view.stop_level = 10'd1023;
+    configure(view, 2);
+    make_random_volume(2);
+    send_checked_volume(2);
+    target++;
+
+    // Two lines a row, both lines of the pair weighted alike and the two samples a word apart, so that
+    // every row fetches two words on each port and every word fetched reaches the image.
+    view = position_view(8, 4, 0, 128);
+    view.col_line = 12'd0;
+    view.col_sample = 12'd6;
+    view.row_line = 12'd32;
+    view.row_sample = 12'd0;
+    view.ramp_low = 8'd0;
+    view.ramp_slope = 8'd1;
+    view.stop_level = 10'd1023;
+    configure(view, 2);
+    make_random_volume(2);
+    send_checked_volume(2);
+    target++;
+    wait_images(target, 1_200_000.0);
     print_plane_figures();
   endtask
 
@@ -1235,6 +1303,23 @@ module lourmarin_vr_tb;
     make_structure_volume(seed, 2);
     send_checked_volume(2);
     wait_images(2, 1_200_000.0);
+
+    // The sink stops on the last beats of an image while the next volume streams and renders, so its
+    // drain must wait until the image before it has left.
+    plane_throttle_percent = 0;
+    plane_gap_max = 0;
+    register_write(REGISTER_VOLUME_PLANES, 32'd1);
+    make_random_volume(1);
+    send_checked_volume(1);
+    wait (image_open && image_beat >= IMAGE_SIZE - 6);
+    pixel_hold = 1'b1;
+    make_random_volume(1);
+    send_checked_volume(1);
+    repeat (3000) @(posedge clk);
+    status_expect(4'b0110, "with the sink stopped and the next volume rendered");
+    check(images_received == 2, "image finished with the sink stopped");
+    pixel_hold = 1'b0;
+    wait_images(4, 400_000.0);
   endtask
 
   // TEST: REGISTER PORT
@@ -1400,16 +1485,20 @@ module lourmarin_vr_tb;
   // A poll that shows busy was captured after its start, so the test was running at that start.
   task automatic memory_test_finish(input string when);
     logic [3:0] result;
+    memory_test_wait(result);
+    check(result === 4'b0010, $sformatf("memory test %s ends with %b, expected done", when, result));
+  endtask
+
+  task automatic memory_test_wait(output logic [3:0] result);
     real poll_time;
     result = 4'b0001;
-    for (int polls = 0; polls < 400 && result === 4'b0001; polls++) begin
+    for (int polls = 0; polls < 400 && result[0] === 1'b1; polls++) begin
       poll_time = $realtime;
       memory_test_access(1'b0, result);
-      if (result === 4'b0001) begin
+      if (result[0] === 1'b1) begin
         last_busy_time = poll_time;
       end
     end
-    check(result === 4'b0010, $sformatf("memory test %s ends with %b, expected done", when, result));
   endtask
 
   task automatic test_tap();
@@ -1430,6 +1519,16 @@ module lourmarin_vr_tb;
     check(data[1:0] === 2'b10, $sformatf("code 3 is not BYPASS: %b", data[1:0]));
     tap_instruction(INSTRUCTION_IDCODE);
     idcode_expect("selected by instruction");
+
+    // scans through Pause and Exit2, and scans that skip Shift
+    tap_paused_shift(1'b1, 32'(INSTRUCTION_BYPASS), 4, 2, data);
+    check(data[3:0] === 4'b0001, $sformatf("Capture-IR through Pause gave %b", data[3:0]));
+    tap_paused_shift(1'b0, 32'h0000_00B5, 9, 4, data);
+    check(data[8:0] === 9'h16A, $sformatf("BYPASS through Pause gave %h", data[8:0]));
+    tap_paused_shift(1'b1, 32'h0, 0, 0, data);
+    tap_paused_shift(1'b0, 32'h0, 0, 0, data);
+    tap_paused_shift(1'b0, 32'h0, 32, 11, data);
+    check(data === IDCODE_VALUE, $sformatf("IDCODE %h through Pause, after an instruction scan without Shift", data));
 
     // memory test while idle, with a volume waiting at the stream
     view = random_view_settings(position_view(8, 8, -6, 7));
@@ -1468,7 +1567,12 @@ module lourmarin_vr_tb;
     tap_reset_by_tms();
     idcode_expect("after TAP reset during a memory test");
     tap_instruction(INSTRUCTION_MBIST);
-    memory_test_finish("across a TAP reset");
+
+    // a further request while the test runs must not disturb it
+    memory_test_access(1'b1, result);
+    check(result[0] === 1'b1, $sformatf("memory test not busy after a TAP reset: %b", result));
+    memory_test_wait(result);
+    check(result[2:0] === 3'b010, $sformatf("memory test with a request while busy ends with %b, expected done", result));
     make_random_volume(2);
     render_checked_volume(2);
   endtask
@@ -1695,6 +1799,90 @@ module lourmarin_vr_tb;
     render_checked_volume(2);
   endtask
 
+  // TEST: TEST MODE
+  task automatic quiet_outputs_expect(input int cycles, input string when);
+    repeat (cycles) begin
+      @(negedge tap_tck);
+      check(pix_tvalid === 1'b0, {"pix_tvalid high ", when});
+      check(reg_ack === 1'b0, {"reg_ack high ", when});
+      check(tap_tdo === 1'b0, {"tap_tdo high ", when});
+    end
+  endtask
+
+  // Every register sits on the test clock, and each reset acts directly, with no synchronizer. The
+  // power-up reset is given with the test clock stopped, so only the resets clear the registers.
+  task automatic power_up_in_test_mode();
+    #(RESET_SKEW);
+    core_reset_on();
+    register_reset_on();
+    tap_reset_on();
+    #(TAP_RESET_NS);
+    core_reset_off();
+    register_reset_off();
+    tap_trst_n = 1'b1;
+    #(50.0);
+    test_clock_held = 1'b0;
+    quiet_outputs_expect(40, "after a reset with the test clock stopped");
+  endtask
+
+  task automatic test_test_mode();
+    view_t view;
+    logic [31:0] data;
+    bit completed;
+    int edges;
+
+    // register port and TAP on the test clock
+    register_expect(REGISTER_ID, IDENTIFICATION);
+    register_write(REGISTER_TINT, 32'h0012_3456);
+    register_expect(REGISTER_TINT, 32'h0012_3456);
+    tap_reset_by_tms();
+    idcode_expect("in test mode");
+
+    // Core reset without its synchronizer. plane_ready stays low for two test-clock cycles after the
+    // release and is back by the fourth edge, where the synchronizer would have held it to the fifth.
+    @(negedge tap_tck);
+    check(plane_ready === 1'b1, "plane_ready low in test mode while idle");
+    assert_core_reset(TAP_RESET_NS);
+    edges = 0;
+    while (plane_ready !== 1'b1 && edges < 10) begin
+      @(negedge tap_tck);
+      edges++;
+      if (edges <= 2) begin
+        check(plane_ready === 1'b0, $sformatf("plane_ready high %0d test-clock cycles after a core reset in test mode", edges));
+      end
+    end
+    check(edges == 3 || edges == 4, $sformatf("plane_ready back %0d test-clock cycles after a core reset in test mode, expected 3 or 4", edges));
+    register_expect(REGISTER_TINT, 32'h00FF_FFFF);
+
+    // register-port reset without its synchronizer
+    start_register_access(1'b1, REGISTER_TINT, 32'h0065_4321);
+    repeat (4) @(posedge tap_tck);
+    assert_register_reset(TAP_RESET_NS);
+    finish_register_access(data, completed);
+    quiet_outputs_expect(4, "after a register-port reset in test mode");
+    register_write(REGISTER_TINT, 32'h0065_4321);
+    register_expect(REGISTER_TINT, 32'h0065_4321);
+
+    // back to the functional clocks, under reset
+    #(RESET_SKEW);
+    core_reset_on();
+    register_reset_on();
+    tap_reset_on();
+    test_mode = 1'b0;
+    #(TAP_RESET_NS);
+    core_reset_off();
+    register_reset_off();
+    tap_trst_n = 1'b1;
+    settle_after_reset();
+    register_expect(REGISTER_TINT, 32'h00FF_FFFF);
+    tap_reset_by_tms();
+    idcode_expect("after test mode");
+    view = random_view_settings(position_view(20, 12, -5, 3));
+    configure(view, 1);
+    make_random_volume(1);
+    render_checked_volume(1);
+  endtask
+
   // WATCHDOG
   task automatic run_watchdog();
     #(watchdog_ns);
@@ -1746,7 +1934,7 @@ module lourmarin_vr_tb;
     case (test_name)
       "workload": watchdog_ns = 1_000_000.0;
       "virus": watchdog_ns = 500_000.0;
-      "views": watchdog_ns = 1_500_000.0;
+      "views": watchdog_ns = 2_000_000.0;
       "backpressure": watchdog_ns = 1_500_000.0;
       "plane_gaps": watchdog_ns = 2_000_000.0;
       "registers": watchdog_ns = 1_000_000.0;
@@ -1754,6 +1942,7 @@ module lourmarin_vr_tb;
       "tap": watchdog_ns = 2_000_000.0;
       "resets": watchdog_ns = 2_000_000.0;
       "reset_sweep": watchdog_ns = 1_000_000.0;
+      "test_mode": watchdog_ns = 500_000.0;
       default: watchdog_ns = 100_000.0;
     endcase
     $display("test %s, seed %0d, core period %0.2f ns, phases %0.1f %0.1f %0.1f ns", test_name, seed, core_period, core_phase, register_phase, test_phase);
@@ -1764,13 +1953,21 @@ module lourmarin_vr_tb;
     for (int plane = 0; plane < BENCH_PLANES; plane++) begin
       plane_pace[plane] = 0;
     end
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      test_clock_held = 1'b1;
+    end
     settings_ready = 1'b1;
 
     // power-up reset, every reset at its minimum length
     #1.0;
     checks_armed = 1'b1;
-    assert_all_resets();
-    settle_after_reset();
+    if (test_mode) begin
+      power_up_in_test_mode();
+    end else begin
+      assert_all_resets();
+      settle_after_reset();
+    end
 
     case (test_name)
       "workload": test_workload();
@@ -1783,6 +1980,7 @@ module lourmarin_vr_tb;
       "tap": test_tap();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "test_mode": test_test_mode();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
