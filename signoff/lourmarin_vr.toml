@@ -73,3 +73,19 @@ reason = "access and read data held stable from before the synchronized request 
 [power]
 sources.VDD = [["TopMetal2", 5.00, 51.34], ["TopMetal2", 2169.36, 51.34], ["TopMetal2", 4333.72, 51.34], ["TopMetal2", 5.00, 2851.34], ["TopMetal2", 4333.72, 2851.34]]
 sources.VSS = [["TopMetal2", 5.00, 31.34], ["TopMetal2", 2169.36, 31.34], ["TopMetal2", 4333.72, 31.34], ["TopMetal2", 5.00, 2831.34], ["TopMetal2", 4333.72, 2831.34]]
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "blender"
+text = ["saturate = sum[10] ? 10'd1023 : sum[9:0];"]
+reason = "a colour channel never exceeds the opacity, which stays below 1023, because each weight is (1023 - opacity) x alpha / 1024 and a sample colour is at most 1016, so no sum reaches 1024"
+
+[[coverage.exclude]]
+module = "mbist_controller"
+text = ["end else if (check_second && mismatch) begin"]
+reason = "the fail path needs a faulty SRAM; the memory models never return wrong data and no port can inject a fault"
+
+[[coverage.exclude]]
+module = "plane_control"
+text = ["default: begin"]
+reason = "the sequence and memory-test state machines use three codes each, and the fourth is never entered"
