@@ -42,8 +42,8 @@ fails_with() {
 }
 
 # FUNCTION
-step "top lock, design, bench and mutants" \
-    signoff run signoff/lourmarin_vr.toml --only lock,design,bench,mutants -j "$THREADS" --out build/ci/top_function
+step "top lock, design, bench, coverage and mutants" \
+    signoff run signoff/lourmarin_vr.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/top_function
 step "partition lock, design and bench" \
     signoff run signoff/compositor.toml --only lock,design,bench -j "$THREADS" --out build/ci/compositor_function
 
