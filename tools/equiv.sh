@@ -24,7 +24,8 @@ rm -rf "$work"
 mkdir -p "$work/ref" "$work/net"
 cp -r "$build/synth/stages" "$work/ref/stages"
 
-gatesyn ref --top "$block" $(for lib in $libs; do echo --lib "$lib"; done) $parameters \
+# The reference names the bits of arrays as synthesis does.
+gatesyn ref --top "$block" $(for lib in $libs; do echo --lib "$lib"; done) $parameters --names slang \
     --remove-port scan_out --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $files \
     > "$work/ref.log" 2>&1
 

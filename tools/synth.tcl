@@ -52,7 +52,9 @@ set parameters {}
 foreach {name value} $::env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $name=$value
 }
-read_rtl -top $top {*}$parameters {*}$sources
+# Bits of unpacked arrays are named by first index and bit, as the sign-off's RTL reader names
+# them. With the default names by element, its register pairing missed 1,131 pipeline bits.
+read_rtl -top $top -arrays bits {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $stages
