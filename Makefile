@@ -9,13 +9,14 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all FORCE
-all: $(foreach block,$(BLOCKS),clock-$(block) check-$(block))
+all: $(foreach block,$(BLOCKS),gds-$(block) check-$(block))
 FORCE:
 
 # DESIGN FILES
 design_json = $(if $(filter lourmarin_vr,$1),design.json,designs/$1.json)
 json_list   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(call design_json,$1) $2)
-flow_lib    = $(sort $(wildcard flow/lib/*.tcl))
+flow_lib    = $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+stage_lib   = flow/lib/kit.tcl flow/lib/stage.tcl
 
 # Records the content of a stage's inputs. The file changes only when the content does, so a
 # stage is redone when its inputs change and not when their dates do.
@@ -27,8 +28,9 @@ define content_sum
 endef
 
 # SYNTHESIS
+# Only the design's sources and macros count, so that edits of its bench entry leave it.
 build/%/synth.sum: FORCE
-	$(call content_sum,$(call json_list,$*,files) constraints/$*.sdc $(call design_json,$*) tools/synth.tcl tools/tools.mk,SAMPLES=$(SAMPLES))
+	$(call content_sum,$(call json_list,$*,files) constraints/$*.sdc tools/synth.tcl tools/tools.mk,SAMPLES=$(SAMPLES) $(call json_list,$*,macros))
 
 build/%/1_synth.v: build/%/synth.sum
 	mkdir -p $(@D)/synth
@@ -49,7 +51,16 @@ build/%/place.sum: build/%/3_pdn.odb FORCE
 	$(call content_sum,$(<:.odb=.def) constraints/$*.sdc $(flow_lib) flow/$*/setup.tcl flow/$*/place.tcl tools/tools.mk)
 
 build/%/clock.sum: build/%/3_place.odb FORCE
-	$(call content_sum,$(<:.odb=.def) constraints/$*.sdc $(flow_lib) flow/$*/setup.tcl flow/$*/clock.tcl tools/tools.mk)
+	$(call content_sum,$(<:.odb=.def) constraints/$*.sdc $(stage_lib) flow/$*/setup.tcl flow/$*/clock.tcl tools/tools.mk)
+
+build/%/route.sum: build/%/4_cts.odb FORCE
+	$(call content_sum,$(<:.odb=.def) constraints/$*.sdc $(stage_lib) flow/$*/setup.tcl flow/$*/route.tcl tools/tools.mk)
+
+build/%/fill.sum: build/%/5_route.odb FORCE
+	$(call content_sum,$(<:.odb=.def) constraints/$*.sdc $(stage_lib) flow/$*/setup.tcl flow/$*/fill.tcl tools/tools.mk)
+
+build/%/eco.sum: build/%/6_fill.odb FORCE
+	$(call content_sum,$(<:.odb=.def) constraints/$*.sdc $(stage_lib) flow/$*/setup.tcl flow/$*/eco.tcl tools/tools.mk)
 
 build/%/2_floorplan.odb: build/%/floorplan.sum
 	BUILD_DIR=$(@D) $(PNR_RUN) flow/$*/floorplan.tcl > $(@D)/logs/2_floorplan.log 2>&1 || (tail -30 $(@D)/logs/2_floorplan.log; false)
@@ -65,6 +76,31 @@ build/%/4_cts.odb: build/%/clock.sum
 	BUILD_DIR=$(@D) $(PNR_RUN) flow/$*/clock.tcl > $(@D)/logs/4_cts.log 2>&1 || (tail -30 $(@D)/logs/4_cts.log; false)
 	grep -h "^4_cts: worst" $(@D)/logs/4_cts.log
 
+build/%/5_route.odb: build/%/route.sum
+	BUILD_DIR=$(@D) $(PNR_RUN) flow/$*/route.tcl > $(@D)/logs/5_route.log 2>&1 || (tail -30 $(@D)/logs/5_route.log; false)
+	grep -h "^5_[0-9a-z_]*: " $(@D)/logs/5_route.log
+
+build/%/6_fill.odb: build/%/fill.sum
+	BUILD_DIR=$(@D) $(PNR_RUN) flow/$*/fill.tcl > $(@D)/logs/6_fill.log 2>&1 || (tail -30 $(@D)/logs/6_fill.log; false)
+	grep -h "^6_fill: " $(@D)/logs/6_fill.log
+
+# The ECO round repairs what extraction shows on the filled layout and refills it. Its result
+# is the final database, from which the GDS and the views are written.
+build/%/final.odb: build/%/eco.sum
+	BUILD_DIR=$(@D) $(PNR_RUN) flow/$*/eco.tcl > $(@D)/logs/7_eco.log 2>&1 || (tail -30 $(@D)/logs/7_eco.log; false)
+	grep -h "^final: " $(@D)/logs/7_eco.log
+
+build/%/final.def build/%/final.v: build/%/final.odb ;
+
+# GDS
+# KLayout's Python module merges the routed DEF with the kit's cell and SRAM layouts.
+PYTHON_EXE ?= python3
+
+build/%/final.gds: build/%/final.odb flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py --def $(@D)/final.def --top $* --macros "$(call json_list,$*,macros)" --out $@ \
+	    > $(@D)/logs/8_gds.log 2>&1 || (tail -30 $(@D)/logs/8_gds.log; false)
+	grep -h "^gds: " $(@D)/logs/8_gds.log
+
 # CHECKS AND PICTURES
 build/%/check.done: build/%/3_place.odb flow/check_floorplan.tcl
 	BUILD_DIR=$(@D) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(@D)/logs/check_floorplan.log | grep -E "^(PASS|FAIL)"
@@ -74,12 +110,16 @@ build/%/check.done: build/%/3_place.odb flow/check_floorplan.tcl
 build/%/3_place.png: build/%/3_place.odb flow/lib/picture.tcl
 	BUILD_DIR=$(@D) PICTURE_DEF=$(@D)/3_place.def PICTURE_PNG=$@ $(VIEW_RUN) flow/lib/picture.tcl > $(@D)/logs/picture.log 2>&1
 
-.PHONY: synth-% floorplan-% pdn-% place-% clock-% check-% picture-% equiv-% early-%
+.PHONY: synth-% floorplan-% pdn-% place-% clock-% route-% fill-% eco-% gds-% check-% picture-% equiv-% early-%
 synth-%: build/%/1_synth.v ;
 floorplan-%: build/%/2_floorplan.odb ;
 pdn-%: build/%/3_pdn.odb ;
 place-%: build/%/3_place.odb ;
 clock-%: build/%/4_cts.odb ;
+route-%: build/%/5_route.odb ;
+fill-%: build/%/6_fill.odb ;
+eco-%: build/%/final.odb ;
+gds-%: build/%/final.gds ;
 check-%: build/%/check.done ;
 picture-%: build/%/3_place.png ;
 
@@ -90,6 +130,15 @@ equiv-%: build/%/3_place.odb
 # Sign-off's early check of constraints and taps on the placed layout.
 early-%: build/%/3_place.odb
 	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff_early_$*
+
+# SIGN-OFF
+# A whole run of every check on the final layout, its GDS and the synthesized netlist.
+.PHONY: signoff-compositor
+signoff-compositor: build/compositor/final.gds build/compositor/1_synth.v
+	signoff run signoff/compositor.toml -j 8 --out build/signoff_compositor
+
+# The partition's layout is pinned to eight threads, because results change with the count.
+build/compositor/%: THREADS = 8
 
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -109,5 +158,4 @@ check-fault-%: build/%/fault/3_place.def
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
-
 -include scripts/checks.mk

@@ -5,21 +5,38 @@ set corners {slow fast}
 stage_open 3_place
 set_dont_use $kit_dont_use
 
+# PORT BUFFERS
+buffer_ports
+detailed_placement
+
 # CLOCK TREE
-# The Liberty fanout limit of 8 binds the tree too, so leaf clusters hold eight sinks at most.
+# The clk port on the north edge drives one strong root buffer, and the trunk is buffered
+# with the stronger cells. No distance between trunk buffers is set, because a 160 um bound
+# made the tree 22 levels deep, with 2.6 ns of latency. The Liberty fanout limit of 8 binds
+# the tree too, so leaf clusters hold eight sinks at most. A cluster may span 80 um, since at
+# 50 um most leaves drove only five or six registers.
+# The three clock gates stay single, and their branches are balanced against the free registers.
 # PNR_CTS_OPTIONS carries the router's own settings for the tree from the tools' make include.
 set tool_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 {*}$tool_options
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_4 \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 80 \
+    {*}$tool_options
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_skew
 
 # TIMING REPAIR
-# Every SRAM input needs hold delay at the slow corner; the margin covers what extraction adds.
+# Every SRAM input needs hold delay at the slow corner. The margin covers what extraction adds.
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -1,33 +1,53 @@
 source flow/compositor/setup.tcl
 
-# An ECO edits the frozen design's last database. ECO_STAGE names it and ECO_EDITS holds the
-# edits, in OpenROAD commands; the result is saved as ECO_STAGE with _eco added.
-set stage $::env(ECO_STAGE)
+set corners {slow fast}
 set ::clock_tree_built 1
-stage_open $stage
-estimate_parasitics -placement
+stage_open 6_fill
+set_propagated_clock [all_clocks]
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
 
-# UNCHANGED CELLS
-# Cells that stand before the edit are locked, so that legalization moves only new and resized ones.
+# PARASITICS
+# The filled layout is extracted with the kit's rules, which sign-off's extraction follows.
+extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
+stage_report 7_eco_before
+
+# REPAIR
+# Fill comes out first. Cells that stand unchanged are locked around legalization, so that
+# only new and resized cells move.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-
-# EDITS
-source $::env(ECO_EDITS)
-repair_design
-repair_timing -hold -hold_margin 0.1
 detailed_placement
-check_placement -verbose
-
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-estimate_parasitics -placement
+global_route -end_incremental
 
-stage_save ${stage}_eco
-stage_report ${stage}_eco
+# ROUTE AND FILL
+detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/7_eco_antenna.rpt
+filler_placement $kit_fill_cells
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $build/reports/final_drc.rpt
+
+stage_save final
+extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
+stage_report final

@@ -6,12 +6,14 @@ set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
 
 kit_read $macros [list $corner]
-read_db $build/3_place.odb
+read_db $build/final.odb
 
 # The constraints without the driving cells, which would otherwise count into every arc.
+set ::clock_tree_built 1
 read_sdc $views/compositor.sdc
+set_propagated_clock [all_clocks]
 kit_wires
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
 
 # TIMING VIEW
 write_timing_model -library_name compositor_$corner -cell_name compositor $views/compositor_$corner.lib

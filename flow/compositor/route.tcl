@@ -1,0 +1,71 @@
+source flow/compositor/setup.tcl
+
+set corners {slow fast}
+set ::clock_tree_built 1
+stage_open 4_cts
+set_propagated_clock [all_clocks]
+set_dont_use $kit_dont_use
+
+# PORT DIODES
+# The block's abstract carries no antenna values, so the top's wires into an input can break
+# the antenna rule at the first gate inside. A diode sits beside each input's first cell.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+        continue
+    }
+    set first [[lindex $loads 0] getInst]
+    set inst [odb::dbInst_create $block $diode port_diode_[incr diodes]]
+    [$inst findITerm A] connect $net
+    $inst setLocation {*}[$first getLocation]
+    $inst setPlacementStatus PLACED
+}
+puts "port diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+# The route stops here on overflow, so that detailed routing starts only from a clean one.
+# Metal2 keeps back most capacity for pin access. A few edges at the south-east corner of ray
+# bank 1 may pass the adjusted capacity while free tracks remain there.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report 5_1_global_route
+
+# REPAIR ON GLOBAL ROUTES
+# Setup reads about 0.6 ns worse on global routes than once extracted, so only limits and hold
+# are repaired here. Setup is left to the ECO round on extracted parasitics.
+repair_design
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file $build/reports/5_1_antenna.rpt
+estimate_parasitics -global_routing
+stage_save 5_1_global_route
+stage_report 5_1_global_route
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/5_2_antenna.rpt
+detailed_route -check_only -output_drc $build/reports/5_route_drc.rpt
+
+stage_save 5_route
+extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
+stage_report 5_route
