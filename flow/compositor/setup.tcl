@@ -12,9 +12,11 @@ source flow/lib/stage.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # FLOOR PLAN
-# The core is 2:3 at 53% utilization counted with the macros. Until the outline is frozen the
-# core is the plan's 1,040 x 1,560 um; core_size empty derives it from the netlist's area.
-set core_size        {1040 1560}
+# The core is 2:3 at 53% utilization counted with the macros on the routed layout. The outline
+# is frozen from the first routed partition, whose cells and macros took 949,918 um2: that area
+# over 0.53 is 1,792,300 um2, or 1,093.44 x 1,640.52 um on the site and row grid. Synthesis
+# alone fills 48% of it, since the tree, hold and port buffers add about a tenth.
+set core_size        {1093.44 1640.52}
 set core_utilization 0.53
 set core_aspect      1.5
 set core_margin      4.8
