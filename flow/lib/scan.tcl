@@ -25,19 +25,32 @@ proc pin_net {inst pin} {
 }
 
 # Replaces each flop whose master is a key of swap by the master it maps to, under the same
-# name and with the same connections, and ties its scan enable to the enable port.
-proc scan_swap {swap enable} {
+# name and with the same connections, and ties its scan enable to the enable port. Flops whose
+# names match a pattern of except keep their plain master.
+proc scan_swap {swap enable {except {}}} {
     set block  [ord::get_db_block]
     set db     [ord::get_db]
     set enable [port_net $enable]
     set count  0
+    set kept   0
     foreach inst [$block getInsts] {
         set plain [[$inst getMaster] getName]
         if {![dict exists $swap $plain]} {
             continue
         }
+        set name [$inst getName]
+        set excluded 0
+        foreach pattern $except {
+            if {[string match $pattern $name]} {
+                set excluded 1
+                break
+            }
+        }
+        if {$excluded} {
+            incr kept
+            continue
+        }
         set master [$db findMaster [dict get $swap $plain]]
-        set name   [$inst getName]
         set pins   {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -61,7 +74,7 @@ proc scan_swap {swap enable} {
         }
         incr count
     }
-    puts "scan: $count flops swapped"
+    puts "scan: $count flops swapped, $kept kept plain"
     return $count
 }
 
@@ -100,6 +113,44 @@ proc scan_serpentine {flops columns} {
 # Stitches count chains from in_port[c] to out_port[c]. Flops are split west to east, each
 # chain runs a serpentine over its share, and a chain never ends on a flop whose name matches
 # avoid_last (the first stage of a synchronizer).
+# A chain may end only on a flop with a live reset, so that the scan output is known after
+# reset, and never on a synchronizer's first stage.
+proc scan_good_end {inst avoid_last} {
+    if {[string match $avoid_last [$inst getName]]} {
+        return 0
+    }
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+
+    # Repair may buffer a tie cell's net, so the driver is traced back through buffers and inverters.
+    set net [$reset getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return 1
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 proc scan_stitch {count in_port out_port columns avoid_last} {
     set block [ord::get_db_block]
     set flops [scan_flops]
@@ -113,8 +164,8 @@ proc scan_stitch {count in_port out_port columns avoid_last} {
         set members [lmap entry [lrange $keyed [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] { lindex $entry 1 }]
         set members [scan_serpentine $members $columns]
         set last [expr {[llength $members] - 1}]
-        if {[string match $avoid_last [[lindex $members $last] getName]]} {
-            for {set index $last} {$index > 0 && [string match $avoid_last [[lindex $members $index] getName]]} {incr index -1} {}
+        if {![scan_good_end [lindex $members $last] $avoid_last]} {
+            for {set index $last} {$index > 0 && ![scan_good_end [lindex $members $index] $avoid_last]} {incr index -1} {}
             set moved [lindex $members $index]
             lset members $index [lindex $members $last]
             lset members $last $moved
