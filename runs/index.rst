@@ -64,3 +64,25 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - 7,762,215 um2 cells and macros, 62.5% of the core
      - :doc:`top_place`
+   * - compositor-signoff-1
+     - compositor
+     - cffccf6
+     - GDS, whole sign-off
+     - +0.508
+     - 0
+     - +0.143 (fast)
+     - 5 edges
+     - 0
+     - 58.5% of a 1,040 x 1,561 um core
+     - :doc:`compositor_signoff`
+   * - compositor-signoff-2
+     - compositor
+     - f74e5b2
+     - GDS, SIGNOFF PASS
+     - +0.309
+     - 0
+     - +0.137 (fast)
+     - 
+     - 0
+     - 53.3% of a 1,093 x 1,641 um core
+     - :doc:`compositor_signoff`
