@@ -159,3 +159,4 @@ check-fault-%: build/%/fault/3_place.def
 ci:
 	bash scripts/ci.sh
 -include scripts/checks.mk
+-include scripts/virus.mk

@@ -19,14 +19,21 @@ The other runs get the same window by the same rule.
 
 Weighted switching activity is the sum over every net of its toggles in the window times its fanout plus one, divided by the core cycles in the window.
 Fanout counts the input pins of cells and SRAMs on the net, and one for each top-level output port.
-A net that crosses a partition boundary is one net: its toggles are counted once and its loads on both sides are added.
+A net that crosses a partition boundary counts as one net, with its toggles counted once and its loads on both sides added.
 Fill and decap cells are left out, since they have no signal pins.
 
 Power is analysed at the typical corner (1.20 V, 25 C), which is sign-off's power corner, with OpenROAD's ``read_saif`` and ``report_power``.
 Each cell pin gets the toggles and high time of its net.
 Parasitics are sign-off's typical extraction of each level, read for the top and then for each partition instance, and the constraints are the top's functional mode with propagated clocks.
+Where sign-off has not extracted the layout in hand, its wires are estimated from the layout instead.
 
-``make check-virus`` builds all of this under ``build/wsa/`` and fails unless the virus ranks first in both measures, unless each run's trace names at least 95% of the nets, and unless the power analysis takes the activity of at least 95% of the pins.
+``make check-virus`` builds all of this under ``build/wsa/``. It fails when:
+
+- the virus is not first in weighted switching activity or not first in power,
+- a run fails on the netlist, or its second run does not repeat the first,
+- a run's trace names fewer than 95% of the nets, or the power analysis takes the activity of fewer than 95% of the pins.
+
+The netlists are the newer of each level's final and placed netlists, unless ``WSA_TOP_NETLIST`` and ``WSA_PARTITION_NETLIST`` name others.
 
 Results
 -------
@@ -106,6 +113,6 @@ Weaknesses and what was not run
 - The simulation has no delays, so glitches are not counted in either measure. Sign-off's own power does not count them either.
 - Transitions through an unknown value are not counted. In the virus window about 11,800 nets of each partition (sampler, classifier, blender, slab fetch and ray state) are unknown for 30 ns, against 63 us of window, so the effect is small. Where the unknown values come from was not traced.
 - The windows of the three other runs are our own definition. The back-pressure run throttles the stream and the sink, so its window is shorter and its activity depends on the seed.
-- The partition's own sign-off run on an earlier layout gave 45.3 mW for one partition under the virus, against 39.4 mW here. The difference was not traced. Its causes may be the partition's own boundary constraints, the earlier layout and the way each activity is counted.
+- The partition's own sign-off run on the same layout gives 45.5 mW for one partition under the virus, against 39.4 mW here. Grouped by instance name, macros (15.9 mW), clock buffers (6.0 mW) and the remaining logic (4.6 mW) agree with its figures, and so does the switching power of single flip-flops, so the activity agrees. The gap is in the flip-flops' internal power, about 1.7 uW each (6.3 uW at sign-off against 4.6 uW here for ``u_blender.sample_colour[120]``), which points to the clock slew or the clock's activity at their clock pins. It was not traced further. The ranking uses one analysis for every run, so the order stands, but these power figures are not sign-off's.
 - Sign-off's power and IR drop of the whole top were not compared with these figures, since that run had not finished.
 - Both layouts were being rebuilt during this work. The ranking must be repeated with ``make check-virus`` on the layouts that are signed off.
