@@ -662,7 +662,12 @@ We count the toggles of every net over the window, weight each by the net's fano
 The measure needs only simulation and the netlist, so many candidates can be ranked before any of them goes through power analysis.
 "Capture-Power-Aware Multicycle Capture Test Generation" (section 6.3.3) uses weighted switching activity the same way to sort test patterns, marking a pattern as high-power when its activity exceeds a set fraction (50 to 80%) of the highest in the test set.
 We use the ranking the other way round, to find the stimulus that draws most.
-The virus must rank above the sustained workload both in weighted switching activity and in sign-off's power.
+
+The ranking runs on the routed top with the partitions' routed netlists inside, simulated at gate level with the bench unchanged.
+Every candidate's window is the first volume from the first word of plane 2 to the first pixel of its image, which for the virus is its FIGURE window.
+A net that crosses a partition boundary is counted once, and its fanout is the input pins of cells and SRAMs plus the top's output ports.
+Power is taken for every candidate at the typical corner with the extracted parasitics of the same layouts, since sign-off computes power for the virus alone.
+The virus must rank first among all candidates in both measures, and ``make check-virus`` fails otherwise.
 
 Verification
 ------------
