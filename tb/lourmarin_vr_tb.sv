@@ -1700,6 +1700,13 @@ module lourmarin_vr_tb;
     check(result[0] === 1'b0, "memory test still busy after a core reset");
     status_expect(4'b0000, "after a core reset during a memory test");
 
+    // memory test again after the reset
+    // A controller that the reset left running would ignore this start and run its own march against
+    // the functional pins, which ends in a fail rather than a hang.
+    memory_test_request(result);
+    check(result === 4'b0001, $sformatf("memory test after a core reset gives %b, expected busy", result));
+    memory_test_finish("after a core reset during a memory test");
+
     // every reset at its minimum length, together, in traffic
     configure(view, 2);
     make_random_volume(2);
