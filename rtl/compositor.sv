@@ -101,19 +101,21 @@ module compositor #(
   );
 
   // CLOCK GATES
+  // Every gate is also open while the reset is asserted. A reset that is low from power-up has no
+  // falling edge, so flops behind a closed gate would take it only on a clock edge that never comes.
   logic step_clk;
   logic config_clk;
 
   cell_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
 
   cell_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (config_enable),
+    .enable      (config_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );

@@ -79,7 +79,7 @@ module pixel_drain (
 
   cell_clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (drain_start || issue),
+    .enable      (drain_start || issue || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (issue_clock)
   );
@@ -131,7 +131,7 @@ module pixel_drain (
 
   cell_clock_gate u_push_gate (
     .clk         (clk),
-    .enable      (drain_start || push),
+    .enable      (drain_start || push || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (push_clock)
   );
@@ -160,7 +160,7 @@ module pixel_drain (
 
     cell_clock_gate u_fifo_gate (
       .clk         (clk),
-      .enable      (fifo_load[i]),
+      .enable      (fifo_load[i] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (fifo_clock[i])
     );

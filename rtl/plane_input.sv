@@ -200,7 +200,7 @@ module plane_input (
 
     cell_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_load[i]),
+      .enable      (entry_load[i] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[i])
     );

@@ -107,7 +107,7 @@ module ray_state (
 
   cell_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_clock_enable),
+    .enable      (read_clock_enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

@@ -219,7 +219,7 @@ module slab (
 
     cell_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (capture[b]),
+      .enable      (capture[b] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clock[b])
     );

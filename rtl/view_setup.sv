@@ -59,7 +59,7 @@ module view_setup (
   // ACTIVE SET
   cell_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (volume_begin),
+    .enable      (volume_begin || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (active_clock)
   );
@@ -115,7 +115,7 @@ module view_setup (
   // PARTITION CONFIGURATION
   cell_clock_gate u_cfg_gate (
     .clk         (clk),
-    .enable      (cfg_load),
+    .enable      (cfg_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (cfg_clock)
   );
