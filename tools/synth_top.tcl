@@ -6,6 +6,12 @@ set stages     $::env(SYNTH_STAGES)
 set reports    $::env(SYNTH_REPORTS)
 set partitions $::env(SYNTH_PARTITIONS)
 set views      $::env(SYNTH_PARTITION_VIEWS)
+set macros     {}
+foreach macro $::env(SYNTH_MACROS) {
+    if {$macro ni $partitions} {
+        lappend macros $macro
+    }
+}
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set_thread_count $::env(THREADS)
@@ -15,7 +21,7 @@ set_thread_count $::env(THREADS)
 # SRAMs last.
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $::env(SYNTH_MACROS) {
+foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 foreach partition $partitions {
@@ -25,7 +31,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach partition $partitions {
     read_liberty $views/${partition}_slow.lib
 }
-foreach macro $::env(SYNTH_MACROS) {
+foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
