@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/lourmarin_vr/1_synth.v"
-def = "build/lourmarin_vr/3_place.def"
+def = "build/lourmarin_vr/final.def"
+gds = "build/lourmarin_vr/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +21,8 @@ vars = { MODE = "shift" }
 name = "compositor"
 lef = "build/compositor_views/compositor.lef"
 lib = { slow = "build/compositor_views/compositor_slow.lib", typical = "build/compositor_views/compositor_typ.lib", fast = "build/compositor_views/compositor_fast.lib" }
+gds = "build/compositor/final.gds"
+report = "build/signoff_compositor/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -29,10 +32,16 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_compositor_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's segments of the eight chains are stitched by location after global placement, ahead of the partitions' chains"
+reason = "the top's segments of the eight chains are stitched by location after global placement, ahead of the partitions' chains, whose scan inputs the RTL takes straight from the top's scan inputs"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register takes more than 24 bits of write data (the tint is the widest), so bits 31 to 24 are read by nothing"
 
 # CROSSINGS
 [[crossing]]
@@ -68,11 +77,16 @@ scheme = "qualified"
 from = ["u_reg_port.xfer_we", "u_reg_port.xfer_addr", "u_reg_port.xfer_wdata", "u_reg_file.xfer_rdata"]
 reason = "access and read data held stable from before the synchronized request or acknowledge that enables their use until the handshake ends"
 
+# DECKS
+# The die is over 10,000 cells and 12 mm2, where the extra rules take over an hour.
+[decks]
+extra_rules = false
+
 # POWER
 # Each rail enters the TopMetal2 straps at the four corners and in the middle of the south edge.
 [power]
-sources.VDD = [["TopMetal2", 5.00, 51.34], ["TopMetal2", 2169.36, 51.34], ["TopMetal2", 4333.72, 51.34], ["TopMetal2", 5.00, 2851.34], ["TopMetal2", 4333.72, 2851.34]]
-sources.VSS = [["TopMetal2", 5.00, 31.34], ["TopMetal2", 2169.36, 31.34], ["TopMetal2", 4333.72, 31.34], ["TopMetal2", 5.00, 2831.34], ["TopMetal2", 4333.72, 2831.34]]
+sources.VDD = [["TopMetal2", 5.00, 63.34], ["TopMetal2", 2275.92, 63.34], ["TopMetal2", 4546.84, 63.34], ["TopMetal2", 5.00, 3023.34], ["TopMetal2", 4546.84, 3023.34]]
+sources.VSS = [["TopMetal2", 5.00, 31.34], ["TopMetal2", 2275.92, 31.34], ["TopMetal2", 4546.84, 31.34], ["TopMetal2", 5.00, 2991.34], ["TopMetal2", 4546.84, 2991.34]]
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]

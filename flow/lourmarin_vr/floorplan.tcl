@@ -104,27 +104,8 @@ foreach port $ports {
 }
 
 # SCAN FLOPS
-scan_swap $scan_swap $scan_enable
-
-# The TAP stays off the chains. Its flops keep the scan twin that the swap gave them, with the
-# scan enable and scan data tied low by a tie cell of their own, so that they work as plain
-# flops in every mode.
-set block [ord::get_db_block]
-set tie_master [[ord::get_db] findMaster [lindex $kit_tie_low 0]]
-set outside 0
-foreach inst [scan_flops] {
-    set name [$inst getName]
-    if {[string match $scan_outside $name]} {
-        set tie [odb::dbInst_create $block $tie_master "${name}_scan_tie"]
-        set low [odb::dbNet_create $block "${name}_scan_low"]
-        [$tie findITerm [lindex $kit_tie_low 1]] connect $low
-        [$inst findITerm SCE] disconnect
-        [$inst findITerm SCE] connect $low
-        [$inst findITerm SCD] connect $low
-        incr outside
-    }
-}
-puts "scan: $outside flops kept off the chains"
+# The TAP stays off the chains, so its flops keep their plain masters.
+scan_swap $scan_swap $scan_enable $scan_outside
 
 # TEST AND REGISTER ZONE
 # The register port, TAP, memory-test request and clock and reset logic are kept north of
@@ -136,6 +117,7 @@ puts "scan: $outside flops kept off the chains"
 # The slab's memory-test controller stays with the banks, because it compares the read
 # registers of all eight, and the core reset synchronizer goes to the middle of its loads,
 # every core register and all four partitions, whose reset ports have 7 ns of the period.
+set block [ord::get_db_block]
 set region [odb::dbRegion_create $block test_and_registers]
 $region setRegionType INCLUSIVE
 set zone_bottom [expr {$upper_y + $bank_height + $zone_gap}]

@@ -16,10 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on Metal1, vertical TopMetal1 straps and horizontal TopMetal2 straps, which carry power
 # only and run to the die's edges, where the supply enters. Metal1 and Metal5 both run east-west,
 # so the rails are tied straight to TopMetal1.
+# The whole block's current spreads from five points a rail along the TopMetal2 straps, so they
+# cover 60% of the die (the kit allows 25 to 70%). Straps 10 um wide at a 100 um pitch dropped
+# 1.25% at virus power, over the 1.0% of the top's share.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 80.0 -offset 20.0
-add_pdn_stripe -grid core -layer $supply_layer -width 10.0 -spacing 10.0 -pitch 100.0 -offset 20.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer $supply_layer -width 24.0 -spacing 8.0 -pitch 80.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers [list TopMetal1 $supply_layer]
 

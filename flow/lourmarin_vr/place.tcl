@@ -92,9 +92,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 stage_save 3_1_global
 
+# PORT BUFFERS
+# Every port that switches meets a buffer. Those under case analysis in the functional mode
+# (test_mode, scan_en) get theirs from the repair below.
+buffer_ports
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 include tools/top.mk
 
 # PARTITION VIEWS
-# The partition's abstract and one timing view a corner, from its latest placed database. The
+# The partition's abstract and one timing view a corner, from its final routed database. The
 # views are written from its constraints without the driving cells.
 view_corners := slow typ fast
 view_dir     := build/compositor_views
@@ -10,7 +10,7 @@ $(view_dir)/compositor.sdc: constraints/compositor.sdc
 	mkdir -p $(@D)/logs
 	sed '/set_driving_cell/d' $< > $@
 
-$(view_dir)/compositor_%.lib: build/compositor/3_place.odb $(view_dir)/compositor.sdc flow/compositor/views.tcl $(flow_lib)
+$(view_dir)/compositor_%.lib: build/compositor/final.odb $(view_dir)/compositor.sdc flow/compositor/views.tcl $(flow_lib)
 	BUILD_DIR=build/compositor VIEW_DIR=$(@D) VIEW_CORNER=$* $(PNR_RUN) flow/compositor/views.tcl \
 	    > $(@D)/logs/views_$*.log 2>&1 || (tail -20 $(@D)/logs/views_$*.log; false)
 
@@ -40,3 +40,60 @@ build/lourmarin_vr/1_synth.v: build/lourmarin_vr/synth.sum
 # the partition at every corner, so the placed top waits for all three timing views.
 build/lourmarin_vr/2_floorplan.odb: $(top_views)
 build/lourmarin_vr/3_place.odb: $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib)
+
+# Results of the top's layout change with the thread count, so it is pinned.
+build/lourmarin_vr/%: THREADS = 6
+
+# CLOCK TREE
+# The tree drives each partition's clock pin early by the insertion delay of its timing views,
+# so a new view redoes the tree even where the placed top stays the same.
+partition_libs := $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib)
+
+build/lourmarin_vr/clock.sum: build/lourmarin_vr/3_place.odb $(partition_libs) FORCE
+	$(call content_sum,build/lourmarin_vr/3_place.def constraints/lourmarin_vr.sdc $(stage_lib) flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/clock.tcl tools/tools.mk $(partition_libs))
+
+# GDS
+# The routed top is merged with the kit's cells, the slab SRAMs and the partition's own GDS,
+# which brings the ray-bank SRAMs with it.
+top_gds_macros := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+build/lourmarin_vr/final.gds: build/lourmarin_vr/final.odb build/compositor/final.gds $(view_dir)/compositor.lef flow/lourmarin_vr/gds.py
+	$(PYTHON_EXE) flow/lourmarin_vr/gds.py --def $(@D)/final.def --top lourmarin_vr --lefs $(view_dir)/compositor.lef \
+	    --macros "$(top_gds_macros)" --blocks build/compositor/final.gds --out $@ \
+	    > $(@D)/logs/8_gds.log 2>&1 || (tail -30 $(@D)/logs/8_gds.log; false)
+	grep -h "^gds: " $(@D)/logs/8_gds.log
+
+# PICTURES
+# The top's picture needs the partition's abstract, and both leave out the supply grid, which
+# would cover the cells.
+build/lourmarin_vr/3_place.png: $(view_dir)/compositor.lef
+build/lourmarin_vr/3_place.png: export PICTURE_LEFS = $(view_dir)/compositor.lef
+build/%/3_place.png: export PICTURE_SUPPLIES = hide
+
+# SIGN-OFF
+.PHONY: signoff-lourmarin_vr signoff
+signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
+	signoff run signoff/lourmarin_vr.toml -j 6 --out build/signoff_top
+
+# Every level is rebuilt to its GDS and signed off, the partition first, then its views and the
+# top, and the project's own checks follow. A step that fails is reported and the later steps
+# still run, so that one run shows every failure; the rule fails at the end if any step failed.
+signoff_steps := gds-compositor signoff-compositor views-compositor gds-lourmarin_vr signoff-lourmarin_vr \
+    check-scan check-xcheck check-flat-timing check-outline
+
+signoff:
+	@failed=""; \
+	for step in $(signoff_steps); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step CHECK_TOP_SIGNOFF=build/signoff_top; then \
+	        echo "PASS $$step"; \
+	    else \
+	        echo "FAIL $$step"; \
+	        failed="$$failed $$step"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "make signoff: failed:$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "make signoff: every step passed"

@@ -25,14 +25,64 @@ proc partition_read {} {
     }
 }
 
+# Largest insertion delay from the partition's clock pin to its registers that its timing view
+# gives at the first loaded corner.
+proc partition_insertion_delay {} {
+    global partition partition_views corners
+    set file [open $partition_views/${partition}_[lindex $corners 0].lib]
+    set text [read $file]
+    close $file
+    set delay 0.0
+    foreach {match values} [regexp -all -inline {max_clock_tree_path;[^\}]*?values\("([^"]*)"} $text] {
+        foreach value [split $values ,] {
+            set delay [expr {max($delay, $value)}]
+        }
+    }
+    return $delay
+}
+
+# Liberty files of one corner: cells, SRAMs and the partition's timing view.
+proc corner_libraries {corner} {
+    global kit_ref kit_cell_corner kit_sram_corner macros partition partition_views
+    set files [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$kit_cell_corner($corner).lib]
+    foreach macro $macros {
+        lappend files $kit_ref/sg13g2_sram/lib/${macro}_$kit_sram_corner($corner).lib
+    }
+    lappend files $partition_views/${partition}_$corner.lib
+    return $files
+}
+
+# Reads the constraints of both modes, each into a mode of its own with a scene for every loaded
+# corner, and the clocks propagated once the tree is built. Commands then work in the functional
+# mode. Repairs work in the mode of commands alone.
+proc read_modes {} {
+    global sdc corners
+    foreach mode {func shift} {
+        set_mode $mode
+        set ::MODE $mode
+        if {$mode ne "func"} {
+            foreach corner $corners {
+                define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+            }
+        }
+        read_sdc $sdc
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+    set ::MODE func
+}
+
 # Opens a saved stage, as stage_open does, with the partitions' views read first.
 proc top_open {name} {
-    global build macros corners sdc
+    global build macros corners sdc route_layers
     kit_read $macros $corners
     partition_read
     read_db $build/$name.odb
     read_sdc $sdc
     kit_wires
+    set_routing_layers -signal $route_layers -clock $route_layers
 }
 
 # FLOOR PLAN
@@ -49,8 +99,20 @@ set zone_gap         20.0
 set test_zone_members {u_clock_reset.u_*_clock_mux.* u_clock_reset.u_reg_reset_sync.* u_clock_reset.u_tap_reset_sync.*
     u_reg_port.* u_reg_file.* u_tap_controller.* u_mbist_request_sync.*}
 
+# REPAIR
+# Sign-off extracts the slow corner with 12% more capacitance than the kit's nominal rules, so
+# slew and load are repaired with 15% in hand.
+set hold_margin      0.1
+set electrical_margin 15
+
 # ROUTING
+# Global routing keeps back most of Metal2 for pin access. Detailed routing starts only from a
+# global route whose setup slack is above the floor, since setup reads worse on global routes
+# than once extracted.
 set route_layers     Metal2-TopMetal1
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_setup_floor -0.2
+set edge_diode       sg13g2_antennanp
 set north_pin_layer  Metal4
 set west_pin_layer   Metal3
 set supply_layer     TopMetal2

@@ -1,0 +1,96 @@
+source flow/lourmarin_vr/setup.tcl
+
+set corners {slow fast}
+set ::clock_tree_built 1
+top_open 4_cts
+read_modes
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
+
+# PARTITION EDGE DIODES
+# The partition's abstract may understate the gates behind its pins, and the top's long wires
+# reach them only on the upper layers, so the antenna check can pass while the GDS breaks the
+# rule. A diode goes beside each partition input pin and beside each gate that a partition
+# output drives.
+set diode [[ord::get_db] findMaster $edge_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            set places [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]]
+        } elseif {[$iterm isOutputSignal]} {
+            set places {}
+            foreach load [$net getITerms] {
+                set gate [$load getInst]
+                if {$gate ne $inst && [$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+                    lappend places [$gate getLocation]
+                }
+            }
+        } else {
+            continue
+        }
+        foreach place $places {
+            set cell [odb::dbInst_create $block $diode edge_diode_[incr diodes]]
+            [$cell findITerm A] connect $net
+            $cell setLocation {*}$place
+            $cell setPlacementStatus PLACED
+        }
+    }
+}
+puts "edge diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+# The route stops here on overflow, so that detailed routing starts only from a clean one.
+# Metal2 keeps back most of its capacity for pin access.
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report 5_1_global_route_before
+
+# REPAIR ON GLOBAL ROUTES
+# Hold in the shift mode first, as after the tree.
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup
+set_mode shift
+repair_timing -hold -hold_margin $hold_margin
+set_mode func
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas $edge_diode -ratio_margin 10
+check_antennas -report_file $build/reports/5_1_antenna.rpt
+estimate_parasitics -global_routing
+stage_save 5_1_global_route
+stage_report 5_1_global_route
+
+# Detailed routing starts only from timing that is nearly met.
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst < $route_setup_floor} {
+    error "5_1_global_route: worst setup slack [format %.3f $worst] ns is below [format %.3f $route_setup_floor] ns; detailed routing not started"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/5_2_antenna.rpt
+detailed_route -check_only -output_drc $build/reports/5_route_drc.rpt
+
+stage_save 5_route
+extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
+stage_report 5_route
