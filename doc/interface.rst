@@ -224,6 +224,7 @@ Registers
 
 ``reg_addr`` is the register number.
 Unlisted numbers read 0 and ignore writes.
+Bits outside a register's fields read 0 and are ignored on a write, so bits 31 to 24 of ``reg_wdata`` are never used.
 Position fields are in the formats of the implementation plan, sign-extended to 32 bits on read.
 
 .. list-table::

@@ -580,6 +580,26 @@ The stream port registers sit at the north edge and are pipelined down to the sl
 The north edge carries 104 pins, west to east: ``plane_data[0]`` to ``plane_data[63]``, ``plane_valid``, ``plane_first``, ``plane_last``, ``plane_ready``, ``pix_tdata[0]`` to ``pix_tdata[31]``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser`` and ``pix_tready``.
 The 102 clock, reset, register, TAP and scan pins sit on the west edge above partition 0.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 751f149.
+Later RTL changes need a reason from a sign-off report, a review or a failing test.
+
+The first routed partition showed that the clock tree, hold and port buffers add about a tenth to the synthesized area, so the partition outline is sized from the routed area and not from synthesis.
+
+.. code-block:: text
+
+   routed cells and macros        949,918 um2 (first routed partition)
+   core at 53%                    949,918 / 0.53 = 1,792,300 um2
+   at 2:3, on the site and rows   1,093.44 x 1,640.52 um
+   partition outline (die)        1,103.04 x 1,655.64 um = 1.826 mm2
+   top core                       4 x 1,103.04 + 3 x 39.84 = 4,531.68 x 3,024.00 um
+   top die                        4,551.84 x 3,046.68 um = 13.87 mm2 (3:2)
+
+The routed partition fills 53.3% of its core with the macros, and the channels between partitions are 39.84 um.
+The top is wider than the first estimate because the partitions are, and its height follows from the 3:2 ratio.
+
 Clocking
 --------
 
