@@ -160,3 +160,11 @@ ci:
 	bash scripts/ci.sh
 -include scripts/checks.mk
 -include scripts/virus.mk
+
+# README PICTURE
+# The committed picture of the routed top, redrawn by hand after a release run.
+.PHONY: readme-picture
+readme-picture: build/lourmarin_vr/final.gds
+	PICTURE_DEF=build/lourmarin_vr/final.def PICTURE_LEFS=build/compositor_views/compositor.lef \
+	PICTURE_SUPPLIES=hide PICTURE_RESOLUTION=5.5 PICTURE_PNG=doc/images/lourmarin_vr.png \
+	$(VIEW_RUN) flow/lib/picture.tcl > build/lourmarin_vr/logs/readme_picture.log 2>&1
