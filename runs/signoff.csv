@@ -16,3 +16,21 @@ compositor,setup_slack_ns,0.300558
 compositor,synth_cells,18250
 compositor,timed_endpoints,24338
 compositor,wire_length_um,1.2505e+06
+lourmarin_vr,bench_cycles,35468
+lourmarin_vr,bench_plane_cycles,2114
+lourmarin_vr,bench_virus_end_ns,101168
+lourmarin_vr,bench_virus_start_ns,37845
+lourmarin_vr,bench_volume_gap_cycles,11193
+lourmarin_vr,cell_area_um2,448483
+lourmarin_vr,core_area_um2,1.37038e+07
+lourmarin_vr,die_area_um2,1.3868e+07
+lourmarin_vr,excepted_endpoints,964
+lourmarin_vr,exceptions,9
+lourmarin_vr,hold_slack_ns,0.110408
+lourmarin_vr,max_delays_ns,10
+lourmarin_vr,period_ns,10
+lourmarin_vr,power_mw,202.131
+lourmarin_vr,setup_slack_ns,0.543944
+lourmarin_vr,synth_cells,12708
+lourmarin_vr,timed_endpoints,33002
+lourmarin_vr,wire_length_um,4.17637e+06
