@@ -38,7 +38,8 @@ Its first chain also ended on a colour register without reset, which left ``scan
      - 22,893
      - 22,811
 
-The second run is the signed-off one (commit f74e5b2, recorded in ``runs/signoff.csv``).
+The second run signed off (commit f74e5b2).
+After the RTL change that opens the clock gates during reset (see :doc:`top_signoff`), a third run on the frozen RTL passed again with setup +0.301 ns, hold +0.135 ns, IR drop 0.026% and 52.8% utilization (commit 97efbb1, recorded in ``runs/signoff.csv``).
 Its verdict and the checks that take longest:
 
 .. code-block:: text
@@ -61,5 +62,5 @@ Open
 - Global routing left five edges one track over the reserved capacity at the corners of ray bank 1; detailed routing is clean.
 - The ECO round added 564 hold buffers for three endpoints just under the 0.1 ns margin.
 - The port antenna diodes guard nets that neither the router nor sign-off can see from inside the partition.
-- Mutants that survived at the partition level: ``first_plane`` without reset (compositor), the ray-state read gate's enable stuck at 1, ``advance`` stuck at 1 in the ray-state write, and the memory-test state without reset. Each still needs a test.
+- Mutants that survived at the partition level are listed with their reasons in :doc:`bench_mutants`.
 - Density rules were not run (sign-off leaves them out unless asked), and the SRAMs are black boxes in DRC and LVS.

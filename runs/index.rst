@@ -86,3 +86,47 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 53.3% of a 1,093 x 1,641 um core
      - :doc:`compositor_signoff`
+   * - compositor-signoff-3
+     - compositor
+     - 97efbb1
+     - GDS, SIGNOFF PASS on the frozen RTL
+     - +0.301
+     - 0
+     - +0.135 (fast)
+     - 
+     - 0
+     - 52.8% of a 1,093 x 1,641 um core
+     - :doc:`compositor_signoff`
+   * - top-signoff-1
+     - lourmarin_vr
+     - 41456b0
+     - GDS, whole sign-off, gatesim failed
+     - +0.202
+     - 0
+     - +0.114
+     - 0 over real capacity
+     - 0
+     - 62.0% of a 4,552 x 3,047 um die
+     - :doc:`top_signoff`
+   * - top-signoff-2
+     - lourmarin_vr
+     - d2c0cdf
+     - GDS, SIGNOFF PASS
+     - +0.544
+     - 0
+     - +0.110
+     - 
+     - 0
+     - 62.0% of a 4,552 x 3,047 um die
+     - :doc:`top_signoff`
+   * - virus-ranking-1
+     - lourmarin_vr
+     - 168aedf
+     - gate-level activity of four runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - virus first in weighted switching activity and power
+     - :doc:`virus_ranking`
