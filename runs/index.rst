@@ -130,3 +130,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - virus first in weighted switching activity and power
      - :doc:`virus_ranking`
+   * - checks-1
+     - both
+     - d5c924e
+     - project checks on the signed-off layouts
+     - +0.707 (flat)
+     - 0
+     - +0.093 (flat)
+     - 
+     - 
+     - 
+     - :doc:`own_checks`

@@ -116,3 +116,19 @@ Weaknesses and what was not run
 - The partition's own sign-off run on the same layout gives 45.5 mW for one partition under the virus, against 39.4 mW here. Grouped by instance name, macros (15.9 mW), clock buffers (6.0 mW) and the remaining logic (4.6 mW) agree with its figures, and so does the switching power of single flip-flops, so the activity agrees. The gap is in the flip-flops' internal power, about 1.7 uW each (6.3 uW at sign-off against 4.6 uW here for ``u_blender.sample_colour[120]``), which points to the clock slew or the clock's activity at their clock pins. It was not traced further. The ranking uses one analysis for every run, so the order stands, but these power figures are not sign-off's.
 - Sign-off's power and IR drop of the whole top were not compared with these figures, since that run had not finished.
 - Both layouts were being rebuilt during this work. The ranking must be repeated with ``make check-virus`` on the layouts that are signed off.
+
+Signed-off layouts
+------------------
+
+The ranking was run again on the layouts that pass sign-off (top-signoff-2 and compositor-signoff-3), with their typical-corner parasitics.
+
+.. code-block:: text
+
+   rank run                    window_ns   cycles     wsa    wsa_pct   power_mw
+   1    virus                37845-101168     6332  103566      100.0    174.435
+   2    views                37785-101108     6332  101643       98.1    172.817
+   3    backpressure_seed1   42367-84610     4224   97931       94.6    169.351
+   4    workload             37813-101826     6401   75931       73.3    150.330
+   VIRUS RANK PASS
+
+The power here is this script's own analysis and sits below sign-off's 202.1 mW for the virus, as noted above.
