@@ -141,3 +141,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - 
      - :doc:`own_checks`
+   * - release-1
+     - both
+     - 13e617a
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS at both levels, record within 2%
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 34 min 43 s for both levels and every check
+     - :doc:`own_checks`
