@@ -35,10 +35,9 @@ estimate_parasitics -placement
 report_clock_skew
 
 # TIMING REPAIR
-# Every SRAM input needs hold delay at the slow corner. The margin covers what extraction adds.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

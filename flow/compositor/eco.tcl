@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -33,10 +33,11 @@ detailed_placement
 check_placement -verbose
 
 # GLOBAL ROUTE
-# The route stops here on overflow, so that detailed routing starts only from a clean one.
-# Metal2 keeps back most capacity for pin access. A few edges at the south-east corner of ray
-# bank 1 may pass the adjusted capacity while free tracks remain there.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps back most capacity for pin access. The channel's nets that turn north round the
+# south-east corner of ray bank 1 need every vertical track there, and a reserve of 65% left one
+# track short on a few edges, so 60% is kept back. Metal2 demand stays near a quarter of what
+# remains.
+set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
@@ -48,7 +49,7 @@ stage_report 5_1_global_route
 # Setup reads about 0.6 ns worse on global routes than once extracted, so only limits and hold
 # are repaired here. Setup is left to the ECO round on extracted parasitics.
 repair_design
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -22,6 +22,8 @@ set core_aspect      1.5
 set core_margin      4.8
 set ray_bank_channel 100.0
 set macro_halo       5.0
+set gcell_size       7.2
+set track_pitch_y    0.42
 
 # ROUTING
 # Metal1 holds the rails and the cell pins, so signals route on Metal2 to Metal5.
@@ -38,3 +40,13 @@ set scan_columns     8
 
 # PLACEMENT
 set place_density    0.60
+set reset_tree_leaf  sg13g2_buf_2
+set reset_tree_upper sg13g2_buf_8
+
+# HOLD
+# Hold is repaired to 0.1 ns on estimated wires, which every SRAM input needs at the slow corner.
+# On extracted wires only the ends under 0.05 ns are repaired, which covers the difference
+# between the flow's extraction and sign-off's, because the repair otherwise pads ends that
+# already meet its margin and the margin is paid twice.
+set hold_margin      0.1
+set eco_hold_margin  0.05

@@ -31,9 +31,9 @@ report_clock_latency -include_internal_latency -digits 3
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup
 set_mode shift
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_mode func
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

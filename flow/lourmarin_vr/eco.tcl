@@ -24,9 +24,9 @@ global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -skip_pin_swap
 set_mode shift
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_mode func
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 set locked {}
 foreach inst [$block getInsts] {

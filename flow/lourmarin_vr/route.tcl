@@ -65,9 +65,9 @@ stage_report 5_1_global_route_before
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup
 set_mode shift
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_mode func
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -102,7 +102,11 @@ set test_zone_members {u_clock_reset.u_*_clock_mux.* u_clock_reset.u_reg_reset_s
 # REPAIR
 # Sign-off extracts the slow corner with 12% more capacitance than the kit's nominal rules, so
 # slew and load are repaired with 15% in hand.
+# Hold is repaired to 0.1 ns on estimated wires. On extracted wires only the ends under 0.05 ns
+# are repaired, which covers the difference between the flow's extraction and sign-off's, because
+# the repair otherwise pads ends that already meet its margin and the margin is paid twice.
 set hold_margin      0.1
+set eco_hold_margin  0.05
 set electrical_margin 15
 
 # ROUTING
@@ -127,3 +131,5 @@ set scan_columns     3
 
 # PLACEMENT
 set place_density    0.60
+set reset_tree_leaf  sg13g2_buf_2
+set reset_tree_upper sg13g2_buf_8
