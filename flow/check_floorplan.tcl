@@ -63,9 +63,13 @@ if {[llength $banks] == 2} {
     set box1 [$bank1 getBBox]
     result bank0_orient [expr {[$bank0 getOrient] eq "MX"}] "[$bank0 getName] is [$bank0 getOrient], MX faces its pins north"
     result bank1_orient [expr {[$bank1 getOrient] eq "R0"}] "[$bank1 getName] is [$bank1 getOrient], R0 faces its pins south"
-    result bank0_corner [expr {[$box0 xMin] == [$core xMin] && [$box0 yMin] == [$core yMin]}] \
+    # The banks stand off the corner by less than one gcell, so that their edges meet the
+    # global routing grid.
+    set offset_x [um [expr {[$box0 xMin] - [$core xMin]}]]
+    set offset_y [um [expr {[$box0 yMin] - [$core yMin]}]]
+    result bank0_corner [expr {$offset_x >= 0 && $offset_x < $gcell_size && $offset_y >= 0 && $offset_y < $gcell_size}] \
         "bank 0 at ([um [$box0 xMin]], [um [$box0 yMin]]), core corner ([um [$core xMin]], [um [$core yMin]])"
-    result bank1_west [expr {[$box1 xMin] == [$core xMin]}] "bank 1 at x [um [$box1 xMin]]"
+    result bank1_west [expr {[$box1 xMin] == [$box0 xMin]}] "bank 1 at x [um [$box1 xMin]], bank 0 at x [um [$box0 xMin]]"
     set channel [um [expr {[$box1 yMin] - [$box0 yMax]}]]
     result channel [expr {$channel >= $target_channel && $channel < $target_channel + 10.0}] "[format %.2f $channel] um between the pin rows"
     set column [um [expr {[$core xMax] - [$box0 xMax]}]]

@@ -37,11 +37,18 @@ kit_tracks
 # RAY BANKS
 # Bank 0 sits in the south-west corner, mirrored so that its pins face north. Bank 1 sits above
 # it unmirrored, so that the two pin rows face each other across the ray-state channel.
+# The banks' east edges and the channel's edges lie just past a line of the global routing
+# grid. A gcell that a bank covers in part keeps only a sliver of its capacity, and the nets
+# that turn north round the corner of bank 1 overflowed such a gcell.
 lassign [insts_of_master RM_IHPSG13_1P_1024x64_c2_bm_bist] bank0 bank1
+set bank_width  [ord::dbu_to_microns [[$bank0 getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[$bank0 getMaster] getHeight]]
-set bank1_y [snap_up [expr {$bank_height + $ray_bank_channel}] $row_height]
-place_macro -macro_name [$bank0 getName] -location [list $core_x $core_y] -orientation MX -exact
-place_macro -macro_name [$bank1 getName] -location [list $core_x [expr {$core_y + $bank1_y}]] -orientation R0 -exact
+set bank_x      [snap_up [expr {[snap_up [expr {$core_x + $bank_width}] $gcell_size] - $bank_width}] $site_width]
+set bank0_y     [snap_up [expr {[snap_up [expr {$core_y + $bank_height}] $gcell_size] - $bank_height}] $track_pitch_y]
+set bank0_top   [expr {$bank0_y + $bank_height}]
+set bank1_y     [snap_up [snap_up [expr {$bank0_top + $ray_bank_channel}] $gcell_size] $track_pitch_y]
+place_macro -macro_name [$bank0 getName] -location [list $bank_x $bank0_y] -orientation MX -exact
+place_macro -macro_name [$bank1 getName] -location [list $bank_x $bank1_y] -orientation R0 -exact
 foreach bank [list $bank0 $bank1] {
     $bank setPlacementStatus FIRM
 }
@@ -62,8 +69,8 @@ scan_swap $scan_swap $scan_enable
 # The SRAMs' read data goes straight into registers, which stand in two rows beside the pins,
 # where the 7.3 ns clock to data leaves little for wire. The rest of the channel stays free for
 # the hold delay cells on the SRAM inputs.
-set bank0_row [expr {$core_y + [snap_up [expr {$bank_height + $macro_halo}] $row_height]}]
-set bank1_row [expr {$core_y + $bank1_y - [snap_up $macro_halo $row_height] - $row_height}]
+set bank0_row [expr {$core_y + [snap_up [expr {$bank0_top + $macro_halo - $core_y}] $row_height]}]
+set bank1_row [expr {$core_y + floor(($bank1_y - $macro_halo - $row_height - $core_y) / $row_height) * $row_height}]
 registers_at_pins $bank0 {A_DOUT*} $bank0_row $row_height 2
 registers_at_pins $bank1 {A_DOUT*} $bank1_row -$row_height 2
 

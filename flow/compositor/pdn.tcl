@@ -15,9 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on Metal1 and vertical TopMetal1 straps, whose shapes are the block's supply pins for
 # the top. Metal1 and Metal5 both run east-west, so the rails are tied straight to TopMetal1.
+# Each strap pair's via stacks take most of Metal2 and Metal4 under it. The offset keeps the
+# pairs 10 um or more off the ray banks' east edge, where the channel's nets turn north, because
+# a pair on that edge left global routing over capacity at the corner of bank 1.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 40.0 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # RAY BANKS
