@@ -1,5 +1,6 @@
 source flow/compositor/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/fanout_tree.tcl
 
 stage_open 3_pdn
 set_dont_use $kit_dont_use
@@ -18,6 +19,11 @@ if {[string trim $setup_findings] ne ""} {
     puts $setup_findings
     error "constraints leave parts of the design untimed"
 }
+
+# RESET TREE
+# The core reset reaches every register in one cycle. It gets a balanced tree of its own,
+# because timing repair on the bare net strung dozens of buffers in series across the die.
+fanout_tree [[[ord::get_db_block] findBTerm rst_n] getNet] $reset_tree_leaf $reset_tree_upper 8 reset_tree
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

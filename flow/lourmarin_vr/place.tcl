@@ -1,6 +1,7 @@
 source flow/lourmarin_vr/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
+source flow/lib/fanout_tree.tcl
 
 top_open 3_pdn
 set_dont_use $kit_dont_use
@@ -91,6 +92,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "scan: chain $chain has [llength $members] top flops, from [[lindex $members 0] getName] to [[lindex $members end] getName], then [$target getName]"
 }
 stage_save 3_1_global
+
+# RESET TREE
+# The core reset reaches every register in one cycle. It gets a balanced tree of its own,
+# because timing repair on the bare net strung dozens of buffers in series across the die.
+fanout_tree [[[[ord::get_db_block] findInst u_compositor_0] findITerm rst_n] getNet] $reset_tree_leaf $reset_tree_upper 8 reset_tree
 
 # PORT BUFFERS
 # Every port that switches meets a buffer. Those under case analysis in the functional mode
