@@ -642,6 +642,30 @@ The first grid is set from the current map of the placed virus run.
 Hot spots at virus power are repaired with straps, vias and spread clock buffers, and timing is signed off again after the repair.
 The IR maps from before and after the repair are kept.
 
+``make ir-maps`` draws a map of each rail of each level from that level's finished sign-off run.
+Every supply pin in sign-off's voltage report gives a drop, the supply minus the pin's voltage on VDD and the pin's voltage on VSS.
+Static drop is linear in current, so every drop is multiplied by 1.25 and the map shows the drop at 1.25 times virus power exactly.
+The pins are gathered on tiles of 10 um in the partition and 40 um at the top, and each tile is coloured by its worst pin over the die, core, macro and partition outlines of the layout that sign-off judged.
+A table of the tiles gives their worst and mean drop and their pin count.
+
+A tile is a hot spot when its worst drop is above half of the level's share at 1.25 times virus power (4.5 mV in a partition, 7.5 mV at the top) and more than 20% above the mean worst drop of those of its eight neighbours that hold pins.
+A tile without such a neighbour is held to the first rule alone.
+The first rule leaves out tiles that cannot threaten the limit.
+The second separates a local peak, which a strap, a via or spread clock buffers can repair, from the smooth rise of drop away from the taps, which only more straps or taps will lower.
+
+Sign-off holds each level to its own share only, and ``make check-ir-budget`` gives the figure that the limit applies to.
+For each rail and each partition instance it adds the top's drop at the instance's supply pins to the partition's own worst drop, both at 1.25 times virus power, and fails above 24 mV.
+
+The top's sign-off models each partition as one current sink with the partition's whole power, at a node in its centre that is tied through a near-zero resistance to the middle of each of its 28 TopMetal1 straps of the rail.
+The top's voltage report holds one pin for each instance, at that node, and the figure reads the top's drop there.
+In the partition the current is drawn along the whole length of the straps.
+Fed from the south taps alone, the two give the same peak in a strap, at mid-height in the model and at the north edge in the partition.
+Any current that reaches a partition from the north or through the channels lowers the real peak, so the model does not understate it.
+The tie works the other way, because it makes all straps of a partition one node and hides any difference between them.
+In top-signoff-2 the top's cells in the channels on either side of partitions 1 and 2 read within 0.1 mV of each other at mid-height, so that part is small.
+Adding the worst drops of both levels, wherever they lie, also errs on the safe side.
+Neither effect has been measured with the current spread over the partition.
+
 Test
 ----
 
