@@ -91,6 +91,14 @@ foreach {check side} {setup max hold min} {
     }
 }
 
+# WORST PATHS
+# Tables for the run records, written beside the report. A failure here is printed and leaves the
+# verdict to the timing, and the tables fail on the missing files instead.
+source scripts/path_groups.tcl
+if {[catch { write_worst_paths [file rootname $report] $corner } message]} {
+    puts "flat: worst paths not written: $message"
+}
+
 # VERDICT
 # A slack this large means that no path was timed.
 set timed [expr {abs($setup) < 1e6 && abs($hold) < 1e6}]
