@@ -160,6 +160,9 @@ ci:
 	bash scripts/ci.sh
 -include scripts/checks.mk
 -include scripts/virus.mk
+-include scripts/ir.mk
+-include scripts/paths.mk
+-include scripts/handoff.mk
 
 # README PICTURE
 # The committed picture of the routed top, redrawn by hand after a release run.
@@ -168,20 +171,3 @@ readme-picture: build/lourmarin_vr/final.gds
 	PICTURE_DEF=build/lourmarin_vr/final.def PICTURE_LEFS=build/compositor_views/compositor.lef \
 	PICTURE_SUPPLIES=hide PICTURE_RESOLUTION=5.5 PICTURE_PNG=doc/images/lourmarin_vr.png \
 	$(VIEW_RUN) flow/lib/picture.tcl > build/lourmarin_vr/logs/readme_picture.log 2>&1
-
-# HAND-OFF VIEWS
-# What chip integration takes from a signed-off build: GDS, abstract, timing views, netlists,
-# parasitics and constraints of both levels.
-handoff_dir := build/handoff
-.PHONY: handoff
-handoff: build/lourmarin_vr/final.gds build/compositor/final.gds views-compositor
-	mkdir -p $(handoff_dir)/compositor $(handoff_dir)/lourmarin_vr
-	cp build/compositor/final.gds build/compositor/final.v build/compositor/final.def $(handoff_dir)/compositor/
-	cp build/compositor_views/compositor.lef build/compositor_views/compositor_*.lib $(handoff_dir)/compositor/
-	cp build/lourmarin_vr/final.gds build/lourmarin_vr/final.v build/lourmarin_vr/final.def $(handoff_dir)/lourmarin_vr/
-	cp constraints/compositor.sdc $(handoff_dir)/compositor/
-	cp constraints/lourmarin_vr.sdc $(handoff_dir)/lourmarin_vr/
-	for level in compositor:signoff_compositor lourmarin_vr:signoff_top; do \
-	    cp build/$${level#*:}/parasitics/*.spef $(handoff_dir)/$${level%%:*}/ || exit 1; \
-	done
-	ls -R $(handoff_dir)

@@ -152,3 +152,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 34 min 43 s for both levels and every check
      - :doc:`own_checks`
+   * - handoff-1
+     - both
+     - 468193c
+     - hand-off views and their read-back, IR maps missing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every port group within its budget at three corners
+     - :doc:`handoff`

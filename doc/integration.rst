@@ -1,0 +1,404 @@
+Lourmarin-VR integration notes
+==============================
+
+Lourmarin-VR is a hard block of 4,551.84 x 3,046.68 um in IHP SG13G2, clocked at 100 MHz.
+It holds the top level ``lourmarin_vr`` with eight slab SRAMs and four placed copies of the hardened partition ``compositor``, each with two ray-state SRAMs.
+The beamformer's plane stream and the pixel stream to the display pipeline use the north edge, and the register port, the test access port, the scan ports, the clocks and the resets the west edge.
+The supply enters on TopMetal2.
+
+These notes are for the chip team that places the block.
+Each figure below names its run.
+The signed-off layouts are those of runs top-signoff-2 and compositor-signoff-3, both ``SIGNOFF PASS``, and we built the hand-off in run handoff-1.
+
+Hand-off
+--------
+
+``make handoff`` writes the hand-off into ``build/handoff`` (the make variable ``HANDOFF_DIR``), one folder a level, with a manifest of the commit, whether the work tree matched it, and the digest and size of every file.
+It refuses a layout whose DEF or GDS differs from the one that the level's sign-off run read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``lourmarin_vr.gds``
+     - the whole block, with the partitions' and SRAMs' layouts merged in
+   * - ``lourmarin_vr.def``, ``lourmarin_vr.odb``
+     - the routed top, the partitions as macros; the database is written from the DEF
+   * - ``lourmarin_vr.lef``
+     - abstract: outline, pins, and an obstruction of every layer over the die
+   * - ``lourmarin_vr_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views of the functional mode at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``lourmarin_vr.v``
+     - the top's netlist, with ``compositor`` as a module without body
+   * - ``lourmarin_vr_with_partitions.v``
+     - the top's netlist with the partition's netlist in the same file
+   * - ``lourmarin_vr_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's extraction of the top, maximum RC at slow and minimum RC at fast
+   * - ``lourmarin_vr_func.sdc``, ``lourmarin_vr_shift.sdc``
+     - stand-alone constraints of each mode
+   * - ``virus/activity.tcl``, ``virus/window.txt``
+     - the toggle rate and high probability of every pin over the virus's power window, and the window
+   * - ``ir/before``, ``ir/after``
+     - IR drop maps and their CSV tables, before and after the hot-spot repair
+   * - ``compositor/``
+     - the same set for the partition: GDS, DEF, database, abstract, three timing views, netlist, three SPEF files and two SDC files
+
+A partition instance's parasitics are read with ``read_spef -path u_compositor_N`` on top of the top's own.
+
+Pins
+----
+
+Signal pins sit on the die edge, on Metal4 on the north edge (0.20 x 0.72 um) and on Metal3 on the west edge (0.72 x 0.20 um).
+The south and east edges have no signal pins.
+Buses run with bit 0 first: west to east on the north edge, north to south on the west edge.
+
+North edge, west to east, pin centres at y = 3,046.32 um, at a pitch of 9.60 and 10.08 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - x (um)
+   * - ``plane_data[0]`` to ``plane_data[63]``
+     - in
+     - 1,596.00 to 2,225.76
+   * - ``plane_valid``, ``plane_first``, ``plane_last``
+     - in
+     - 2,235.84, 2,245.92, 2,256.00
+   * - ``plane_ready``
+     - out
+     - 2,266.08
+   * - ``pix_tdata[0]`` to ``pix_tdata[31]``
+     - out
+     - 2,285.76 to 2,595.84
+   * - ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``
+     - out
+     - 2,605.92, 2,616.00, 2,626.08
+   * - ``pix_tready``
+     - in
+     - 2,635.68
+
+West edge, north to south, pin centres at x = 0.36 um, at a pitch of 13.02 and 13.44 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - y (um)
+   * - ``clk``, ``rst_n``
+     - in
+     - 3,026.52, 3,013.50
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
+     - in
+     - 3,000.06 to 2,960.16
+   * - ``reg_addr[0]`` to ``reg_addr[7]``
+     - in
+     - 2,947.14 to 2,854.32
+   * - ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - in
+     - 2,840.88 to 2,429.70
+   * - ``reg_ack``
+     - out
+     - 2,416.68
+   * - ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - out
+     - 2,403.24 to 1,992.06
+   * - ``tap_tck``, ``tap_trst_n``, ``tap_tms``, ``tap_tdi``
+     - in
+     - 1,978.62 to 1,939.14
+   * - ``tap_tdo``
+     - out
+     - 1,925.70
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1,912.68, 1,899.24
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - in
+     - 1,885.80 to 1,792.98
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - out
+     - 1,779.96 to 1,687.14
+
+``reg_wdata[31:24]`` are read by nothing and may be left open or tied.
+The meaning of every port is in the interface specification, section Top ports.
+
+Layers
+------
+
+Signals route on Metal2 to TopMetal1, and Metal1 holds the cells' rails and pins.
+TopMetal2 carries power only.
+In top-signoff-2 the top's signal wiring is 365 mm on Metal2, 1,200 mm on Metal3, 649 mm on Metal4, 1,857 mm on Metal5, 106 mm on TopMetal1 and none on TopMetal2.
+The partitions route on Metal2 to Metal5 and have their supply straps on Metal5 and TopMetal1.
+We obstruct every layer from Metal1 to TopMetal2 over the whole die in the abstract, so no chip wire may cross the block.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and the SRAMs' array supply is joined to ``VDD`` inside.
+The grid below is the one in the signed-off layout.
+
+- Metal1 rails along the cell rows, tied to TopMetal1.
+- TopMetal1 straps running north-south, 4 um wide at an 80 um pitch.
+- TopMetal2 straps running east-west, 24 um wide at an 80 um pitch, 38 a rail, from the west edge to the east edge. They cover 60% of the die.
+- Metal5 straps over the slab SRAMs, crossing their Metal4 supply pins.
+- Each partition joined from the TopMetal2 straps that cross it to its own TopMetal1 straps.
+
+The supply enters at five taps a rail on TopMetal2, which sign-off takes as the sources of its IR analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Strap centre y (um)
+     - Taps, x (um)
+   * - ``VDD``
+     - 63.34 (southmost strap), 3,023.34 (northmost)
+     - south: 5.00, 2,275.92, 4,546.84; north: 5.00, 4,546.84
+   * - ``VSS``
+     - 31.34 (southmost strap), 2,991.34 (northmost)
+     - south: 5.00, 2,275.92, 4,546.84; north: 5.00, 4,546.84
+
+The four corner taps lie 5 um inside the west and east edges, at the ends of the straps.
+The mid-south tap lies between partitions 1 and 2, in the middle of the southmost strap of each rail.
+In the abstract every TopMetal2 strap is a pin where it meets the west and the east edge (2 x 24 um), 76 shapes a rail.
+The mid-south taps have no pin, and the abstract obstructs TopMetal2 between them and the south edge.
+On TopMetal2, the top layer, a chip wire could reach the ``VSS`` strap from the south edge but never the ``VDD`` strap, which lies behind it.
+How the chip feeds them must be agreed, and the IR figures below hold only when current enters there as well as at the corners.
+
+Power and IR drop
+-----------------
+
+The specification gives the block 24 mV of static drop a rail (2% of 1.2 V) at 1.25 times the virus's power.
+That is the block's share of the chip's budget, counted from the taps, and the chip's own drop up to the taps comes on top.
+Sign-off computes drop at the virus's own power, where the share is 19.2 mV, split into 12.0 mV for the top and 7.2 mV inside a partition.
+The derivation is in the implementation plan, section Power grid and IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Virus power, typical corner, 37,845 to 101,168 ns of ``+test=virus``
+     - 202.1 mW, 168 mA a rail at 1.2 V
+     - top-signoff-2
+   * - Of which partitions and SRAMs
+     - 185.1 mW
+     - top-signoff-2
+   * - At 1.25 times virus power
+     - 252.7 mW, 211 mA
+     - derived from top-signoff-2
+   * - Static drop in the top at virus power
+     - 9.65 mV (0.80%), limit 12.0 mV
+     - top-signoff-2
+   * - Static drop in a partition at virus power
+     - 0.32 mV (0.026%), limit 7.2 mV
+     - compositor-signoff-3
+   * - Worst partition cell through both levels, at 1.25 times virus power
+     - at most 12.5 mV, limit 24 mV
+     - the two figures above added and scaled
+   * - Sustained workload against the virus, the ranking's own analysis
+     - 150.3 mW against 174.4 mW (86%), about 125 mA
+     - virus ranking on the signed-off layouts
+
+Sign-off does not compute the workload's power.
+The ranking's own power analysis reads the virus 14% below sign-off's 202.1 mW, so its workload figure is an estimate and not sign-off's (see the record Power virus ranking, section Signed-off layouts).
+
+``virus/activity.tcl`` holds the activity of sign-off's power run for a power or IR analysis of the chip.
+It sets entries of the array ``::so::activity``, so ``namespace eval ::so {}`` must come before it is sourced in OpenROAD or OpenSTA, with the block's netlist linked.
+
+Clocks, modes and constraints
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Registers
+   * - ``core_clk``
+     - ``clk``
+     - 10 ns
+     - everything except the two below, the partitions included
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 40 ns
+     - the register-port front end
+   * - ``test_clk``
+     - ``tap_tck``
+     - 100 ns
+     - the TAP, and every register in scan shift
+
+The three clocks are asynchronous to each other.
+Every crossing inside the block passes a two-stage synchronizer or a synchronized handshake and is bounded to 10 ns in the constraints.
+Uncertainty is 0.3 ns for setup and 0.05 ns for hold on every clock, with 5% early and late derates.
+
+There are two modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, every register on ``tap_tck``).
+The chip should time the block with ``lourmarin_vr_func.sdc`` and ``lourmarin_vr_shift.sdc``.
+They are the block's constraints with the mode resolved, clocks and port delays as numbers, and propagated clocks.
+Each port delay names as its reference pin the register nearest the block's mean clock arrival at the slow corner, which is where the budgets count from.
+The timing views are of the functional mode.
+
+The views give the clock insertion from each clock port to the block's registers.
+At 0.1 ns transition the spread is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``
+     - 3.08 to 3.78
+     - 2.01 to 2.45
+     - 1.39 to 1.69
+   * - ``reg_clk``
+     - 0.95 to 0.99
+     - 0.61 to 0.63
+     - 0.41 to 0.43
+   * - ``tap_tck``
+     - 3.15 to 3.22
+     - 1.98 to 2.04
+     - 1.36 to 1.41
+
+The chip's tree must drive ``clk`` early by about the view's insertion, so that the block's port registers and the neighbours' registers see the clock at about the same time.
+The budgets below assume that, since they count from the mean arrival at the block's port registers.
+
+Port budgets
+------------
+
+Inputs are driven by ``sg13g2_buf_4``, clocks included, and outputs drive 10 fF, or 20 fF on ``pix_*``.
+Each budget is the time outside the block, from the clock edge at the block's port registers, and minimum delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Least room in the views (handoff-1)
+   * - ``plane_*`` inputs
+     - ``core_clk``
+     - 4.0 ns
+     - setup 1.18 ns (slow), hold 0.13 ns (fast)
+   * - ``plane_ready``
+     - ``core_clk``
+     - 4.0 ns
+     - setup 3.24 ns (slow), hold 0.47 ns (fast)
+   * - ``pix_tready``
+     - ``core_clk``
+     - 5.0 ns
+     - setup 0.78 ns (slow), hold 0.21 ns (fast)
+   * - ``pix_*`` outputs
+     - ``core_clk``
+     - 5.0 ns
+     - setup 2.40 ns (slow), hold 0.24 ns (fast)
+   * - ``reg_*``
+     - ``reg_clk``
+     - 22 ns of 40 ns
+     - setup 14.97 ns (slow), hold 0.17 ns (fast)
+   * - ``tap_tdo``
+     - ``test_clk``, launched on the falling edge
+     - 40 ns
+     - setup 9.07 ns (slow)
+   * - ``tap_tms``, ``tap_tdi``, ``scan_*``, and every port in ``shift``
+     - their own
+     - half the period
+     - setup 1.73 ns (slow, ``scan_out``), hold 0.15 ns (fast)
+
+For the beamformer this means:
+
+- ``plane_data``, ``plane_valid``, ``plane_first`` and ``plane_last`` must arrive at the block's pins within 4.0 ns of the clock edge at the block's port registers, launch and wire included, and must not change before that edge.
+- ``plane_ready`` is at the block's pin within 5.7 ns of the edge (6.0 ns less the uncertainty), which leaves the beamformer 4.0 ns for its wire and its own setup.
+
+For the display pipeline this means:
+
+- ``pix_tdata``, ``pix_tvalid``, ``pix_tlast`` and ``pix_tuser`` give the pipeline 5.0 ns for the wire across the die and its setup, into 20 fF.
+- ``pix_tready`` must arrive within 5.0 ns of the edge.
+
+Both streams follow the AXI4-Stream rules, and ``plane_ready`` and ``pix_tvalid`` come from registers.
+The resets are asynchronous inputs bounded to 10 ns, and ``test_mode`` is static.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a two-stage synchronizer on its own domain's clock.
+In test mode the synchronizers are bypassed and the port drives the reset directly.
+The clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - all core-domain logic of both levels
+     - 200 ns
+   * - ``reg_rst_n``
+     - the register-port front end
+     - 200 ns
+   * - ``tap_trst_n``
+     - the TAP controller
+     - 300 ns
+
+The register port sees the core reset through a further two-stage synchronizer on ``reg_clk``, which needs up to three ``reg_clk`` edges, so ``rst_n`` must last five ``reg_clk`` cycles as well as twenty core cycles.
+What each reset alone does, and the outcome of a register access that meets one, are in the implementation plan, section Resets, and the interface specification, section Register port.
+``plane_ready`` is 0 while the core is in reset and for two cycles after the synchronized reset is released, and ``pix_tvalid`` is 0 during the reset.
+
+Test
+----
+
+The block has full scan with eight chains.
+Chain ``c`` runs from ``scan_in[c]`` through a segment of the top's registers, then through chain ``c%2`` of partition ``c/2``, to ``scan_out[c]``.
+The scan shift simulation of checks-1 shifted every chain of the routed netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length
+   * - top, ``scan_in[c]`` to ``scan_out[c]``, c = 0 to 6
+     - 2,448 flops
+   * - top, chain 7
+     - 2,447 flops
+   * - partition, each of its two chains
+     - 1,949 flops
+
+For scan test ``test_mode`` is held at 1, which hands ``tap_tck`` to every register through the clock muxes and bypasses the reset synchronizers.
+``scan_en`` is 1 while shifting and 0 in a capture cycle.
+Shift is timed at 10 MHz on ``tap_tck`` in the ``shift`` mode, and the TAP stays outside the chains.
+Every chain ends on a flop with a live reset, never on the first stage of a synchronizer, so ``scan_out`` is known after reset.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register: ``IDCODE`` (0x1, 0x0000_1001), ``MBIST`` (0x8, a 4-bit register ``{refused, fail, done, busy}``) and ``BYPASS``.
+A memory test runs March C- at speed on ``core_clk`` over all 16 SRAMs together and takes about 11,300 core cycles (113 us).
+It is accepted only between volumes and holds ``plane_ready`` low while it runs.
+The interface specification, section Test access port, gives the sequence.
+
+No test patterns or fault coverage figures are handed over.
+
+Volume gap and ``plane_ready``
+------------------------------
+
+After the last word of a volume, ``plane_ready`` stays low until the drain has read every ray, because the next volume's first plane rewrites ray state that is still to be drained.
+In top-signoff-2 the gap was 11,186 to 11,193 core cycles (about 112 us) with an unthrottled beamformer and pixel sink, and a plane took 2,114 to 2,142 cycles against the limit of 2,500.
+``plane_ready`` is also low while the half to be filled is not free or the write queue is full, while a memory test runs, and during and just after a core reset.
+The beamformer must hold its word until it is accepted, and a source that sends nothing is always allowed.
+
+Not checked, and estimates
+--------------------------
+
+- The SRAMs' insides are not checked by the DRC decks, and their Liberty views describe the pins only, so timing, power and IR drop rest on the kit's views of the macros.
+- The top's IR analysis takes each partition as one current point at its centre, so the top's share rests partly on that model.
+- The typical corner alone gives power and IR drop. The workload's power is the ranking's own analysis, not sign-off's.
+- The top's timing in sign-off reads the partitions by their timing views. Flat timing of the whole hierarchy in checks-1 gave +0.707 ns setup and +0.093 ns hold, both modes passing.
+- The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. ``scan_in[0]`` reaches a ``reg_clk`` register in the functional mode, so its view arc is not against its budget's clock.
+- The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
+- The mid-south supply taps have no pin in the abstract.
+- Density rules are not checked, and the kit's stricter antenna deck was run only once, by hand.
+- The hand-off run handoff-1 found no IR maps, so its hand-off has no manifest (record Hand-off views and their read-back).
