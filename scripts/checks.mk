@@ -35,7 +35,8 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 
 .PHONY: checks check-faults
 checks: check-scan check-xcheck check-flat-timing check-outline
-check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault
+check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
+    check-fault-ir check-fault-paths check-fault-handoff
 
 # SCAN SHIFT
 .PHONY: check-scan check-scan-partition check-scan-top

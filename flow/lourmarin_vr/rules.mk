@@ -79,7 +79,7 @@ signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
 # top, and the project's own checks follow. A step that fails is reported and the later steps
 # still run, so that one run shows every failure; the rule fails at the end if any step failed.
 signoff_steps := gds-compositor signoff-compositor views-compositor gds-lourmarin_vr signoff-lourmarin_vr \
-    check-scan check-xcheck check-flat-timing check-outline check-virus
+    check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths
 
 signoff:
 	@failed=""; \
