@@ -68,7 +68,7 @@ proc fanout_tree {root leaf_buffer upper_buffer max_fanout prefix} {
             set y [expr {int($y / [llength $group])}]
             set name ${prefix}_${level}_[incr count]
             set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_out]
             $net setSigType SIGNAL
             [$buffer findITerm X] connect $net
             foreach item $group {
