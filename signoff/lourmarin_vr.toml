@@ -1,9 +1,14 @@
 include = "signoff/lourmarin_vr.limits.toml"
 design = "design.json"
 
+# The IR analysis of the grid before the hot-spot repair reads the final layout without the
+# repair's shapes: -D layout=final_before_repair.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/lourmarin_vr/1_synth.v"
-def = "build/lourmarin_vr/final.def"
+def = "build/lourmarin_vr/$layout.def"
 gds = "build/lourmarin_vr/final.gds"
 
 [[mode]]

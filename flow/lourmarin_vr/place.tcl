@@ -3,7 +3,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/fanout_tree.tcl
 
-top_open 3_pdn
+top_open 3_repair
 set_dont_use $kit_dont_use
 
 # GLOBAL PLACEMENT

@@ -41,6 +41,33 @@ build/lourmarin_vr/1_synth.v: build/lourmarin_vr/synth.sum
 build/lourmarin_vr/2_floorplan.odb: $(top_views)
 build/lourmarin_vr/3_place.odb: $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib)
 
+# HOT-SPOT REPAIR
+# A stage between the grid and placement. IR_REPAIR=0 leaves the grid as pdn.tcl drew it. The
+# repair's shapes are listed, so that the final layout before repair can be written for sign-off's
+# IR analysis of the grid as it was (make ir-before).
+IR_REPAIR ?= 1
+
+build/lourmarin_vr/repair.sum: build/lourmarin_vr/3_pdn.odb FORCE
+	$(call content_sum,build/lourmarin_vr/3_pdn.def $(flow_lib) flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/ir_repair.tcl tools/tools.mk,IR_REPAIR=$(IR_REPAIR))
+
+build/lourmarin_vr/3_repair.odb: build/lourmarin_vr/repair.sum
+	BUILD_DIR=$(@D) IR_REPAIR=$(IR_REPAIR) $(PNR_RUN) flow/lourmarin_vr/ir_repair.tcl > $(@D)/logs/3_repair.log 2>&1 || (tail -30 $(@D)/logs/3_repair.log; false)
+	grep -h "^ir repair: " $(@D)/logs/3_repair.log
+
+build/lourmarin_vr/place.sum: build/lourmarin_vr/3_repair.odb FORCE
+	$(call content_sum,build/lourmarin_vr/3_repair.def constraints/lourmarin_vr.sdc $(flow_lib) flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/place.tcl tools/tools.mk)
+
+build/lourmarin_vr/final_before_repair.def: build/lourmarin_vr/final.odb flow/lourmarin_vr/before_repair.tcl
+	BUILD_DIR=$(@D) $(PNR_RUN) flow/lourmarin_vr/before_repair.tcl > $(@D)/logs/before_repair.log 2>&1 || (tail -30 $(@D)/logs/before_repair.log; false)
+	grep -h "^before repair: " $(@D)/logs/before_repair.log
+
+# Sign-off's IR analysis of the final layout without the repair, and its maps. The partition has
+# no repair, so its maps are the same in both sets.
+.PHONY: ir-before
+ir-before: build/lourmarin_vr/final_before_repair.def build/lourmarin_vr/final.gds
+	signoff run signoff/lourmarin_vr.toml -D layout=final_before_repair --only ir -j 6 --out build/signoff_top_before
+	$(MAKE) --no-print-directory ir-maps IR_NAME=before IR_TOP_SIGNOFF=build/signoff_top_before
+
 # Results of the top's layout change with the thread count, so it is pinned.
 build/lourmarin_vr/%: THREADS = 6
 
