@@ -121,3 +121,26 @@ check-outline-fault:
 	tests/cases/outline_moved_partition.sh $(CHECK_TOP_DEF) $(CHECK_DIR)/outline_fault/lourmarin_vr.def u_compositor_2 60
 	$(expect_failure) "FAIL lourmarin_vr channel_2" \
 	    tools/outline.sh lourmarin_vr $(CHECK_DIR)/outline_fault/lourmarin_vr.def $(CHECK_DIR)/outline_fault $(CHECK_PARTITION_LEF)
+
+# CELL CENSUS AND RESET TREE
+# The cells that the flow added to each level's final layout, by purpose, and the core reset
+# tree's depth, wire and slack. Figures for the run records; neither has a pass or fail.
+CENSUS_DIR ?= build/census
+
+.PHONY: census reset-tree
+census: build/compositor/final.odb build/lourmarin_vr/final.odb
+	mkdir -p $(CENSUS_DIR)
+	for level in compositor lourmarin_vr; do \
+	    CENSUS_LEVEL=$$level CENSUS_STAGE=final CENSUS_OUT=$(CENSUS_DIR)/$$level.tsv BUILD_DIR=build/$$level \
+	    $(PNR_RUN) scripts/census.tcl > $(CENSUS_DIR)/$$level.log 2>&1 || { tail -20 $(CENSUS_DIR)/$$level.log; exit 1; }; \
+	    cat $(CENSUS_DIR)/$$level.tsv; \
+	done
+
+reset-tree: build/compositor/final.def build/lourmarin_vr/final.def
+	mkdir -p $(CENSUS_DIR)
+	RESET_LEVEL=compositor RESET_DEF=build/compositor/final.def RESET_ROOT="port rst_n" BUILD_DIR=$(CENSUS_DIR) \
+	    $(PNR_RUN) scripts/reset_tree.tcl > $(CENSUS_DIR)/reset_compositor.log 2>&1 || { tail -20 $(CENSUS_DIR)/reset_compositor.log; exit 1; }
+	RESET_LEVEL=lourmarin_vr RESET_DEF=build/lourmarin_vr/final.def RESET_ROOT="u_compositor_0 rst_n" \
+	    RESET_PARTITION_VIEWS=build/compositor_views BUILD_DIR=$(CENSUS_DIR) \
+	    $(PNR_RUN) scripts/reset_tree.tcl > $(CENSUS_DIR)/reset_lourmarin_vr.log 2>&1 || { tail -20 $(CENSUS_DIR)/reset_lourmarin_vr.log; exit 1; }
+	grep -h "^reset tree: " $(CENSUS_DIR)/reset_compositor.log $(CENSUS_DIR)/reset_lourmarin_vr.log
