@@ -133,9 +133,11 @@ early-%: build/%/3_place.odb
 
 # SIGN-OFF
 # A whole run of every check on the final layout, its GDS and the synthesized netlist.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 .PHONY: signoff-compositor
 signoff-compositor: build/compositor/final.gds build/compositor/1_synth.v
-	signoff run signoff/compositor.toml -j 8 --out build/signoff_compositor
+	signoff run signoff/compositor.toml -j 8 --out build/signoff_compositor $(SIGNOFF_ARGS)
 
 # The partition's layout is pinned to eight threads, because results change with the count.
 build/compositor/%: THREADS = 8

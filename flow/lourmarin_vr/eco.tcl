@@ -28,6 +28,9 @@ repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_mode func
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
+# Hold cells load the nets they join, so the limits are repaired once more.
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -100,7 +100,7 @@ build/%/3_place.png: export PICTURE_SUPPLIES = hide
 # SIGN-OFF
 .PHONY: signoff-lourmarin_vr signoff
 signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
-	signoff run signoff/lourmarin_vr.toml -j 6 --out build/signoff_top
+	signoff run signoff/lourmarin_vr.toml -j 6 --out build/signoff_top $(SIGNOFF_ARGS)
 
 # Every level is rebuilt to its GDS and signed off, the partition first, then its views and the
 # top, and the project's own checks follow. A step that fails is reported and the later steps
