@@ -49,3 +49,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# The partition's own bench drives the ports as the top does and in the ways that the top never does.
+[[extra_bench]]
+top = "compositor_tb"
+files = ["model/render_model_pkg.sv", "tb/compositor_tb.sv"]
+plusargs = [
+  "+test=steady",
+  "+test=views",
+  "+test=config",
+  "+test=slab_slow",
+  "+test=slab_random +seed=1",
+  "+test=slab_random +seed=2",
+  "+test=drain_stall",
+  "+test=short_volumes",
+  "+test=resets",
+  "+test=memory_test",
+]
