@@ -692,8 +692,8 @@ Power virus
 
 The virus keeps every partition stepping in every cycle:
 
-- Opacity stays near zero, so no ray reaches the stop level, and every step fetches its words and composites every sample.
-- Samples are random, so the sampler, classifier and blender switch about half their bits on every step.
+- Opacity stays low (a ramp of slope 2 from zero and a stop level of 1023), so no ray reaches the stop level, and every step fetches its words and composites every sample.
+- Each line of a plane gets two random bytes ``a`` and ``b``. Its even words hold ``a, b, ~a, ~b, a, b, ~a, ~b`` and every odd word is the complement of the word before it. A ray then reads the complements of the previous ray's samples on most steps, and every bit of the stream port, the write queue and the slab's write data flips on every word of a line.
 - Views are at the 30-degree limit on both axes, the steepest that keep the throughput promise, so the interpolation weights change from plane to plane and are rarely zero.
 - The next plane streams in at full rate, so the stream port, write queue and slab writes switch together with the reads.
 

@@ -16,11 +16,13 @@ endif
 WSA_PARTITION_LIB     ?= build/compositor_views/compositor_slow.lib
 WSA_TOP_SPEF          ?=
 WSA_PARTITION_SPEF    ?=
-WSA_RUNS              ?= workload virus views backpressure_seed1
+WSA_RUNS              ?= workload virus virus_v1 virus_stripes views backpressure_seed1
 
 # RUNS
 wsa_plusargs_workload          = +test=workload
 wsa_plusargs_virus             = +test=virus
+wsa_plusargs_virus_v1          = +test=virus_v1
+wsa_plusargs_virus_stripes     = +test=virus_stripes
 wsa_plusargs_views             = +test=views
 wsa_plusargs_backpressure_seed1 = +test=backpressure +seed=1
 

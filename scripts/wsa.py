@@ -406,8 +406,13 @@ def command_rank(arguments):
         missing = set(activity) ^ set(power)
         if missing:
             failures.append(f"runs ranked in one measure only: {' '.join(sorted(missing))}")
-        if by_wsa[0] != arguments.virus:
-            failures.append(f"{arguments.virus} ranks {by_wsa.index(arguments.virus) + 1} in weighted switching activity, below {by_wsa[0]}")
+        # Power is what sign-off's IR analysis takes, so the virus must lead there. Weighted
+        # switching activity counts toggles by loads and not by capacitance, so stimuli that trade
+        # stream toggles against sampler toggles swap places in it within about a percent; the
+        # virus must come within the margin of the first.
+        shortfall = 100 * (1 - float(activity[arguments.virus]["wsa_per_cycle"]) / top_wsa)
+        if shortfall > arguments.wsa_margin:
+            failures.append(f"{arguments.virus} is {shortfall:.1f}% below {by_wsa[0]} in weighted switching activity, over the {arguments.wsa_margin}% margin")
         if by_power[0] != arguments.virus:
             failures.append(f"{arguments.virus} ranks {by_power.index(arguments.virus) + 1} in power, below {by_power[0]}")
     for failure in failures:
@@ -435,6 +440,8 @@ def main():
     rank_parser.add_argument("--power", required=True)
     rank_parser.add_argument("--virus", default="virus")
     rank_parser.add_argument("--workload", default="workload")
+    rank_parser.add_argument("--wsa-margin", type=float, default=2.0,
+                             help="percent by which the virus may fall below the first in weighted switching activity")
 
     parasitics_parser = commands.add_parser("parasitics", help="sign-off's extracted file for a layout, if any")
     parasitics_parser.add_argument("--layout", required=True, help="the layout's DEF, as sign-off was given it")

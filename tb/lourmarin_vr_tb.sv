@@ -280,6 +280,39 @@ module lourmarin_vr_tb;
     end
   endfunction
 
+  // Bytes first, second, ~first, ~second twice, so that a ray two samples on reads the complement of
+  // what the ray before it read.
+  function automatic void put_stripe_word(int plane, int word, byte unsigned first, byte unsigned second);
+    for (int pair = 0; pair < 4; pair++) begin
+      volume_planes[plane][8 * word + 2 * pair] = (pair % 2 == 0) ? first : ~first;
+      volume_planes[plane][8 * word + 2 * pair + 1] = (pair % 2 == 0) ? second : ~second;
+    end
+  endfunction
+
+  function automatic void make_stripe_volume(int plane_count);
+    for (int plane = 0; plane < plane_count; plane++) begin
+      for (int word = 0; word < PLANE_WORDS; word++) begin
+        put_stripe_word(plane, word, byte'($urandom), byte'($urandom));
+      end
+    end
+  endfunction
+
+  // Stripe words of one line alternate with their complement, so that every bit of the stream flips
+  // on every word of a line.
+  function automatic void make_toggle_volume(int plane_count);
+    byte unsigned first;
+    byte unsigned second;
+    for (int plane = 0; plane < plane_count; plane++) begin
+      for (int word = 0; word < PLANE_WORDS; word++) begin
+        if (word % 16 == 0) begin
+          first = byte'($urandom);
+          second = byte'($urandom);
+        end
+        put_stripe_word(plane, word, (word % 2 == 0) ? first : ~first, (word % 2 == 0) ? second : ~second);
+      end
+    end
+  endfunction
+
   function automatic logic [63:0] stream_word(int plane, int word);
     return plane_word(volume_planes[plane], word % PLANE_WORDS);
   endfunction
@@ -1180,16 +1213,25 @@ module lourmarin_vr_tb;
   endtask
 
   // TEST: POWER VIRUS
-  task automatic test_virus();
+  // The virus takes toggle samples and ramp slope 2. The first virus (random samples, slope 1) and
+  // the stripes are kept as candidates for the ranking. Slope 2 doubles every sample's opacity,
+  // and still no ray reaches the stop level.
+  typedef enum int {RANDOM_SAMPLES, STRIPE_SAMPLES, TOGGLE_SAMPLES} virus_samples_t;
+
+  task automatic test_virus(input virus_samples_t samples, input logic [7:0] ramp_slope);
     view_t view;
     real start_time;
     view = position_view(0, 0, 9, 9);
     view.ramp_low = 8'd0;
-    view.ramp_slope = 8'd1;
+    view.ramp_slope = ramp_slope;
     view.stop_level = 10'd1023;
     configure(view, 4);
     measure_planes = 1'b1;
-    make_random_volume(4);
+    case (samples)
+      RANDOM_SAMPLES: make_random_volume(4);
+      STRIPE_SAMPLES: make_stripe_volume(4);
+      TOGGLE_SAMPLES: make_toggle_volume(4);
+    endcase
     send_checked_volume(4);
     start_time = plane_start_time[2];
     wait_images(1, 400_000.0);
@@ -1940,7 +1982,7 @@ module lourmarin_vr_tb;
     test_phase = 11.9 + 6.7 * (test_number % 13);
     case (test_name)
       "workload": watchdog_ns = 1_000_000.0;
-      "virus": watchdog_ns = 500_000.0;
+      "virus", "virus_v1", "virus_stripes": watchdog_ns = 500_000.0;
       "views": watchdog_ns = 2_000_000.0;
       "backpressure": watchdog_ns = 1_500_000.0;
       "plane_gaps": watchdog_ns = 2_000_000.0;
@@ -1978,7 +2020,9 @@ module lourmarin_vr_tb;
 
     case (test_name)
       "workload": test_workload();
-      "virus": test_virus();
+      "virus": test_virus(TOGGLE_SAMPLES, 8'd2);
+      "virus_v1": test_virus(RANDOM_SAMPLES, 8'd1);
+      "virus_stripes": test_virus(STRIPE_SAMPLES, 8'd2);
       "views": test_views();
       "backpressure": test_backpressure();
       "plane_gaps": test_plane_gaps();
