@@ -96,7 +96,7 @@ build/%/final.def build/%/final.v: build/%/final.odb ;
 # KLayout's Python module merges the routed DEF with the kit's cell and SRAM layouts.
 PYTHON_EXE ?= python3
 
-build/%/final.gds: build/%/final.odb flow/lib/gds.py
+build/%/final.gds: build/%/final.odb flow/lib/gds.py flow/lib/fill.py
 	$(PYTHON_EXE) flow/lib/gds.py --def $(@D)/final.def --top $* --macros "$(call json_list,$*,macros)" --out $@ \
 	    > $(@D)/logs/8_gds.log 2>&1 || (tail -30 $(@D)/logs/8_gds.log; false)
 	grep -h "^gds: " $(@D)/logs/8_gds.log

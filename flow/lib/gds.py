@@ -4,6 +4,8 @@ import sys
 
 import klayout.db as db
 
+import fill
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
@@ -68,6 +70,10 @@ if empty:
 for other in list(layout.top_cells()):
     if other.cell_index() != top.cell_index():
         sys.exit("gds: a second top cell " + other.name)
+
+# FILL
+# The kit's filler shapes go in the top cell, clear of the SRAMs on the layers that they draw.
+fill.add_fill(layout, top, srams=macros)
 
 layout.write(args.out)
 

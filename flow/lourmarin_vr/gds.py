@@ -4,6 +4,9 @@ import sys
 
 import klayout.db as db
 
+sys.path.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "lib"))
+import fill  # noqa: E402
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
@@ -62,6 +65,9 @@ for cell in layout.each_cell():
 for name in ["sg13g2_stdcell"] + macros:
     layout.read(os.path.join(platform, "gds", name + ".gds"))
 
+# The cells still without a layout are the partitions, which bring their own fill.
+partitions = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
+
 skip = db.LoadLayoutOptions()
 skip.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for block in args.blocks.split():
@@ -84,6 +90,11 @@ if empty:
 renamed = [cell.name for cell in layout.each_cell() if "$" in cell.name]
 if renamed:
     sys.exit("gds: cells read twice under new names: " + " ".join(sorted(renamed)[:20]))
+
+# FILL
+# The top's fill stays clear of the partitions' outlines on every layer, and of the slab SRAMs'
+# outlines on the layers that they draw.
+fill.add_fill(layout, top, srams=macros, partitions=partitions)
 
 layout.write(args.out)
 

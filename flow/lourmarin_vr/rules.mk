@@ -84,7 +84,7 @@ build/lourmarin_vr/clock.sum: build/lourmarin_vr/3_place.odb $(partition_libs) F
 # which brings the ray-bank SRAMs with it.
 top_gds_macros := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-build/lourmarin_vr/final.gds: build/lourmarin_vr/final.odb build/compositor/final.gds $(view_dir)/compositor.lef flow/lourmarin_vr/gds.py
+build/lourmarin_vr/final.gds: build/lourmarin_vr/final.odb build/compositor/final.gds $(view_dir)/compositor.lef flow/lourmarin_vr/gds.py flow/lib/fill.py
 	$(PYTHON_EXE) flow/lourmarin_vr/gds.py --def $(@D)/final.def --top lourmarin_vr --lefs $(view_dir)/compositor.lef \
 	    --macros "$(top_gds_macros)" --blocks build/compositor/final.gds --out $@ \
 	    > $(@D)/logs/8_gds.log 2>&1 || (tail -30 $(@D)/logs/8_gds.log; false)
