@@ -4,33 +4,33 @@ compositor,bench_plane_cycles,2114
 compositor,bench_virus_end_ns,101168
 compositor,bench_virus_start_ns,37845
 compositor,bench_volume_gap_cycles,11193
-compositor,cell_area_um2,420003
+compositor,cell_area_um2,418018
 compositor,core_area_um2,1.79381e+06
 compositor,die_area_um2,1.82624e+06
 compositor,excepted_endpoints,0
 compositor,exceptions,2
-compositor,hold_slack_ns,0.134995
+compositor,hold_slack_ns,0.062442
 compositor,period_ns,10
-compositor,power_mw,45.1269
-compositor,setup_slack_ns,0.300558
+compositor,power_mw,46.0483
+compositor,setup_slack_ns,0.61442
 compositor,synth_cells,18250
 compositor,timed_endpoints,24338
-compositor,wire_length_um,1.2505e+06
+compositor,wire_length_um,1.24928e+06
 lourmarin_vr,bench_cycles,35468
 lourmarin_vr,bench_plane_cycles,2114
 lourmarin_vr,bench_virus_end_ns,101168
 lourmarin_vr,bench_virus_start_ns,37845
 lourmarin_vr,bench_volume_gap_cycles,11193
-lourmarin_vr,cell_area_um2,448483
+lourmarin_vr,cell_area_um2,445945
 lourmarin_vr,core_area_um2,1.37038e+07
 lourmarin_vr,die_area_um2,1.3868e+07
-lourmarin_vr,excepted_endpoints,964
+lourmarin_vr,excepted_endpoints,962
 lourmarin_vr,exceptions,9
-lourmarin_vr,hold_slack_ns,0.110408
+lourmarin_vr,hold_slack_ns,0.066176
 lourmarin_vr,max_delays_ns,10
 lourmarin_vr,period_ns,10
-lourmarin_vr,power_mw,202.131
-lourmarin_vr,setup_slack_ns,0.543944
-lourmarin_vr,synth_cells,12708
+lourmarin_vr,power_mw,211.08
+lourmarin_vr,setup_slack_ns,0.216164
+lourmarin_vr,synth_cells,12701
 lourmarin_vr,timed_endpoints,33002
-lourmarin_vr,wire_length_um,4.17637e+06
+lourmarin_vr,wire_length_um,4.19138e+06
