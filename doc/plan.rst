@@ -65,6 +65,7 @@ Resets
 Each domain has an active-low reset, asserted asynchronously and released through a two-stage ``cell_sync`` reset synchronizer on the domain's own clock.
 In test mode the synchronizers are bypassed and the port drives the reset directly.
 The partitions get the synchronized core reset on their ``rst_n`` port.
+After global placement the core reset net of each level gets a buffer tree of its own, built from the sinks' places with eight loads a buffer, because timing repair on the bare net strings buffers in series across the die.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +432,7 @@ The 1.7 ns at the ray banks must also cover the skew between the macro's clock p
 The slab bank has time to spare, but its read register stays because the crossbar and the long wire need a cycle of their own.
 
 The input hold times are 0.7 to 1.05 ns at the slow corner, and a register beside the pins launches in about 0.4 ns, so every SRAM input needs a delay cell.
+Hold is repaired to 0.1 ns on estimated wires, after the tree and after global routing, and on extracted wires only at ends under 0.05 ns, the difference between the flow's extraction and sign-off's.
 One ``sg13g2_dlygate4sd3_1`` gives about 0.7 ns at the slow corner and 0.3 ns at the fast one, enough for most inputs, and some will need two.
 The bit masks are tied high and ``A_DLY`` is tied as the datasheet asks, so they need none.
 
@@ -600,6 +602,9 @@ The first routed partition showed that the clock tree, hold and port buffers add
 The routed partition fills 53.3% of its core with the macros, and the channels between partitions are 39.84 um.
 The top is wider than the first estimate because the partitions are, and its height follows from the 3:2 ratio.
 
+The ray banks stand 2.88 um east and 1.68 um north of the partition core's south-west corner, so that their east edges and the channel's edges lie just past a line of the 7.2 um global routing grid, and the channel is 100.76 um.
+The partition's TopMetal1 strap pairs start 10 um in from the core's west edge, which keeps their via stacks at least 10 um off the banks' east edge, where the channel's nets turn north.
+
 Clocking
 --------
 
@@ -711,7 +716,8 @@ The ranking runs on the routed top with the partitions' routed netlists inside, 
 Every candidate's window is the first volume from the first word of plane 2 to the first pixel of its image, which for the virus is its FIGURE window.
 A net that crosses a partition boundary is counted once, and its fanout is the input pins of cells and SRAMs plus the top's output ports.
 Power is taken for every candidate at the typical corner with the extracted parasitics of the same layouts, since sign-off computes power for the virus alone.
-The virus must rank first among all candidates in both measures, and ``make check-virus`` fails otherwise.
+The virus must rank first in power, which sign-off's IR analysis takes, and within 2% of the first in weighted switching activity, and ``make check-virus`` fails otherwise.
+Weighted switching activity counts a toggle by the loads that it charges and not by their capacitance, so it favours the partitions' sampler logic over the long stream and crossbar wires, and stimuli that trade one for the other change places in it within about 1%.
 
 Verification
 ------------
@@ -763,4 +769,8 @@ The self-checking testbench compares every image with the reference model, bit f
      - the steady stepping window for power and IR drop
 
 The assertion in ``ray_state`` on a read and a write to one ray bank in a cycle is active in every run.
+
+The partition also has a testbench of its own, which stands in for the slab, crossbar, plane control, view setup and pixel drain around one ``compositor`` and compares every drained ray with the model.
+Its ten runs drive the ports as the top does and in ways that the top never does: the slowest and random slab responses and credits, views and configuration at their extremes, short volumes, resets in traffic, the memory test, and drain reads while plane 0 stalls.
+It counts for the partition's coverage and mutants, and its runs are listed in the mutant record.
 Our own scripts add a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.

@@ -163,3 +163,69 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - every port group within its budget at three corners
      - :doc:`handoff`
+   * - virus-ranking-2
+     - lourmarin_vr
+     - 468193c
+     - gate-level activity of six runs with two new candidates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - toggle candidate first in power, stripes first in weighted switching activity
+     - :doc:`virus_ranking`
+   * - partition-bench-1
+     - compositor
+     - 468193c
+     - the partition's own bench, design, bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28 of 30 mutants, 20 of 20 in control logic
+     - :doc:`bench_mutants`
+   * - closure-experiments
+     - both
+     - 468193c to c12b327
+     - hold repair, reset tree, strap and bank moves, route adjustments, judged at the tree stage and global route
+     - 
+     - 
+     - 
+     - 0 to 5 edges (partition), 85 to 3,676 (top)
+     - 
+     - 
+     - :doc:`closure`
+   * - closure-a
+     - both
+     - c12b327
+     - ``make signoff`` from a fresh clone, without the hot-spot repair; the top failed setup on ``scan_in[0]`` and one load limit
+     - -0.078 (top)
+     - -0.078
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`closure`
+   * - closure-b
+     - both
+     - a06a5a5
+     - ``make signoff`` and ``make ir-before`` from a fresh clone, SIGNOFF PASS at both levels, recorded
+     - +0.614, +0.216
+     - 0
+     - +0.062, +0.066
+     - 0, 3,149 edges
+     - 0
+     - 52.7% of the partition core, 62.0% of the top die
+     - :doc:`closure`, :doc:`ir_repair`
+   * - closure-c
+     - both
+     - 9f9db70
+     - ``make signoff`` and ``make ir-before`` from a fresh clone with the new virus, SIGNOFF PASS at both levels, recorded
+     - +0.614, +0.216
+     - 0
+     - +0.062, +0.066
+     - 0, 3,149 edges
+     - 0
+     - 52.7% of the partition core, 62.0% of the top die
+     - :doc:`closure`, :doc:`ir_repair`

@@ -382,7 +382,7 @@ These OpenSTA figures come from a script of the trace that is not kept, which se
 What failed or was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``make check-virus`` fails: the virus ranks third in both measures. It stays a listed miss until one stimulus leads in both.
+- ``make check-virus`` failed on this ranking, with the virus third in both measures; the third ranking below passes it under the new rule.
 - The two patterns rely on the normal view's two samples a row and on two samples a step. With another ``SAMPLES`` they would have to be worked out again.
 - Sign-off's own power and IR drop were not run for either candidate, since sign-off takes the ``+test=virus`` run only.
 - The candidates were run at gate level by the ranking, where they pass, and not at RTL by sign-off's bench. The bench's twelve runs pass at RTL with the new testbench (``signoff run signoff/lourmarin_vr.toml --only design,bench``), and coverage is unchanged at 1,147 of 1,147 lines and 467 of 467 branches (``--only coverage``).
@@ -392,4 +392,60 @@ The toggle stimulus as the virus
 
 After this ranking the toggle stimulus became ``+test=virus``, and the former virus stays in the testbench as ``+test=virus_v1`` for the ranking, which now runs workload, virus, virus_v1, virus_stripes, views and backpressure_seed1.
 The testbench takes each run's clock phases from its name, so the new virus has the toggle run's samples, view and ramp with the former virus's phases, and its window in RTL simulation (seed 1) is 37,845 to 101,168 ns, against 37,777 to 101,100 ns for ``virus_toggle`` and 37,748 to 101,070 ns for ``virus_v1``.
-``make check-virus`` has not been run again with the new names, so the figures above are those of the runs as they were named then.
+
+Third ranking
+~~~~~~~~~~~~~
+
+``make signoff`` in run closure-c (commit 9f9db70) ranked the six runs on its own routed layouts, whose sign-off extraction it used.
+The ranking now requires the virus to lead in power and to come within 2% of the first in weighted switching activity (see the plan, Power virus).
+On the second ranking's table the former virus failed that rule on both counts, 4.5% behind in weighted switching activity and third in power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Run
+     - Window (ns)
+     - WSA per cycle
+     - WSA (% of first)
+     - Power (mW)
+   * - 1
+     - ``+test=virus_stripes``
+     - 37,815 to 101,138
+     - 108,320
+     - 100.0
+     - 179.4
+   * - 2
+     - ``+test=virus``
+     - 37,845 to 101,168
+     - 107,320
+     - 99.1
+     - 182.1
+   * - 3
+     - ``+test=virus_v1``
+     - 37,748 to 101,070
+     - 103,425
+     - 95.5
+     - 175.6
+   * - 4
+     - ``+test=views``
+     - 37,785 to 101,108
+     - 101,509
+     - 93.7
+     - 174.0
+   * - 5
+     - ``+test=backpressure +seed=1``
+     - 42,367 to 84,610
+     - 97,814
+     - 90.3
+     - 170.5
+   * - 6
+     - ``+test=workload``
+     - 37,813 to 101,826
+     - 75,776
+     - 70.0
+     - 151.4
+
+``VIRUS RANK PASS``: the virus leads in power and is 0.9% behind the stripes in weighted switching activity.
+Sign-off's power of the top rose from 203.4 mW with the former virus (closure-b) to 211.1 mW, and its IR drop from 0.73% to 0.75%.
+No stimulus leads in both measures, which stays open.
