@@ -183,9 +183,44 @@ The crossbar's cells gather where all eight banks and four partitions meet; clea
 Density
 -------
 
-With the kit's density rules on (``decks.density = true``), the partition's GDS of the earlier layout broke the global minimum densities of Activ, Metal1 to Metal5 (35%) and TopMetal1 and TopMetal2 (25%), and the 25% coverage of Metal1 to Metal5 in 800 x 800 um windows, because the merge added no fill.
-The top's density run was stopped before it ended.
-The fill added in the GDS merge and its results are in the next section.
+With the kit's density rules on (``decks.density = true``), the partition's GDS broke the global minimum densities of Activ, Metal1 to Metal5 (35%) and TopMetal1 and TopMetal2 (25%), and the 25% coverage of Metal1 to Metal5 in 800 x 800 um windows, 41 markers in all, because the merge added no fill.
+The GDS merge of both levels now adds the kit's filler squares on Activ, Metal1 to Metal5 and TopMetal1 in 140 um tiles (``flow/lib/fill.py``), clear of the SRAMs on the layers they draw, of the partitions at the top and of the cell outlines on Activ.
+On copies of layouts built during this work ahead of closure-b, the main deck and LVS stayed clean at both levels with the fill, and the density rules left two markers at the partition and one at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global density (minimum)
+     - Partition before
+     - Partition after
+     - Top before
+     - Top after
+   * - Activ (35%)
+     - 32.4%
+     - 33.3%
+     - 30.9%
+     - 32.3%
+   * - Metal1 to Metal5 (35%)
+     - 7.4 to 25.9%
+     - 43.3 to 47.3%
+     - 7.7 to 21.3%
+     - 43.6 to 46.9%
+   * - TopMetal1 (25%)
+     - 19.4%
+     - 33.4%
+     - 16.4%
+     - 34.6%
+   * - TopMetal2 (25%)
+     - 0%
+     - 0%
+     - 59.9%
+     - 59.9%
+
+- Activ stays under 35% at both levels because the rows, their filler cells and the macros cover all but 3.0% of the partition and 2.4% of the top, and sign-off allows no device layer over a cell; the kit's 8-site filler cell is itself 36.7% Activ.
+- TopMetal2 stays empty in the partition by the plan, and the top's straps cross it at a 24 um gap in 80 um, which leaves room for at most 22.5% of fill.
+
+Both need a change of the fill cells or a density check over the assembled block, so the density rules stay out of the sign-off configurations, and the release run checks the filled GDS with the main deck and LVS only.
+The DRC of the filled partition took about twice as long as that of the unfilled one.
 
 Partition bench
 ---------------
