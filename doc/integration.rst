@@ -8,7 +8,7 @@ The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
 Each figure below names its run.
-The signed-off layouts are those of runs top-signoff-2 and compositor-signoff-3, both ``SIGNOFF PASS``, and we built the hand-off in run handoff-1.
+The signed-off layouts are those of run closure-c, which the release run release-2 rebuilt from a fresh clone and signed off again with the release bars, both levels ``SIGNOFF PASS``, and we built the hand-off in run release-2.
 
 Hand-off
 --------
@@ -130,7 +130,7 @@ Layers
 
 Signals route on Metal2 to TopMetal1, and Metal1 holds the cells' rails and pins.
 TopMetal2 carries power only.
-In top-signoff-2 the top's signal wiring is 365 mm on Metal2, 1,200 mm on Metal3, 649 mm on Metal4, 1,857 mm on Metal5, 106 mm on TopMetal1 and none on TopMetal2.
+In release-2 the top's signal wiring is 346 mm on Metal2, 1,202 mm on Metal3, 669 mm on Metal4, 1,875 mm on Metal5, 100 mm on TopMetal1 and none on TopMetal2.
 The partitions route on Metal2 to Metal5 and have their supply straps on Metal5 and TopMetal1.
 We obstruct every layer from Metal1 to TopMetal2 over the whole die in the abstract, so no chip wire may cross the block.
 
@@ -141,7 +141,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and the SRAMs' a
 The grid below is the one in the signed-off layout.
 
 - Metal1 rails along the cell rows, tied to TopMetal1.
-- TopMetal1 straps running north-south, 4 um wide at an 80 um pitch.
+- TopMetal1 straps running north-south, 4 um wide at an 80 um pitch. In the channels between partitions 0 and 1 and between partitions 2 and 3 a strap of each rail runs from the south edge to the north end of the grid, as in the middle channel, which the hot-spot repair added (record IR hot spots and their repair).
 - TopMetal2 straps running east-west, 24 um wide at an 80 um pitch, 38 a rail, from the west edge to the east edge. They cover 60% of the die.
 - Metal5 straps over the slab SRAMs, crossing their Metal4 supply pins.
 - Each partition joined from the TopMetal2 straps that cross it to its own TopMetal1 straps.
@@ -183,29 +183,29 @@ The derivation is in the implementation plan, section Power grid and IR drop.
      - Value
      - Run
    * - Virus power, typical corner, 37,845 to 101,168 ns of ``+test=virus``
-     - 202.1 mW, 168 mA a rail at 1.2 V
-     - top-signoff-2
+     - 211.1 mW, 176 mA a rail at 1.2 V
+     - closure-c
    * - Of which partitions and SRAMs
-     - 185.1 mW
-     - top-signoff-2
+     - 190.1 mW
+     - closure-c
    * - At 1.25 times virus power
-     - 252.7 mW, 211 mA
-     - derived from top-signoff-2
+     - 263.9 mW, 220 mA
+     - derived from closure-c
    * - Static drop in the top at virus power
-     - 9.65 mV (0.80%), limit 12.0 mV
-     - top-signoff-2
+     - 9.00 mV (0.75%), limit 12.0 mV
+     - closure-c
    * - Static drop in a partition at virus power
-     - 0.32 mV (0.026%), limit 7.2 mV
-     - compositor-signoff-3
+     - 0.29 mV (0.024%), limit 7.2 mV
+     - closure-c
    * - Worst partition cell through both levels, at 1.25 times virus power
-     - at most 12.5 mV, limit 24 mV
-     - the two figures above added and scaled
+     - 11.61 mV on VSS, 11.39 mV on VDD, limit 24 mV (``make check-ir-budget``)
+     - closure-c
    * - Sustained workload against the virus, the ranking's own analysis
-     - 150.3 mW against 174.4 mW (86%), about 125 mA
-     - virus ranking on the signed-off layouts
+     - 151.4 mW against 182.1 mW (83%), about 126 mA
+     - virus ranking in closure-c
 
 Sign-off does not compute the workload's power.
-The ranking's own power analysis reads the virus 14% below sign-off's 202.1 mW, so its workload figure is an estimate and not sign-off's (see the record Power virus ranking, section Signed-off layouts).
+The ranking's own power analysis reads the virus 14% below sign-off's 211.1 mW, because it counts the flip-flops' state-dependent internal power differently, so its workload figure is an estimate and not sign-off's (see the record Power virus ranking).
 
 ``virus/activity.tcl`` holds the activity of sign-off's power run for a power or IR analysis of the chip.
 It sets entries of the array ``::so::activity``, so ``namespace eval ::so {}`` must come before it is sourced in OpenROAD or OpenSTA, with the block's netlist linked.
@@ -281,35 +281,35 @@ Each budget is the time outside the block, from the clock edge at the block's po
    * - Ports
      - Clock
      - Outside
-     - Least room in the views (handoff-1)
+     - Least room in the views (release-2)
    * - ``plane_*`` inputs
      - ``core_clk``
      - 4.0 ns
-     - setup 1.18 ns (slow), hold 0.13 ns (fast)
+     - setup 1.76 ns (slow), hold 0.10 ns (fast)
    * - ``plane_ready``
      - ``core_clk``
      - 4.0 ns
-     - setup 3.24 ns (slow), hold 0.47 ns (fast)
+     - setup 3.16 ns (slow), hold 0.45 ns (fast)
    * - ``pix_tready``
      - ``core_clk``
      - 5.0 ns
-     - setup 0.78 ns (slow), hold 0.21 ns (fast)
+     - setup 0.63 ns (slow), hold 0.14 ns (fast)
    * - ``pix_*`` outputs
      - ``core_clk``
      - 5.0 ns
-     - setup 2.40 ns (slow), hold 0.24 ns (fast)
+     - setup 2.14 ns (slow), hold 0.13 ns (fast)
    * - ``reg_*``
      - ``reg_clk``
      - 22 ns of 40 ns
-     - setup 14.97 ns (slow), hold 0.17 ns (fast)
+     - setup 16.10 ns (slow), hold 0.15 ns (fast)
    * - ``tap_tdo``
      - ``test_clk``, launched on the falling edge
      - 40 ns
-     - setup 9.07 ns (slow)
+     - setup 9.12 ns (slow)
    * - ``tap_tms``, ``tap_tdi``, ``scan_*``, and every port in ``shift``
      - their own
      - half the period
-     - setup 1.73 ns (slow, ``scan_out``), hold 0.15 ns (fast)
+     - setup 0.72 ns (slow, ``scan_out``), hold 0.17 ns (fast)
 
 For the beamformer this means:
 
@@ -386,7 +386,7 @@ Volume gap and ``plane_ready``
 ------------------------------
 
 After the last word of a volume, ``plane_ready`` stays low until the drain has read every ray, because the next volume's first plane rewrites ray state that is still to be drained.
-In top-signoff-2 the gap was 11,186 to 11,193 core cycles (about 112 us) with an unthrottled beamformer and pixel sink, and a plane took 2,114 to 2,142 cycles against the limit of 2,500.
+In closure-c the gap was 11,186 to 11,193 core cycles (about 112 us) with an unthrottled beamformer and pixel sink, and a plane took 2,114 to 2,142 cycles against the limit of 2,500.
 ``plane_ready`` is also low while the half to be filled is not free or the write queue is full, while a memory test runs, and during and just after a core reset.
 The beamformer must hold its word until it is accepted, and a source that sends nothing is always allowed.
 
@@ -396,9 +396,8 @@ Not checked, and estimates
 - The SRAMs' insides are not checked by the DRC decks, and their Liberty views describe the pins only, so timing, power and IR drop rest on the kit's views of the macros.
 - The top's IR analysis takes each partition as one current point at its centre, so the top's share rests partly on that model.
 - The typical corner alone gives power and IR drop. The workload's power is the ranking's own analysis, not sign-off's.
-- The top's timing in sign-off reads the partitions by their timing views. Flat timing of the whole hierarchy in checks-1 gave +0.707 ns setup and +0.093 ns hold, both modes passing.
+- The top's timing in sign-off reads the partitions by their timing views. Flat timing of the whole hierarchy in release-2 gave +0.008 ns setup and 0.000 ns hold, both modes passing with little in hand, against +0.216 and +0.066 ns in sign-off.
 - The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. ``scan_in[0]`` reaches a ``reg_clk`` register in the functional mode, so its view arc is not against its budget's clock.
 - The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
 - The mid-south supply taps have no pin in the abstract.
-- Density rules are not checked, and the kit's stricter antenna deck was run only once, by hand.
-- The hand-off run handoff-1 found no IR maps, so its hand-off has no manifest (record Hand-off views and their read-back).
+- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off: on the filled layouts they fail only the global Activ minimum (about 33% against 35%) and, in the partition alone, TopMetal2, which the top's straps cover. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.

@@ -143,3 +143,11 @@ Not checked
 - ``scan_in[0]`` reaches a ``reg_clk`` register, so its view arc is against another clock than its budget and is not compared. The resets are asynchronous and have no budget in the view.
 - The reference pins of the stand-alone SDC are chosen at the slow corner; sign-off chooses one at each corner.
 - The partition's views were taken as the top's sign-off read them and were not read back here.
+
+Release run
+-----------
+
+Run release-2 built the hand-off with ``make handoff`` from a fresh clone of commit 894ae71, after ``make signoff SIGNOFF_ARGS=--release`` and ``make ir-before`` in the same clone.
+Every file was written, with the IR maps before and after the hot-spot repair, and the manifest lists 53 files with a clean tree.
+``make check-handoff`` read the top's views back and ended ``PORT BUDGET PASS (30 groups and corners)``.
+The least room is hold on the ``plane_*`` inputs at the fast corner (0.10 ns) and setup on ``pix_tready`` at the slow corner (0.63 ns).

@@ -229,3 +229,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 52.7% of the partition core, 62.0% of the top die
      - :doc:`closure`, :doc:`ir_repair`
+   * - release-2
+     - both
+     - 894ae71
+     - ``make signoff SIGNOFF_ARGS=--release``, ``make ir-before`` and ``make handoff`` from a fresh clone, SIGNOFF PASS at both levels with the release bars, record within 2%
+     - +0.614, +0.216
+     - 0
+     - +0.062, +0.066
+     - 0, 3,149 edges
+     - 0
+     - 50 min 53 s for both levels and every check
+     - :doc:`closure`, :doc:`handoff`
