@@ -55,6 +55,6 @@ In run release-2 (commit 894ae71) ``make signoff`` ran every project check on th
    * - worst-path tables
      - every level's slacks equal to sign-off's within 1 ps
 
-``make check-faults`` in the same clone saw all ten checks fail on their damaged inputs for the expected reason, the three new ones among them: a partition's pins 50 mV low and a cut line for the IR figure, a shifted slack and a cut line for the worst-path tables, and a late input for the hand-off's read-back.
+``make check-faults`` in the same clone saw all ten damaged inputs rejected for the expected reason, five of them new: a partition's pins 50 mV low and a cut line for the IR figure, a shifted slack and a cut line for the worst-path tables, and a late input for the hand-off's read-back.
 
 Flat timing has little in hand: its worst setup path is 24 cells in the plane input, and its worst hold path runs from ``reg_wdata[19]`` in the shift mode, where sign-off reads +0.216 and +0.066 ns.
