@@ -41,7 +41,10 @@ set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+set congestion $build/reports/5_1_congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+stop_on_overflow $congestion 5_1_global_route_before
 estimate_parasitics -global_routing
 stage_report 5_1_global_route
 
@@ -52,8 +55,10 @@ repair_design
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
+file delete -force $congestion
 global_route -start_incremental
 global_route -end_incremental
+stop_on_overflow $congestion 5_1_global_route
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 10

@@ -33,3 +33,16 @@ proc stage_report {name} {
     puts "$name: worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
     report_design_area
 }
+
+# Stops the flow where the global route left gcell edges over the adjusted capacity. The router
+# goes on past them while they have free tracks, and writes its congestion report only when some
+# are left, so the caller removes an old report before each route.
+proc stop_on_overflow {report stage} {
+    if {[file exists $report] && [file size $report] > 0} {
+        set file [open $report]
+        set edges [regexp -all {violation type:} [read $file]]
+        close $file
+        error "$stage: $edges gcell edges over the adjusted capacity (see $report); detailed routing not started"
+    }
+    puts "$stage: no gcell edge over the adjusted capacity"
+}

@@ -35,17 +35,19 @@ set_routing_layers -signal $route_layers -clock $route_layers
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um"
 
 # PARTITIONS
-# One row along the south edge, u_compositor_0 in the west, port edges north.
+# One row along the south edge, u_compositor_0 in the west, port edges north. The port edges lie
+# on a line of the global router's grid, so that the gcells along them keep all their tracks.
 set partition_x {}
+set partition_top [expr {ceil(($core_y + $partition_height) / $gcell_size) * $gcell_size}]
+set partition_y   [expr {$partition_top - $partition_height}]
 set index 0
 foreach inst $partitions {
     set x [expr {$core_x + $index * ($partition_width + $gap)}]
-    place_macro -macro_name [$inst getName] -location [list $x $core_y] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     lappend partition_x $x
     incr index
 }
-set partition_top [expr {$core_y + $partition_height}]
 
 # SLAB BANKS
 # Banks 2p and 2p+1 stand over partition p, centred on it. The even bank is in the lower row,
@@ -55,12 +57,16 @@ set partition_top [expr {$core_y + $partition_height}]
 set banks [insts_of_master RM_IHPSG13_1P_256x64_c2_bm_bist]
 set bank_width  [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
-set lower_y [expr {$core_y + [snap_up [expr {$partition_height + $crossbar_strip}] $row_height]}]
-set upper_y [expr {$lower_y + [snap_up [expr {$bank_height + $slab_channel}] $row_height]}]
+# The banks' pin edges, which face each other across the channel, lie on lines of the global
+# router's grid, and each bank's west edge as well, so that no gcell along those edges is left
+# with a sliver of its tracks.
+set lower_top [expr {ceil(($partition_top + $crossbar_strip + $bank_height) / $gcell_size) * $gcell_size}]
+set lower_y   [expr {$lower_top - $bank_height}]
+set upper_y   [expr {ceil(($lower_top + $slab_channel) / $gcell_size) * $gcell_size}]
 set index 0
 foreach bank $banks {
     set column [expr {$index / 2}]
-    set x [expr {[lindex $partition_x $column] + round(($partition_width - $bank_width) / 2 / $site_width) * $site_width}]
+    set x [expr {round(([lindex $partition_x $column] + ($partition_width - $bank_width) / 2) / $gcell_size) * $gcell_size}]
     if {$index % 2 == 0} {
         place_macro -macro_name [$bank getName] -location [list $x $lower_y] -orientation MX -exact
     } else {

@@ -19,11 +19,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The whole block's current spreads from five points a rail along the TopMetal2 straps, so they
 # cover 60% of the die (the kit allows 25 to 70%). Straps 10 um wide at a 100 um pitch dropped
 # 1.25% at virus power, over the 1.0% of the top's share.
+# The rails meet each TopMetal1 strap through stacks of four cuts, not ten: a stack as wide as the
+# strap blocked eight Metal2 and Metal4 tracks at every rail, and the global route overflowed in
+# the strap columns above the partitions' ports.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 80.0 -offset 20.0
 add_pdn_stripe -grid core -layer $supply_layer -width 24.0 -spacing 8.0 -pitch 80.0 -offset 20.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers [list TopMetal1 $supply_layer]
 
 # SLAB BANKS

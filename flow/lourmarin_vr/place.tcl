@@ -103,6 +103,22 @@ fanout_tree [[[[ord::get_db_block] findInst u_compositor_0] findITerm rst_n] get
 # (test_mode, scan_en) get theirs from the repair below.
 buffer_ports
 
+# Each port's buffer stays the only cell on the port's net. Timing repair after the tree
+# otherwise removed some of them and wired the ports straight to logic.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr held
+    }
+}
+puts "port buffers: $held port nets held"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin

@@ -51,12 +51,15 @@ detailed_placement
 check_placement -verbose
 
 # GLOBAL ROUTE
-# The route stops here on overflow, so that detailed routing starts only from a clean one.
-# Metal2 keeps back most of its capacity for pin access.
+# The flow stops on overflow before and after the repair, so that detailed routing starts only
+# from a route without it.
+set congestion $build/reports/5_1_congestion.rpt
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+stop_on_overflow $congestion 5_1_global_route_before
 estimate_parasitics -global_routing
 stage_report 5_1_global_route_before
 
@@ -70,8 +73,10 @@ set_mode func
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
+file delete -force $congestion
 global_route -start_incremental
 global_route -end_incremental
+stop_on_overflow $congestion 5_1_global_route
 
 # ANTENNAS
 repair_antennas $edge_diode -ratio_margin 10

@@ -87,17 +87,24 @@ proc top_open {name} {
 
 # FLOOR PLAN
 # The four partitions in one row set the core width, and the core is 3:2 with its long side north.
+# The crossbar strip between the partitions and the lower bank row carries every slab word to
+# every partition, the configuration to all four and their drain responses: at 250 um its
+# global route overflowed round the crossbar at the die's centre, and at 500 um it fits. The
+# register file stays out of the test zone, since its configuration registers feed the view setup
+# and the partitions and piled into the zone's south-east corner.
 set partition_gap    40.0
 set core_aspect      [expr {2.0 / 3.0}]
 set core_margin      10.0
-set crossbar_strip   250.0
-set slab_channel     100.0
+set crossbar_strip   500.0
+set slab_channel     130.0
+# The global router's gcells are 15 sites wide and square, from the die's origin.
+set gcell_size       7.2
 set macro_halo       5.0
 set pin_margin       20.0
 set stream_pin_pitch 10.0
 set zone_gap         20.0
 set test_zone_members {u_clock_reset.u_*_clock_mux.* u_clock_reset.u_reg_reset_sync.* u_clock_reset.u_tap_reset_sync.*
-    u_reg_port.* u_reg_file.* u_tap_controller.* u_mbist_request_sync.*}
+    u_reg_port.* u_tap_controller.* u_mbist_request_sync.*}
 
 # REPAIR
 # Sign-off extracts the slow corner with 12% more capacitance than the kit's nominal rules, so
@@ -110,11 +117,13 @@ set eco_hold_margin  0.05
 set electrical_margin 15
 
 # ROUTING
-# Global routing keeps back most of Metal2 for pin access. Detailed routing starts only from a
-# global route whose setup slack is above the floor, since setup reads worse on global routes
-# than once extracted.
+# Global routing keeps back most of Metal2 and part of Metal3 for pin access, and a tenth of
+# Metal4 and Metal5. TopMetal1 keeps nothing back: at its 2.28 um pitch a gcell has three tracks,
+# a reserve of any size took one of them, and TopMetal1 is the only layer that crosses the banks.
+# Detailed routing starts only from a global route whose setup slack is above the floor, since
+# setup reads worse on global routes than once extracted.
 set route_layers     Metal2-TopMetal1
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments {Metal2 0.6 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
 set route_setup_floor -0.2
 set edge_diode       sg13g2_antennanp
 set north_pin_layer  Metal4
