@@ -574,6 +574,8 @@ From the south the top holds:
    slab rows, 118.78 + 100 + 118.78 = 338 um
    logic and stream pipeline                 the remaining ~720 um
 
+As built from run closure-d, the crossbar strip is 500 um and the slab channel 130 um: at 250 and 100 um the top's global route overflowed round the crossbar (``runs/closure.rst``, Global routing overflow).
+
 Banks ``2p`` and ``2p+1`` sit above partition ``p``, one row unmirrored and one mirrored so that their pins face across the 100 um slab channel with the arbiters and read registers.
 The bank columns are 1,090 - 784 = about 300 um apart, and those gaps carry vertical routes on every layer.
 The register port, TAP, memory-test and clock and reset logic sit north of partition 0's slab column, beside the west pins, and ``view_setup``, ``plane_control`` and ``pixel_drain`` sit north of the slab.

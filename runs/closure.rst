@@ -7,6 +7,7 @@ Each whole run was ``make signoff`` in a fresh clone.
 - closure-a (commit c12b327, without the hot-spot repair): the partition passed every check but ``record``, whose setup slack had moved from +0.301 to +0.614 ns. The top failed setup by 0.078 ns on ``scan_in[0]`` and one pin at 311 fF against 300.
 - closure-b (commit a06a5a5): ``SIGNOFF PASS`` at both levels, recorded.
 - closure-c (commit 9f9db70): the same layouts with the new virus (see :doc:`virus_ranking`) and the partition's own bench, ``SIGNOFF PASS`` at both levels, recorded; its figures are in the README.
+- closure-d (commit f1de301): the top's new floor plan, which clears its global-route overflow (below), ``SIGNOFF PASS`` at both levels, recorded, in 46 minutes for the whole ``make signoff``; its figures are in the README. The partition's layout is the same as closure-c's.
 
 The before columns below are compositor-signoff-3 and top-signoff-2, the after columns closure-b.
 
@@ -159,9 +160,9 @@ Three causes lay there:
 
 Each was tried at global route on the same placement: 4 edges after the strap move, 2 after the bank move, and none with the Metal2 share, which closure-b repeated.
 
-The top's global route is not clean: closure-b's left 3,149 edges over the adjusted capacity, against 2,658 in top-signoff-2, all with free tracks, and detailed routing ended with no violation in both.
-The overflow lies round the crossbar at the die's centre, between slab banks 2 and 4 and the partitions' north edge, where the tightest area reads 112% of what detailed routing can fill.
-Three attempts were judged at global route:
+The top's global route was not clean: closure-b's left 3,149 edges over the adjusted capacity, against 2,658 in top-signoff-2, all with free tracks, and detailed routing ended with no violation in both.
+The overflow lay round the crossbar at the die's centre, between slab banks 2 and 4 and the partitions' north edge, where the tightest area read 112% of what detailed routing can fill.
+Three attempts were judged at global route and none reached zero:
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +177,105 @@ Three attempts were judged at global route:
      - 301, and 252
    * - density 0.45, the adjustments shown to the placer, Metal2 50%, Metal3 25%, the rest 10%
      - 85, with 332 more hold cells and 83 edges after repair
-   
-None reached zero, so the flow was left as built.
-The crossbar's cells gather where all eight banks and four partitions meet; clearing it needs the crossbar spread along the partitions' north edge, which is a change of the top's floorplan and is left open.
+
+Floor plan of the top (closure-d)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of release 1.0, rebuilt unchanged, left 2,989 edges over the adjusted capacity.
+We mapped the router's congestion report in 200 x 100 um bins: of the 2,679 edges it listed (1,730 horizontal, 949 vertical), 2,250 lay between x = 1,600 and 2,200 um and y = 1,600 and 2,200 um.
+That is the crossbar strip over partition 1's configuration and drain pins, and bank 2 and its channel above it.
+The drivers of partitions 1 and 2's slab ports sat at x = 1,690 to 2,360 um, at the die's centre, and not over the ports at x = 1,205 to 1,611 and 2,348 to 2,754 um.
+The nets in the overflowing edges were slab words, the view setup's configuration to all four partitions, and the drain responses.
+
+Each trial below changed one thing and was judged at the first global route.
+Trials xbar-1 to xbar-9 ran the stages' scripts outside make, so their tree lacked the skew bound of the tools' make include; xbar-10 to xbar-16 ran through make, as the flow does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Edges over capacity
+   * - xbar-1
+     - each partition's crossbar cells held in a band along its north edge over its slab ports
+     - 9,446: all 512 slab words then ran the whole strip
+   * - xbar-2, -3, -4
+     - crossbar strip 400, 500 and 600 um, from 250
+     - 880, 260 and 252
+   * - xbar-5
+     - strip 500 um, slab channel 130 um, from 100
+     - 99
+   * - xbar-6
+     - the register file out of the test zone
+     - 59; its configuration registers had piled into the zone's south-east corner
+   * - xbar-7
+     - partition port edges and bank pin and west edges on gcell lines, Metal2 keeping back 60% and Metal3 45%
+     - 38
+   * - xbar-8
+     - stacks of four cuts, not ten, from the rails to the TopMetal1 straps
+     - 26
+   * - xbar-9
+     - Metal3 keeping back 40%
+     - 16
+   * - xbar-10
+     - Metal4 and Metal5 keeping back 10%, from 15%
+     - 9, and 8 after repair
+   * - xbar-11, -12
+     - the partitions' port edges on a gcell line; port nets held to their buffer
+     - 10 and 8, then 10 and 6
+   * - xbar-13
+     - TopMetal1 keeping back nothing, from 15%
+     - 0, and 0 after repair
+   * - xbar-14 to -16
+     - on xbar-13, chains that start on a core flop; Metal3 keeping back 35%; no cell within 14.4 um of the port edges
+     - 1, 2 and 3; each change moved the placement, and the overflow returned in single tracks
+
+Trials that did not help: placement density 0.55 (46 and 61 edges against 59 and 38), a strip of 550 um (46), 15 um of halo beside the banks (30), 100 rounds of the router's congestion passes (no change), and 5% kept back on Metal5 (6 edges against 3).
+
+What the trials showed:
+
+- The crossbar belongs at the centre. Held over the ports it needs every slab word along the whole strip, whose 250 um held about 800 horizontal tracks after the reserves by our count; gathered at the centre, each word runs only to the middle.
+  The strip was too short for the centre's pin density and the words' turns, and at 500 um the overflow fell by an order of magnitude.
+  The logic north of the slab lost about 290 um of its 780 and still has room.
+- A gcell that a bank or partition covers in part keeps a sliver of its tracks, as at the partition's ray bank.
+  The banks' pin edges, their west edges and the partitions' port edges now lie on the router's 7.2 um grid.
+- A stack from a Metal1 rail to a 4 um TopMetal1 strap took ten cuts, and its landing pads blocked eight Metal2 and Metal4 tracks at every rail under every strap.
+  Most of xbar-7's last overflows lay in gcells with a strap. Four cuts leave the pads about 1.5 um wide.
+- TopMetal1 has three tracks in a gcell at its 2.28 um pitch, and any reserve took a whole one.
+  It is the only layer that crosses the banks, and the last vertical edges over capacity were over banks 2 and 3.
+- The last single-track edges come and go with any change that moves the placement (xbar-14 to -16).
+  The flow stops on any edge over the adjusted capacity, before and after the repair on global routes (``stop_on_overflow`` in ``flow/lib/stage.tcl``).
+  On xbar-12's reserves it stopped with 10 edges, as it should.
+
+Closure-d is xbar-13's flow, committed as f1de301, with the reserves Metal2 60%, Metal3 40%, Metal4 and Metal5 10% and TopMetal1 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Release 1.0 (closure-c)
+     - Closure-d
+   * - crossbar strip, slab channel
+     - 250 um, 100 um
+     - 500 um, 130 um
+   * - edges over the adjusted capacity, first global route and after repair
+     - 2,989 and about 3,100
+     - 0 and 0
+   * - tightest area of the first global route
+     - 112% of what detailed routing can fill
+     - 118% of what detailed routing can fill, over bank 3, with 0.1% of the die above 100%
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - setup, func, slow corner, sign-off
+     - +0.216 ns
+     - +0.034 ns, on ``scan_in[0]`` into the register port's first scan flop; +1.324 ns on the core clock
+   * - hold, fast corner, sign-off
+     - +0.066 ns
+     - +0.041 ns
+   * - IR drop at virus power, sign-off
+     - 0.75% (9.00 mV)
+     - 0.80% (9.59 mV), at partition 0's current point
 
 Density
 -------
@@ -275,11 +372,13 @@ Sign-off
      - 0, 0, clean
      - 0, 0, clean
 
-The three worst paths of each group at each level and in flat timing, from closure-c, are in ``runs/paths/``, written by ``make worst-paths`` (``scripts/worst_paths.py``).
+The three worst paths of each group at each level and in flat timing, from closure-d, are in ``runs/paths/``, written by ``make worst-paths`` (``scripts/worst_paths.py``).
 
 Open
 ----
 
-- The top's global route overflows the adjusted capacity round the crossbar, as above.
+- The top's global route is clean in closure-d, but single-track edges over the adjusted capacity came back with each of three later changes that moved its placement (xbar-14 to -16); the flow stops on them.
+- The top's worst setup path at sign-off is ``scan_in[0]`` into the register port's first scan flop in the functional mode, +0.034 ns (+0.311 ns in closure-c). The port's budget leaves it under 1 ns of the 10 ns bound between the core and register clocks, and the port's delay cell, which hold in the shift mode needs, takes 0.50 ns of it. Chains that start on a core flop (xbar-14 and -15) would remove the path, but moved the placement into overflow.
+- The router reads the tightest area of closure-d's global route, over bank 3 on TopMetal1, at 118% of what detailed routing can fill; detailed routing there ended without violation.
 - The partition's hold slack at sign-off fell from +0.135 to +0.062 ns, since no end is padded beyond its margin.
 - At the top, the tree's root is 16 repeaters from the synchronizer, because the synchronizer stands in the test zone.

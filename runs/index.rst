@@ -240,3 +240,25 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 50 min 53 s for both levels and every check
      - :doc:`closure`, :doc:`handoff`
+   * - xbar-1 to xbar-16
+     - lourmarin_vr
+     - f903b44 with uncommitted edits of the top's flow
+     - global route, each trial judged there; xbar-10 to -13 to GDS
+     - +0.328 (xbar-13, flow's final report)
+     - 0
+     - +0.058 (xbar-13)
+     - 9,446 to 0 edges
+     - 0 (xbar-10 to -13)
+     - one change a trial, listed in the record
+     - :doc:`closure`
+   * - closure-d
+     - both
+     - f1de301
+     - ``make signoff SIGNOFF_ARGS=--record`` and ``make ir-before`` from a fresh clone with the top's new floor plan, SIGNOFF PASS at both levels, recorded
+     - +0.614, +0.034
+     - 0
+     - +0.062, +0.041
+     - 0, 0 edges
+     - 0
+     - 52.7% of the partition core, 61.9% of the top die; 46 min for ``make signoff``
+     - :doc:`closure`, :doc:`ir_repair`

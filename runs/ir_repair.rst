@@ -59,10 +59,41 @@ The before column is sign-off's IR analysis of the same final layout with the re
 In closure-b, with the former virus, the repair took the top from 0.764% to 0.733% and the channel ends from 11.1 to 11.2 mV to 9.5 mV, where two tiles still stood 23% above their neighbours.
 The whole sign-off of the layout built without the stage, closure-a, failed setup on ``scan_in[0]`` for reasons unrelated to the grid (see :doc:`closure`).
 
+On the floor plan of closure-d
+------------------------------
+
+Closure-d raised the banks by 250 um, put the partitions' port edges 3.42 um higher and cut the stacks from the rails to the TopMetal1 straps from ten cuts to four (see :doc:`closure`).
+The same repair stage ran, and ``make ir-before`` ran in the clone of the closure-d run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, closure-d
+     - Before repair
+     - After repair
+   * - worst drop at virus power, sign-off
+     - 0.806% (9.68 mV), VDD
+     - 0.799% (9.59 mV), VDD
+   * - VSS at virus power, sign-off
+     - 0.769% (9.23 mV)
+     - 0.739% (8.87 mV)
+   * - VDD and VSS worst at 1.25 times virus power
+     - 12.10 and 11.53 mV
+     - 11.99 and 11.09 mV
+   * - hot spots besides the partitions' current points
+     - 3 on VDD, 2 on VSS
+     - 3 on VDD, at the north ends of the outer channels (11.5 to 11.7 mV against 7.8 to 9.7 around), none on VSS
+   * - combined figure, worst rail (``make check-ir-budget``)
+     - 
+     - 12.35 mV on VDD, limit 24 mV
+
+The repair still clears the VSS channel ends, but VDD's outer channel ends are now hot spots by the rule, which they were not in closure-c.
+Their cause was not traced, and the repair was not extended to VDD.
+
 Pictures
 --------
 
-The pictures in ``doc/images/`` are drawn by ``make ir-maps`` and ``make ir-before`` (``scripts/ir_map.py``) from closure-c, whose layouts the release repeats, and their CSV tables go into the hand-off.
+The pictures in ``doc/images/`` are drawn by ``make ir-maps`` and ``make ir-before`` (``scripts/ir_map.py``): the top's from closure-d, the partition's from closure-c, whose partition layout closure-d repeats. The hand-off of release 1.0 holds closure-c's maps.
 
 .. image:: ../doc/images/ir_lourmarin_vr_VSS_before.png
    :width: 640
@@ -73,5 +104,6 @@ The pictures in ``doc/images/`` are drawn by ``make ir-maps`` and ``make ir-befo
 Open
 ----
 
+- In closure-d, the north ends of the outer channels are hot spots on VDD (11.5 to 11.7 mV at 1.25 times virus power), within every limit; no repair covers them.
 - The partitions' current points stay hot spots by the rule, because sign-off models each partition as one point; the partition's own map has none.
 - A lighter base grid with more targeted repair was not tried.

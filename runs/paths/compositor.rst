@@ -1,7 +1,7 @@
-Partition worst paths, closure-c
+Partition worst paths, closure-d
 ================================
 
-Written by ``make worst-paths`` (``scripts/worst_paths.py``) from run closure-c, commit 9f9db70.
+Written by ``make worst-paths`` (``scripts/worst_paths.py``) from run closure-d, commit f1de301.
 
 .. list-table:: Worst paths of the partition, sign-off run build/signoff_compositor
    :header-rows: 1
