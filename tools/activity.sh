@@ -33,7 +33,7 @@ FILES
 # The netlists start from X, with the kit's cell models and no specify blocks. The window
 # marker runs beside the testbench as a second top and only reads it.
 simulate() {
-    timeout "${WSA_TIMEOUT:-900}" poppy sim -f "$out/files.f" --top lourmarin_vr_tb --top wsa_window -nospecify \
+    timeout "${WSA_TIMEOUT:-900}" poppy sim -f "$out/files.f" -I tb --top lourmarin_vr_tb --top wsa_window -nospecify \
         --threads "${THREADS:-4}" --seed 1 $plusargs +period_ns="$period_ns" "$@"
 }
 
