@@ -46,7 +46,9 @@
       "model/render_model_pkg.sv",
       "tb/lourmarin_vr_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -315,7 +315,7 @@ An assertion in ``ray_state`` fails on a read and a write to one bank in one cyc
 
 Each slab port keeps a window of two words of one line.
 When the window base moves up by one word, one request is issued.
-A jump (a new column, a new line, or the first ray of a plane) needs two requests on the port, issued on two cycles, so the pipeline stalls one cycle.
+A jump (a new column, a new line, the first ray of a plane, or a window two or more words past the last one) needs two requests on the port, issued on two cycles, so the pipeline stalls one cycle.
 Slab responses wait in a buffer per port until their step reaches the sampling stage.
 A ray that has reached the stop level, or whose lines or words fall outside the plane, issues no request.
 
@@ -328,22 +328,40 @@ On top of the steps a plane pays for:
 
 - The pipeline fill. The last ray is written D cycles after it is read, where D is the odd read-to-write distance. D is 17 + 2 x ``SAMPLES`` (two blender stages a sample), so 21 as planned and 23 at most.
 - The parity wait, at most one cycle at the plane start.
-- The column-change refills. Each slab port needs two requests for the window of a new column, so the pipeline stalls once at each of the 32 column starts.
+- The jumps. Each slab port needs two requests for the window of a new column, so the pipeline stalls once at each of the 32 column starts. Stopped rays add more jumps, as counted below.
 - The plane handshake, from the last write through ``ctl_plane_done``, ``plane_control`` and ``ctl_plane_start`` to the first read of the next plane, budgeted at 12 cycles.
+
+A ray that has reached the stop level fetches nothing and leaves the window where the last live ray put it.
+The next live ray of the column then finds its window moved on by as many words as the rows between them advanced, and needs a jump when that is two words or more.
+Within the limit each row moves two samples along its column's line pair, so the window base only rises within a column.
+A jump stalls only when both of its words lie inside the line, so its base word is 0 to 14, and the bases of successive jumps in a column are at least two words apart.
+A column therefore has at most eight jumps, seven more than its start.
+The worst case has one live ray every eight rows, for example rows 0, 8, ..., 56 with row 0 at sample 0, and the partition bench renders exactly that plane.
 
 .. code-block:: text
 
-   steps               32 x 64          2,048
-   column refills      32 x 1              32
-   parity wait                              1
-   pipeline fill       D <= 23             23
-   plane handshake                         12
-   plane, at most                       2,116
-   limit                                2,500
-   margin                                 384   (15% of the limit)
+   steps                          32 x 64     2,048
+   column jumps                   32 x 1         32
+   parity wait                                    1
+   pipeline fill                  D <= 23        23
+   plane handshake                               12
+   plane, no ray stopped                      2,116
+   jumps after stopped rays       32 x 7        224
+   plane, at most                             2,340
+   limit                                      2,500
+   margin                                       160   (6.4% of the limit)
 
-Within the view limit no step waits for slab data or loses an arbitration (next sections), so 2,116 cycles also bounds the steady plane time that ``FIGURE plane_cycles`` reports for an unthrottled beamformer.
-To keep the partitions busy, the beamformer must deliver a plane in that time, which is 1,024 / 2,116 = 0.48 words a cycle on average.
+The plane bound is therefore 2,340 cycles.
+Both benches hold every plane within the view limit at the fastest slab pace to it, and the partition bench holds a plane that starts with no ray stopped to 2,116 cycles.
+
+The extra jumps add no wait for data.
+The words that a column requests on a port are all different and rise with the row, and seven consecutive rows span less than two words, so the seven steps between the decide and the sampling stage request at most four words.
+The four credits and the four-entry response buffer carry them without holding a request back.
+We checked the count and the absence of waits with a cycle model of the decide, queue, credit and buffer logic of ``slab_fetch``, run over random and hill-climbed stop patterns and over patterns with one live ray in five to eight rows at all 64 window offsets, across column starts too.
+No pattern gave more than eight stalls a column. The model is not kept.
+
+Within the view limit no step waits for slab data or loses an arbitration (next sections), so the plane bound also holds for the steady plane time that ``FIGURE plane_cycles`` reports for an unthrottled beamformer.
+To keep the partitions busy when no ray has stopped, the beamformer must deliver a plane in 2,116 cycles, which is 1,024 / 2,116 = 0.48 words a cycle on average.
 Views beyond the limit have no throughput promise.
 
 Slab bank cycles
@@ -369,7 +387,7 @@ The write queue is a single FIFO of 16 words, so a word that waits for its bank 
 .. code-block:: text
 
    stream rate into a bank         1 - 1/3.5 = 0.71 words a cycle   (0.74 at one read in 3.8)
-   plane fill at that rate         1,024 / 0.71 = 1,440 cycles, under the 2,116 of a plane
+   plane fill at that rate         1,024 / 0.71 = 1,440 cycles, under the 2,116 of the shortest plane
    backlog of one full-rate line   at most 5 words
    write queue                     16 words, the backlog of three lines
 
@@ -519,11 +537,11 @@ With an unthrottled beamformer and sink the gap is:
 
 .. code-block:: text
 
-   rest of the previous plane    2,116 - 1,440 = 676 cycles
-   last plane                    2,116
+   rest of the previous plane    2,116 - 1,440 = 676 to 2,340 - 1,440 = 900 cycles
+   last plane                    2,116 to 2,340
    drain reads                   8,198
    plane_ready back              about 3
-   FIGURE volume_gap_cycles      about 11,000 cycles (110 us)
+   FIGURE volume_gap_cycles      about 11,000 to 11,450 cycles (110 to 115 us)
 
 The gap has no limit of its own, and the bench reports it.
 
@@ -762,10 +780,10 @@ The self-checking testbench compares every image with the reference model, bit f
      - Meaning
    * - ``FIGURE plane_cycles N``
      - every run with an unthrottled beamformer and sink
-     - longest interval, in core cycles, between the acceptance of the first words of two consecutive planes of one volume, at most 2,500 over all runs (2,116 or less expected within the view limit)
+     - longest interval, in core cycles, between the acceptance of the first words of two consecutive planes of one volume, at most 2,500 over all runs. Every run that prints it renders views within the limit, and the bench holds it to the plane bound (section Throughput)
    * - ``FIGURE volume_gap_cycles N``
      - the same runs
-     - interval between the last word of a volume and the first word of the next, about 11,000 cycles
+     - interval between the last word of a volume and the first word of the next, about 11,000 to 11,450 cycles
    * - ``FIGURE virus_start_ns``, ``FIGURE virus_end_ns``
      - ``+test=virus``
      - the steady stepping window for power and IR drop

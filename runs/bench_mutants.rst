@@ -48,7 +48,7 @@ Runs start from a random state, checks begin after the first reset edge, and a w
      - What it drives
      - Seconds
    * - ``+test=steady``
-     - four volumes of three planes within the view limit, one for each strip position, drained as ``pixel_drain`` does, with partial drains between planes
+     - four volumes of three planes within the view limit, one for each strip position, drained as ``pixel_drain`` does, with partial drains between planes, and a plane with one live ray every eight rows, the worst case of the plane bound
      - 0.17
    * - ``+test=views``
      - advances of plus and minus 9 on both axes and 0, three views far beyond the limit, rays that leave the plane or start beyond a wrap, and a view with every ray outside the plane
@@ -161,5 +161,6 @@ Seen to fail and open
 ~~~~~~~~~~~~~~~~~~~~~
 
 - The bench was seen to fail twice by hand: on the copy with ``advance`` stuck at 1 (above), and on a copy of the bench whose expected value of one ray had one bit flipped (``+test=steady``, four rays reported, BENCH FAIL).
-- Planes within the view limit take longer than the budget of 2,116 cycles in the implementation plan (section Throughput) when some rays have reached the stop level. A stopped ray fetches nothing, so the next live ray of its column can find its window two words on and needs the two requests of a jump. ``+test=steady`` measured 2,189 cycles from start to done for a plane that began with 1,608 of 2,048 rays stopped, and 2,105 with none stopped. The bench holds the 2,116 cycles only to planes with no ray stopped, and the specification's limit of 2,500 to every plane within the view limit at the fastest slab pace. That budget does not count these refills.
+- A stopped ray fetches nothing, so the next live ray of its column can find its window two words on and need the two requests of a jump. ``+test=steady`` measured 2,189 cycles from start to done for a plane that began with 1,608 of 2,048 rays stopped, over the 2,116 cycles that the implementation plan then gave. The plan (section Throughput) now counts these jumps and bounds every plane within the view limit at 2,340 cycles. Both benches hold every plane within the view limit at the fastest slab pace to that bound, ``+test=config``, ``+test=short_volumes`` and ``+test=memory_test`` included, and the partition bench holds a plane with no ray stopped to 2,116. The sparse plane that ``+test=steady`` now adds took 2,329 cycles from start to done in the simulator, and ``make check-bench-fault`` lowers the bound to 2,048 cycles and must see the run fail.
+- ``+test=config`` fails in the four-state simulator, though it passes in sign-off's two-state build. With the stop level at 0 no window is ever loaded, so the window registers stay unknown, and the blender's products of a zero weight and an unknown sample colour are unknown too. The drained colours then read unknown. The bench before the checks moved into ``tb/bench_checks.svh`` fails the same way.
 - Gate-level runs of the partition bench were not made (sign-off's ``gatesim`` was not in the command above).

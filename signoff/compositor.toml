@@ -54,6 +54,7 @@ reason = "the scan chains are stitched by location after global placement"
 [[extra_bench]]
 top = "compositor_tb"
 files = ["model/render_model_pkg.sv", "tb/compositor_tb.sv"]
+inc = ["tb"]
 plusargs = [
   "+test=steady",
   "+test=views",

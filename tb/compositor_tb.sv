@@ -7,8 +7,6 @@ module compositor_tb;
   // LIMITS
   localparam int STRIP_COLUMNS = 32;
   localparam int STRIP_RAYS = 2048;
-  localparam int PLANE_CYCLES_LIMIT = 2500;
-  localparam int PLANE_CYCLES_BUDGET = 2116;    // within the view limit, with no ray stopped
   localparam int PLANE_TIMEOUT = 60000;
   localparam int RESET_CYCLES = 20;             // shortest core reset, 200 ns
   localparam int DRAIN_LATENCY = 4;
@@ -101,22 +99,9 @@ module compositor_tb;
   real period = 10.0;
   real watchdog_ns = 2_000_000.0;
 
-  // ERRORS
-  int error_count = 0;
+  `include "bench_checks.svh"
+
   bit checks_armed = 1'b0;
-
-  function automatic void report_error(string message);
-    error_count++;
-    if (error_count <= 30) begin
-      $display("ERROR at %0.1f ns: %s", $realtime, message);
-    end
-  endfunction
-
-  function automatic void check(bit condition, string message);
-    if (!condition) begin
-      report_error(message);
-    end
-  endfunction
 
   // CLOCK
   // The monitors sample and the slab answers at a tenth of the period after the rising edge, and the
@@ -235,6 +220,14 @@ module compositor_tb;
           end
           planes[plane][line * LINE_SAMPLES + sample] = byte'((value > 255) ? 255 : value);
         end
+      end
+    endfunction
+
+    // Only rows 0, 8, ..., 56 of the normal view at sample 0 see dark samples, so every other ray
+    // stops in this plane.
+    function void make_sparse_dark_plane(int plane);
+      for (int index = 0; index < PLANE_SIZE; index++) begin
+        planes[plane][index] = byte'((index % 16 == 0) ? 0 : 255);
       end
     endfunction
 
@@ -533,20 +526,11 @@ module compositor_tb;
   endfunction
 
   // PLANE SEQUENCE
-  // A stopped ray fetches nothing, so the next live ray of its column can find its window two words
-  // on and needs the two requests of a jump. The budget of 2,116 cycles is therefore held only to
-  // planes that start with no ray stopped, and the limit of 2,500 to all within the view limit.
   int plane_cycles_longest = 0;
-  int budget_cycles_longest = 0;
+  int all_live_cycles_longest = 0;
   bit plane_budget_check = 1'b0;
   int plane_stopped_rays = 0;
   int plane_gap_longest = 0;                   // cycles from a plane done to the next start
-
-  task automatic abort(input string message);
-    report_error(message);
-    $display("BENCH FAIL");
-    $finish;
-  endtask
 
   task automatic start_plane(input bit first);
     ctl_plane_start = 1'b1;
@@ -561,25 +545,27 @@ module compositor_tb;
   task automatic wait_plane_done();
     int done_count;
     int cycles;
+    int bound;
     done_count = planes_done;
     cycles = 0;
     while (planes_done == done_count) begin
       step();
       cycles++;
       if (cycles > PLANE_TIMEOUT) begin
-        abort("plane never done");
+        fail_now("plane never done");
       end
     end
     cycles = int'(plane_done_cycle - plane_start_cycle);
     if (plane_budget_check) begin
-      check(cycles <= PLANE_CYCLES_LIMIT, $sformatf("plane took %0d cycles", cycles));
+      bound = plane_cycles_bound();
+      check(cycles <= bound, $sformatf("plane with %0d rays stopped took %0d cycles, over the bound of %0d", plane_stopped_rays, cycles, bound));
       if (cycles > plane_cycles_longest) begin
         plane_cycles_longest = cycles;
       end
       if (plane_stopped_rays == 0) begin
-        check(cycles <= PLANE_CYCLES_BUDGET, $sformatf("plane with no ray stopped took %0d cycles", cycles));
-        if (cycles > budget_cycles_longest) begin
-          budget_cycles_longest = cycles;
+        check(cycles <= PLANE_CYCLES_ALL_LIVE, $sformatf("plane with no ray stopped took %0d cycles", cycles));
+        if (cycles > all_live_cycles_longest) begin
+          all_live_cycles_longest = cycles;
         end
       end
     end
@@ -741,6 +727,7 @@ module compositor_tb;
 
   // TESTS
   task automatic test_steady();
+    view_t view;
     plane_budget_check = 1'b1;
     volume_drain = DRAIN_RASTER;
     middle_drain_percent = 50;
@@ -748,6 +735,18 @@ module compositor_tb;
       model.strip = volume;
       render_new_volume(3, limit_view());
     end
+
+    // The live rays of plane 1 have windows two words apart, so each needs the two requests of a
+    // jump. No view within the limit makes more jumps in a plane.
+    view = random_shading(normal_view(0, 0, 0, 0));
+    view.ramp_low = 8'd0;
+    view.ramp_slope = 8'd8;
+    view.stop_level = 10'd1000;
+    model.strip = $urandom_range(3, 0);
+    model.make_volume(2);
+    model.make_sparse_dark_plane(0);
+    render_volume(2, view);
+    check(plane_stopped_rays == STRIP_RAYS / 8 * 7, $sformatf("testbench: %0d rays stopped after the sparse plane", plane_stopped_rays));
   endtask
 
   task automatic test_views();
@@ -784,6 +783,7 @@ module compositor_tb;
     int tints [6] = '{24'h000000, 24'hFFFFFF, 24'h0000FF, 24'h00FF00, 24'hFF0000, 24'h01FE80};
     int ramps [6] = '{16'h0000, 16'hFF00, 16'h00FF, 16'hFFFF, 16'h0180, 16'h0401};
     int stops [6] = '{0, 1023, 1, 1020, 512, 2};
+    plane_budget_check = 1'b1;
     volume_drain = DRAIN_RANDOM;
     middle_drain_percent = 50;
     plane_gap_longest = 20;
@@ -941,13 +941,13 @@ module compositor_tb;
 
   // Plane starts come in the first cycle after the previous plane's done.
   task automatic test_short_volumes();
+    plane_budget_check = 1'b1;
     plane_gap_longest = 0;
     volume_drain = DRAIN_BURST;
     for (int volume = 0; volume < 5; volume++) begin
       model.strip = volume % 4;
       render_new_volume(1, limit_view());
     end
-    plane_budget_check = 1'b1;
     model.strip = 2;
     render_new_volume(BENCH_PLANES, limit_view());
   endtask
@@ -1025,6 +1025,7 @@ module compositor_tb;
   endtask
 
   task automatic test_memory_test();
+    plane_budget_check = 1'b1;
     model.strip = 1;
     render_new_volume(1, limit_view());
     start_memory_test();
@@ -1037,14 +1038,6 @@ module compositor_tb;
     render_new_volume(1, limit_view());
   endtask
 
-  // WATCHDOG
-  task automatic run_watchdog();
-    #(watchdog_ns);
-    $display("ERROR at %0.1f ns: watchdog, test %s did not finish", $realtime, test_name);
-    $display("BENCH FAIL");
-    $finish;
-  endtask
-
   // MAIN
   bit settings_ready = 1'b0;
 
@@ -1055,7 +1048,7 @@ module compositor_tb;
 
   initial begin
     wait (settings_ready);
-    run_watchdog();
+    run_watchdog(watchdog_ns, test_name);
   end
 
   initial begin
@@ -1105,13 +1098,8 @@ module compositor_tb;
     check(drain_expected.size() == 0, "drain responses outstanding at the end");
     check(!plane_running, "plane still running at the end");
     $display("test %s: %0d rays checked, longest plane within the view limit %0d cycles, %0d with no ray stopped",
-             test_name, drain_checked, plane_cycles_longest, budget_cycles_longest);
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("%0d errors", error_count);
-      $display("BENCH FAIL");
-    end
+             test_name, drain_checked, plane_cycles_longest, all_live_cycles_longest);
+    print_verdict();
     $finish;
   end
 

@@ -38,7 +38,6 @@ module lourmarin_vr_tb;
   localparam real CORE_RESET_NS = 200.0;
   localparam real REGISTER_RESET_NS = 200.0;
   localparam real TAP_RESET_NS = 300.0;
-  localparam int PLANE_CYCLES_LIMIT = 2500;
   localparam int REGISTER_TIMEOUT = 64;        // reg_clk cycles outside a core reset
   localparam int BENCH_PLANES = 24;
   localparam int EXPECTED_SLOTS = 4;
@@ -120,22 +119,9 @@ module lourmarin_vr_tb;
   real core_drive_delay = 2.0;
   real register_drive_delay = 4.0;
 
-  // ERRORS
-  int error_count = 0;
+  `include "bench_checks.svh"
+
   bit checks_armed = 1'b0;
-
-  function automatic void report_error(string message);
-    error_count++;
-    if (error_count <= 30) begin
-      $display("ERROR at %0.1f ns: %s", $realtime, message);
-    end
-  endfunction
-
-  function automatic void check(bit condition, string message);
-    if (!condition) begin
-      report_error(message);
-    end
-  endfunction
 
   // CLOCKS
   // Inputs change a little after the rising edge and outputs are judged at the falling edge, so that
@@ -1192,7 +1178,7 @@ module lourmarin_vr_tb;
     if (volume_gaps_measured > 0) begin
       $display("FIGURE volume_gap_cycles %0d", max_volume_gap_cycles);
     end
-    check(max_plane_cycles <= PLANE_CYCLES_LIMIT, $sformatf("plane_cycles %0d over %0d", max_plane_cycles, PLANE_CYCLES_LIMIT));
+    check(max_plane_cycles <= plane_cycles_bound(), $sformatf("plane_cycles %0d over the bound of %0d", max_plane_cycles, plane_cycles_bound()));
   endtask
 
   // TEST: WORKLOAD
@@ -1932,14 +1918,6 @@ module lourmarin_vr_tb;
     render_checked_volume(1);
   endtask
 
-  // WATCHDOG
-  task automatic run_watchdog();
-    #(watchdog_ns);
-    $display("ERROR at %0.1f ns: watchdog, test %s did not finish", $realtime, test_name);
-    $display("BENCH FAIL");
-    $finish;
-  endtask
-
   // MAIN
   bit settings_ready = 1'b0;
 
@@ -1960,7 +1938,7 @@ module lourmarin_vr_tb;
 
   initial begin
     wait (settings_ready);
-    run_watchdog();
+    run_watchdog(watchdog_ns, test_name);
   end
 
   initial begin
@@ -2040,11 +2018,7 @@ module lourmarin_vr_tb;
     check(!image_open, "image still open at the end");
     check(expected_checked == expected_written, $sformatf("%0d images never came", expected_written - expected_checked));
     $display("test %s: %0d images, %0d core cycles, %0.0f ns", test_name, images_received, core_cycle, $realtime);
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL with %0d errors", error_count);
-    end
+    print_verdict();
     $finish;
   end
 
