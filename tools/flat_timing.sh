@@ -73,11 +73,13 @@ for mode in $modes; do
             fi
         done
         grep "^flat: boundary" "$log"
+        grep "port budgets count from" "$log"
         grep "timed drivers without parasitics" "$log" | grep -v "^flat: 0 "
         [ "$verdict" = PASS ] && [ "$status" = 0 ] || failed=1
     done
 done
 clocks=$(grep -h -o "clocks [a-z]*" "$out"/*.log | sort -u | awk '{print $2}')
 echo "flat: clocks $clocks"
+grep -h "^flat: cell Liberty" "$out"/*.log | sort -u
 [ "$failed" -eq 0 ] && echo "FLAT TIMING PASS" || echo "FLAT TIMING FAIL"
 [ "$failed" -eq 0 ]
