@@ -396,7 +396,7 @@ Not checked, and estimates
 - The SRAMs' insides are not checked by the DRC decks, and their Liberty views describe the pins only, so timing, power and IR drop rest on the kit's views of the macros.
 - The top's IR analysis takes each partition as one current point at its centre, so the top's share rests partly on that model.
 - The typical corner alone gives power and IR drop. The workload's power is the ranking's own analysis, not sign-off's.
-- The top's timing in sign-off reads the partitions by their timing views. Flat timing of the whole hierarchy in release-2 gave +0.008 ns setup and 0.000 ns hold, both modes passing with little in hand, against +0.216 and +0.066 ns in sign-off.
+- The top's timing in sign-off reads the partitions by their timing views and the cells by the flow platform's Liberty. Flat timing of the whole hierarchy reads the kit's own cell Liberty, whose pin capacitance ranges move early and late arrivals apart. On closure-d's layouts it gives -0.020 ns setup from ``scan_in[0]`` in the functional mode and +0.014 ns hold, against +0.034 and +0.041 ns in sign-off, and sign-off's figures within 1 ps with the platform's Liberty. The flat figures of release-2 (+0.008 ns setup, 0.000 ns hold) counted the top's port budgets from a register inside a partition.
 - The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. ``scan_in[0]`` reaches a ``reg_clk`` register in the functional mode, so its view arc is not against its budget's clock.
 - The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
 - The mid-south supply taps have no pin in the abstract.

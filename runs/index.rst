@@ -262,3 +262,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 52.7% of the partition core, 61.9% of the top die; 46 min for ``make signoff``
      - :doc:`closure`, :doc:`ir_repair`
+   * - flat-trace-1
+     - both
+     - 603a8c6 with uncommitted edits of the flat check
+     - flat timing of closure-d's layouts with the top's port budgets counted from its own registers, and again with the flow platform's cell Liberty
+     - -0.020 (flat), +0.033 (flat, platform Liberty)
+     - -0.020 (flat)
+     - +0.014 (flat), +0.041 (flat, platform Liberty)
+     - 
+     - 
+     - 
+     - :doc:`flat_timing`

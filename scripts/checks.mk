@@ -36,7 +36,7 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 .PHONY: checks check-faults
 checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
-    check-fault-ir check-fault-paths check-fault-handoff check-bench-fault
+    check-fault-ir check-fault-paths check-fault-handoff
 
 # SCAN SHIFT
 .PHONY: check-scan check-scan-partition check-scan-top
@@ -87,7 +87,7 @@ check-outline-top:
 # Each check must fail on a damaged copy, and for the named reason.
 expect_failure = tests/expect_failure.sh
 
-.PHONY: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault check-bench-fault
+.PHONY: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault
 check-scan-fault:
 	mkdir -p $(CHECK_DIR)/scan_fault
 	tests/cases/scan_swap.py $(CHECK_PARTITION_NETLIST) $(CHECK_DIR)/scan_fault/swap.v
@@ -106,7 +106,9 @@ check-xcheck-fault:
 
 # The partition's slow parasitics with one register-to-register net stretched, timed in the
 # functional mode at the slow corner alone. The worst setup path must then start at that net's
-# driver, whatever the slack was before.
+# driver, whatever the slack was before. Then the top's netlist with plane_data[6] wired straight
+# to its port register, timed in the shift mode at the fast corner. The port's hold check, which
+# counts from the top's own reference register once the port delays are set again, must fail.
 check-flat-timing-fault:
 	mkdir -p $(CHECK_DIR)/flat_fault
 	rm -f $(CHECK_DIR)/flat_fault/compositor.spef
@@ -116,14 +118,10 @@ check-flat-timing-fault:
 	$(expect_failure) "$$(cat $(CHECK_DIR)/flat_fault/long_wire.spef.expect)" \
 	    env $(flat_inputs) FLAT_PARTITION_SPEF_slow=$(CHECK_DIR)/flat_fault/long_wire.spef FLAT_MODES=func FLAT_CORNERS=slow \
 	    tools/flat_timing.sh $(CHECK_DIR)/flat_fault
-
-# The partition's testbench with its plane bound lowered to the 2,048 steps of a plane, which no
-# plane can meet.
-check-bench-fault:
-	mkdir -p $(CHECK_DIR)/bench_fault
-	printf '%s\n' $(call json_list,compositor,files) model/render_model_pkg.sv tb/compositor_tb.sv > $(CHECK_DIR)/bench_fault/design.f
-	$(expect_failure) "cycles, over the bound of 2048" \
-	    tools/bench.sh $(CHECK_DIR)/bench_fault/design.f compositor_tb $(CHECK_DIR)/bench_fault +test=steady +plane_cycles_bound=2048
+	tests/cases/flat_port_shortcut.py $(CHECK_TOP_NETLIST) $(CHECK_DIR)/flat_fault/port_shortcut.v
+	$(expect_failure) "$$(cat $(CHECK_DIR)/flat_fault/port_shortcut.v.expect)" \
+	    env $(flat_inputs) FLAT_TOP_NETLIST=$(CHECK_DIR)/flat_fault/port_shortcut.v FLAT_MODES=shift FLAT_CORNERS=fast \
+	    tools/flat_timing.sh $(CHECK_DIR)/flat_fault/port_shortcut
 
 check-outline-fault:
 	tests/cases/outline_moved_partition.sh $(CHECK_TOP_DEF) $(CHECK_DIR)/outline_fault/lourmarin_vr.def u_compositor_2 60

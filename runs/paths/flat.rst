@@ -1,9 +1,9 @@
-Flat timing worst paths, closure-d
-==================================
+Flat timing worst paths, flat-trace-1
+=====================================
 
-Written by ``make worst-paths`` (``scripts/worst_paths.py``) from run closure-d, commit f1de301.
+Written by ``make worst-paths-flat`` (``scripts/worst_paths.py``) from run flat-trace-1, the flat check with the top's port budgets counted from its own registers on the layouts of closure-d, commit f1de301.
 
-.. list-table:: Worst paths of the top with its partitions flat, flat timing run build/checks/flat_final
+.. list-table:: Worst paths of the top with its partitions flat, flat timing run flat-trace-1
    :header-rows: 1
 
    * - Check
@@ -16,20 +16,20 @@ Written by ``make worst-paths`` (``scripts/worst_paths.py``) from run closure-d,
      - ``scan_in[0]``
      - ``u_reg_port.xfer_addr[4]$_DFFE_PP_/SCD``
      - 3
-     - 0.079
+     - -0.020
      - port budget
    * - setup, func, slow
-     - ``u_compositor_1/u_step_control.first_plane_active$_DFFE_PN0P_/Q``
-     - ``u_compositor_1/u_sampler.position[0][83]$_DFF_P_/D``
-     - 33
-     - 1.310
-     - logic depth
+     - ``pix_tready``
+     - ``u_pixel_drain.pix_tdata[2]$_DFFE_PP0P_/D``
+     - 12
+     - 1.249
+     - port budget
    * - setup, func, slow
-     - ``u_compositor_0/u_step_control.first_plane_active$_DFFE_PN0P_/Q``
-     - ``u_compositor_0/u_sampler.position[0][83]$_DFF_P_/D``
-     - 33
-     - 1.310
-     - logic depth
+     - ``pix_tready``
+     - ``u_pixel_drain.pix_tdata[3]$_DFFE_PP0P_/D``
+     - 12
+     - 1.264
+     - port budget
    * - setup, shift, slow
      - ``tap_trst_n``
      - ``u_tap_controller.tdo$_DFF_NP0_/RESET_B``
@@ -55,34 +55,34 @@ Written by ``make worst-paths`` (``scripts/worst_paths.py``) from run closure-d,
      - 0.014
      - SRAM hold
    * - hold, func, fast
-     - ``plane_data[6]``
-     - ``u_plane_input.port_data[6]$_DFFE_PP0P_/D``
-     - 2
-     - 0.016
-     - port budget
+     - ``u_plane_input.g_entry[7].stored[45]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[45]``
+     - 5
+     - 0.017
+     - SRAM hold
    * - hold, func, fast
+     - ``u_plane_input.g_entry[1].stored[48]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[3].u_bank.u_sram/A_DIN[48]``
+     - 6
+     - 0.021
+     - SRAM hold
+   * - hold, shift, fast
+     - ``u_plane_input.g_entry[7].stored[45]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[3].u_bank.u_sram/A_DIN[45]``
+     - 5
+     - 0.014
+     - SRAM hold
+   * - hold, shift, fast
      - ``u_plane_input.g_entry[7].stored[45]$_DFF_PP0_/Q``
      - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[45]``
      - 5
      - 0.017
      - SRAM hold
    * - hold, shift, fast
-     - ``plane_data[6]``
-     - ``u_plane_input.port_data[6]$_DFFE_PP0P_/D``
-     - 2
-     - 0.003
-     - port budget
-   * - hold, shift, fast
-     - ``plane_data[16]``
-     - ``u_plane_input.port_data[16]$_DFFE_PP0P_/D``
-     - 2
-     - 0.011
-     - port budget
-   * - hold, shift, fast
-     - ``u_plane_input.g_entry[7].stored[45]$_DFF_PP0_/Q``
-     - ``u_slab.g_bank[3].u_bank.u_sram/A_DIN[45]``
-     - 5
-     - 0.014
+     - ``u_plane_input.g_entry[1].stored[48]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[3].u_bank.u_sram/A_DIN[48]``
+     - 6
+     - 0.021
      - SRAM hold
    * - SRAM hold, func, slow
      - ``u_slab.u_mbist.element[2]$_DFFE_PP0P_/Q``
