@@ -264,7 +264,7 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - :doc:`closure`, :doc:`ir_repair`
    * - flat-trace-1
      - both
-     - 603a8c6 with uncommitted edits of the flat check
+     - 54a3325 (flat check), on closure-d's layouts
      - flat timing of closure-d's layouts with the top's port budgets counted from its own registers, and again with the flow platform's cell Liberty
      - -0.020 (flat), +0.033 (flat, platform Liberty)
      - -0.020 (flat)
