@@ -273,3 +273,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - 
      - :doc:`flat_timing`
+   * - ir-d1
+     - lourmarin_vr
+     - the repair stage of release 1.1, on closure-d's layout
+     - the repair stage on closure-d's final layout without its repair, then sign-off's IR analysis alone (``--only ir``), ``make ir-maps`` and ``make check-ir-budget``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 56 strap-end vias and 2.2 um of TopMetal2 added to closure-d's repair
+     - :doc:`ir_repair`
