@@ -663,6 +663,24 @@ The top gets the larger share because its grid carries the current of the whole 
   TopMetal1 and Metal5 lie below it, and each partition is joined from TopMetal2 down to its TopMetal1 pins.
   The mid-south tap sits between partitions 1 and 2, next to the row that draws most of the current.
 
+The top's TopMetal1 straps also take routing tracks, and over the slab banks TopMetal1 is the only vertical layer, since the banks block Metal1 to Metal4.
+A stack from a Metal1 rail to a strap takes a Metal3 and a Metal5 track from its gcell of the global router, so a gcell with a stack has 21 horizontal tracks after the reserves where others have 25.
+The grid is therefore drawn for routing as well as for drop:
+
+.. code-block:: text
+
+   TopMetal1 pitch                 2.28 um, 3.2 tracks in a 7.2 um gcell
+   strap pair                      3 um + 2 um + 3 um, both stacks of a rail in one gcell
+   tracks blocked by a pair        (8 + 2 x 2.46) / 2.28 = 5.7, from 7.4 with 4 um straps 4 um apart
+   pair pitch                      79.2 um = 11 gcells, so every pair stands alike on the grid
+   over the slab and crossbar      every other pair cut out, pitch 158.4 um
+   port band (200 um)              a kept pair meets every other rail of its net, none within a
+                                   pitch of the die's middle
+
+Only the top's own cells and the banks draw current through these straps, about 27 mW of the 211 mW (closure-d's figures), since each partition is fed from TopMetal2 at its own TopMetal1 pins.
+A rail of 0.44 um Metal1 has 0.31 ohm/um, and at the top's mean density of about 2.6 mW/mm2 a rail carries 8 nA/um, so a rail fed every 317 um drops about 0.03 mV at its middle, against the top's share of 12 mV.
+The crossbar's drivers just south of the lower bank row draw far more, and rails fed that sparsely there read up to 3 mV above their neighbours (run margin-5), so the thinner stacks stay in the port band, where the crossbar's nets turn into the partitions' ports and the last edges over capacity lay.
+
 The first grid is set from the current map of the placed virus run.
 Hot spots at virus power are repaired with straps, vias and spread clock buffers, and timing is signed off again after the repair.
 The IR maps from before and after the repair are kept.

@@ -1,4 +1,5 @@
 source flow/lourmarin_vr/setup.tcl
+source flow/lib/floorplan.tcl
 
 top_open 2_floorplan
 
@@ -22,9 +23,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails meet each TopMetal1 strap through stacks of four cuts, not ten: a stack as wide as the
 # strap blocked eight Metal2 and Metal4 tracks at every rail, and the global route overflowed in
 # the strap columns above the partitions' ports.
+# A strap pair is 3 um straps 2 um apart, with both stacks of a rail inside one gcell of the
+# global router, because each stack takes Metal3 and Metal5 tracks from the whole gcell and the
+# last edges over capacity in the crossbar strip lay in gcells with a stack. The pitch is eleven
+# gcells, so that every pair stands alike on the grid.
+set strap_width   3.0
+set strap_spacing 2.0
+set strap_pitch   79.2
+set core_x_min [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set first_centre [expr {ceil(($core_x_min + 20.0) / $gcell_size) * $gcell_size + $gcell_size / 2 - ($strap_width + $strap_spacing) / 2}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 80.0 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset [expr {$first_centre - $core_x_min}]
 add_pdn_stripe -grid core -layer $supply_layer -width 24.0 -spacing 8.0 -pitch 80.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers [list TopMetal1 $supply_layer]
@@ -46,13 +57,129 @@ define_pdn_grid -name partition -macro -cells $partition -voltage_domains CORE
 add_pdn_connect -grid partition -layers [list TopMetal1 $supply_layer]
 
 pdngen
+
+# STRAPS OVER THE SLAB AND CROSSBAR
+# Every other strap pair is cut out between the partitions' port edges and the top of the upper
+# bank row, with its stacks and vias. Each stack takes Metal3 and Metal5 tracks from its gcell,
+# and TopMetal1 is the only layer that crosses the banks: the last edges over capacity lay in the
+# crossbar strip's stack gcells and over the banks. The top's own cells draw little current, so a
+# rail fed at twice the pitch drops little more, and the banks and the cells there draw their
+# supply through the pairs that remain. Within the port band along the partitions' port edges,
+# where the crossbar's nets turn into the ports, a kept pair meets only every other rail of its
+# net. Further north the crossbar's drivers draw too much current for that.
+set block [ord::get_db_block]
+set banks [insts_of_master RM_IHPSG13_1P_256x64_c2_bm_bist]
+# The cut starts two rows above the port edges, so that the short rails of the channels' top rows
+# keep the stacks that join them.
+set band_bottom [expr {[tcl::mathfunc::max {*}[lmap inst [insts_of_master $partition] { [$inst getBBox] yMax }]]
+    + [ord::microns_to_dbu 7.56]}]
+set band_top    [tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] yMax }]]
+set pitch [ord::microns_to_dbu $strap_pitch]
+set middle_index [expr {round(([[$block getDieArea] xMax] / 2.0 - [ord::microns_to_dbu $first_centre]) / $pitch)}]
+set cut_straps 0
+set cut_vias 0
+set thinned 0
+set strip_top [expr {$band_bottom + [ord::microns_to_dbu $port_band]}]
+set core_y_min [[$block getCoreArea] yMin]
+set row_pitch [ord::microns_to_dbu 3.78]
+foreach name {VDD VSS} {
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    set straps {}
+    set band_vias {}
+    set low_vias {}
+    set strip_stacks {}
+    foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+            if {[[$wire getTechLayer] getName] eq "TopMetal1" && [$wire yMin] < $band_top && [$wire yMax] > $band_bottom} {
+                lappend straps $wire
+            }
+            continue
+        }
+        lassign [$wire getViaXY] x y
+        if {$y < $band_bottom} {
+            lappend low_vias [list $x $y]
+            continue
+        }
+        if {$y > $band_top} {
+            continue
+        }
+        # Inside a bank only the vias to TopMetal1 and above belong to a strap; the Metal4 to
+        # Metal5 vias feed the bank's pins.
+        set inside 0
+        foreach bank $banks {
+            set box [$bank getBBox]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set inside 1
+            }
+        }
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+            set top [[[$wire getTechVia] getTopLayer] getName]
+        } else {
+            set top [[$via getTopLayer] getName]
+        }
+        if {!$inside || $top in [list TopMetal1 $supply_layer]} {
+            lappend band_vias [list $x $wire]
+        }
+        if {$y < $strip_top && $top ne $supply_layer} {
+            lappend strip_stacks [list $x $y $wire]
+        }
+    }
+    foreach wire $straps {
+        set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set offset [expr {$centre - [ord::microns_to_dbu $first_centre]}]
+        set index [expr {int(floor(double($offset) / $pitch + 0.5))}]
+        set inset [expr {$offset - $index * $pitch}]
+        if {$inset < 0 || $inset > [ord::microns_to_dbu [expr {$strap_width + $strap_spacing}]]} {
+            continue
+        }
+        if {($index - $middle_index) % 2 != 0} {
+            # A kept pair in the port band meets every other rail of its net, and the next
+            # kept pair the others.
+            set turn [expr {(($index - $middle_index - 1) / 2) % 2}]
+            foreach entry $strip_stacks {
+                lassign $entry x y via
+                set rail [expr {int(round(double($y - $core_y_min) / $row_pitch)) / 2}]
+                if {$x >= [$wire xMin] && $x <= [$wire xMax] && $rail % 2 != $turn} {
+                    odb::dbSBox_destroy $via
+                    incr thinned
+                }
+            }
+            continue
+        }
+        lassign [list [$wire getTechLayer] [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]] layer left right low high
+        odb::dbSBox_destroy $wire
+        set joined 0
+        foreach point $low_vias {
+            lassign $point x y
+            if {$x >= $left && $x <= $right && $y >= $low} {
+                set joined 1
+            }
+        }
+        if {$low < $band_bottom && $joined} {
+            odb::dbSBox_create $swire $layer $left $low $right $band_bottom STRIPE
+        }
+        if {$high > $band_top} {
+            odb::dbSBox_create $swire $layer $left $band_top $right $high STRIPE
+        }
+        incr cut_straps
+        foreach entry $band_vias {
+            lassign $entry x via
+            if {$x >= $left && $x <= $right} {
+                odb::dbSBox_destroy $via
+                incr cut_vias
+            }
+        }
+    }
+}
+puts "straps over the slab and crossbar: $cut_straps straps cut, $cut_vias vias removed, $thinned stack vias thinned in the port band"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # SUPPLY TAPS
 # Each rail enters at five points on its TopMetal2 straps: the ends of the southmost and the
 # northmost strap, and the middle of the southmost, between partitions 1 and 2.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach name {VDD VSS} {

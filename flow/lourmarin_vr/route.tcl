@@ -73,9 +73,10 @@ set_mode func
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
+# The repair's cells gather at the partitions' port edges, where the incremental update left
+# single tracks over capacity that it could not take apart, so the whole design is routed again.
 file delete -force $congestion
-global_route -start_incremental
-global_route -end_incremental
+global_route -congestion_report_file $congestion -verbose
 stop_on_overflow $congestion 5_1_global_route
 
 # ANTENNAS

@@ -103,6 +103,7 @@ set macro_halo       5.0
 set pin_margin       20.0
 set stream_pin_pitch 10.0
 set zone_gap         20.0
+set port_band        200.0
 set test_zone_members {u_clock_reset.u_*_clock_mux.* u_clock_reset.u_reg_reset_sync.* u_clock_reset.u_tap_reset_sync.*
     u_reg_port.* u_tap_controller.* u_mbist_request_sync.*}
 
@@ -120,10 +121,12 @@ set electrical_margin 15
 # Global routing keeps back most of Metal2 and part of Metal3 for pin access, and a tenth of
 # Metal4 and Metal5. TopMetal1 keeps nothing back: at its 2.28 um pitch a gcell has three tracks,
 # a reserve of any size took one of them, and TopMetal1 is the only layer that crosses the banks.
+# Metal3 keeps back 35%, not 40%, because the crossbar's nets run along the partitions' port
+# edges on Metal3 to their ports, and the last edge over capacity there was on Metal3.
 # Detailed routing starts only from a global route whose setup slack is above the floor, since
 # setup reads worse on global routes than once extracted.
 set route_layers     Metal2-TopMetal1
-set route_adjustments {Metal2 0.6 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
+set route_adjustments {Metal2 0.6 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
 set route_setup_floor -0.2
 set edge_diode       sg13g2_antennanp
 set north_pin_layer  Metal4
@@ -137,8 +140,10 @@ set scan_swap        {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfr
 set scan_sync_first  {*stage1*}
 set scan_outside     {u_tap_controller.*}
 set scan_columns     3
+set scan_start_excluded {u_clock_reset.*}
 
 # PLACEMENT
 set place_density    0.60
 set reset_tree_leaf  sg13g2_buf_2
 set reset_tree_upper sg13g2_buf_8
+set reset_sync_cells {u_clock_reset.u_core_reset_sync.*}
