@@ -44,6 +44,7 @@ set buffers 0
 set depth 0
 set length 0
 set sinks {}
+set sink_level [dict create]
 while {[llength $queue]} {
     set queue [lassign $queue net]
     set wire [$net getWire]
@@ -65,6 +66,7 @@ while {[llength $queue]} {
             }
         } else {
             lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            dict set sink_level [lindex $sinks end] [dict get $level [$net getName]]
         }
     }
 }
@@ -84,6 +86,15 @@ foreach sink $sinks {
 }
 if {$worst eq ""} {
     error "reset tree: no timed sink"
+}
+
+# PARTITION RESET PINS
+foreach sink [lsort [lsearch -all -inline $sinks {u_compositor_*/rst_n}]] {
+    set path [lindex [find_timing_paths -to [get_pins $sink] -path_delay max] 0]
+    if {$path eq ""} {
+        error "reset tree: $sink is not timed"
+    }
+    puts [format "reset tree: %s at level %d, slack %.3f ns" $sink [dict get $sink_level $sink] [get_property $path slack]]
 }
 puts [format "reset tree: %d sinks, %d buffers and inverters, depth %d, %.0f um of wire, worst slack at a sink %.3f ns (%s), worst slack of the level %.3f ns" \
     [llength $sinks] $buffers $depth [ord::dbu_to_microns $length] [lindex $worst 0] [lindex $worst 1] $recovery]

@@ -121,8 +121,8 @@ scan_swap $scan_swap $scan_enable $scan_outside
 # the crossbar between the lower bank row and the partitions. Regions for those pulled their
 # members onto the regions' edges, far from their loads, and broke the pixel port's timing.
 # The slab's memory-test controller stays with the banks, because it compares the read
-# registers of all eight, and the core reset synchronizer goes to the middle of its loads,
-# every core register and all four partitions, whose reset ports have 7 ns of the period.
+# registers of all eight, and the core reset synchronizer goes to the root of its tree once
+# the tree is built.
 set block [ord::get_db_block]
 set region [odb::dbRegion_create $block test_and_registers]
 $region setRegionType INCLUSIVE

@@ -26,6 +26,13 @@ set keyed [lsort -integer -index 0 $keyed]
 set share [expr {int(ceil(double([llength $keyed]) / $scan_chains))}]
 set partitions [insts_of_master $partition]
 
+# In the functional mode the scan inputs are budgeted against the core clock, so each chain
+# starts on a core register.
+set core_registers [dict create]
+foreach cell [all_registers -clock [get_clocks core_clk] -cells] {
+    dict set core_registers [string map {\\ {}} [get_full_name $cell]] 1
+}
+
 # Removes a net that nothing reads, with its buffer or tie driver, and so on back through the
 # buffer's input.
 proc drop_unloaded {net} {
@@ -57,6 +64,16 @@ proc drop_unloaded {net} {
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lmap entry [lrange $keyed [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] { lindex $entry 1 }]
     set members [scan_serpentine $members $scan_columns]
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set name [[lindex $members $index] getName]
+        if {[dict exists $core_registers [string map {\\ {}} $name]] && ![string match $scan_start_excluded $name]} {
+            break
+        }
+    }
+    if {$index == [llength $members]} {
+        error "scan: chain $chain has no core register to start on"
+    }
+    set members [linsert [lreplace $members $index $index] 0 [lindex $members $index]]
 
     # The segment's last flop drives a partition's scan input, so it is never a synchronizer's
     # first stage.
@@ -96,7 +113,56 @@ stage_save 3_1_global
 # RESET TREE
 # The core reset reaches every register in one cycle. It gets a balanced tree of its own,
 # because timing repair on the bare net strung dozens of buffers in series across the die.
-fanout_tree [[[[ord::get_db_block] findInst u_compositor_0] findITerm rst_n] getNet] $reset_tree_leaf $reset_tree_upper 8 reset_tree
+set reset_root [[[$block findInst u_compositor_0] findITerm rst_n] getNet]
+fanout_tree $reset_root $reset_tree_leaf $reset_tree_upper 8 reset_tree
+
+# The synchronizer and the cells from its last stage to the tree go to the tree's root, the
+# middle of the top level's buffers, so that the wire between them is not repeated across the die.
+set root [[[$block findInst u_compositor_0] findITerm rst_n] getNet]
+while {1} {
+    set driver [lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+    }
+    set root [[$driver findITerm A] getNet]
+}
+set x 0
+set y 0
+set count 0
+foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] left bottom
+        incr x $left
+        incr y $bottom
+        incr count
+    }
+}
+set root_x [expr {$x / $count}]
+set root_y [expr {$y / $count}]
+
+set moved [lmap inst [$block getInsts] { expr {[string match $reset_sync_cells [$inst getName]] ? $inst : [continue]} }]
+set stage [lindex [lsort -dictionary [lmap inst $moved { $inst getName }]] end]
+set net [pin_net [$block findInst $stage] Q]
+set path {}
+while {$net ne $root} {
+    set next {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst findITerm SCD] eq "NULL" && ![[$inst getMaster] isBlock]} {
+            set next $inst
+        }
+    }
+    if {$next eq "" || [llength $path] > 4} {
+        error "reset root: no path of gates from $stage to the tree's root"
+    }
+    lappend path $next
+    set net [pin_net $next [expr {[$next findITerm X] ne "NULL" ? "X" : "Y"}]]
+}
+foreach inst [concat $moved $path] {
+    $inst setLocation $root_x $root_y
+    $inst setPlacementStatus PLACED
+}
+puts "reset root: [join [lmap inst [concat $moved $path] { $inst getName }] {, }] at ([ord::dbu_to_microns $root_x], [ord::dbu_to_microns $root_y])"
 
 # PORT BUFFERS
 # Every port that switches meets a buffer. Those under case analysis in the functional mode
