@@ -284,3 +284,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - 56 strap-end vias and 2.2 um of TopMetal2 added to closure-d's repair
      - :doc:`ir_repair`
+   * - margin-1 to margin-10
+     - lourmarin_vr
+     - 2af71d8 with uncommitted edits of the top's flow; margin-9 is 584d3fe
+     - global route, each trial judged at both routes; margin-5, -8 and -9 to GDS
+     - +1.162 (margin-9, sign-off's timing checks alone)
+     - 0
+     - +0.055 (margin-9)
+     - 0 to 5 edges; 0 and 0 in margin-9
+     - 0 (margin-5, -8, -9)
+     - one change a trial, listed in the record
+     - :doc:`routing_margin`

@@ -26,11 +26,11 @@ lourmarin_vr,core_area_um2,1.37038e+07
 lourmarin_vr,die_area_um2,1.3868e+07
 lourmarin_vr,excepted_endpoints,906
 lourmarin_vr,exceptions,9
-lourmarin_vr,hold_slack_ns,0.040551
+lourmarin_vr,hold_slack_ns,0.054564
 lourmarin_vr,max_delays_ns,10
 lourmarin_vr,period_ns,10
 lourmarin_vr,power_mw,210.896
-lourmarin_vr,setup_slack_ns,0.033801
+lourmarin_vr,setup_slack_ns,1.16165
 lourmarin_vr,synth_cells,12701
 lourmarin_vr,timed_endpoints,33002
-lourmarin_vr,wire_length_um,4.18341e+06
+lourmarin_vr,wire_length_um,4.20229e+06
