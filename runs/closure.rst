@@ -377,6 +377,8 @@ The three worst paths of each group at each level, from closure-d, are in ``runs
 Open
 ----
 
+The global route, the test-port path, the tightest area and the reset root below were taken up for release 1.1 in :doc:`routing_margin`.
+
 - The top's global route is clean in closure-d, but single-track edges over the adjusted capacity came back with each of three later changes that moved its placement (xbar-14 to -16); the flow stops on them.
 - The top's worst setup path at sign-off is ``scan_in[0]`` into the register port's first scan flop in the functional mode, +0.034 ns (+0.311 ns in closure-c). The port's budget leaves it under 1 ns of the 10 ns bound between the core and register clocks, and the port's delay cell, which hold in the shift mode needs, takes 0.50 ns of it. Chains that start on a core flop (xbar-14 and -15) would remove the path, but moved the placement into overflow.
 - The router reads the tightest area of closure-d's global route, over bank 3 on TopMetal1, at 118% of what detailed routing can fill; detailed routing there ended without violation.
