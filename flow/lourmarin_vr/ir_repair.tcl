@@ -160,8 +160,12 @@ foreach name {VDD VSS} {
     set straps {}
     set crossings {}
     set north 0
+    set vias [lmap shape [lsearch -all -inline -index 0 $shapes $name] {
+        expr {[lindex $shape 1] eq "via" ? [lrange $shape 2 3] : [continue]}
+    }]
     foreach wire [$swire getWires] {
         if {[$wire isVia]} {
+            lappend vias [$wire getViaXY]
             continue
         }
         set layer [[$wire getTechLayer] getName]
@@ -192,7 +196,15 @@ foreach name {VDD VSS} {
         }
         foreach crossing $crossings {
             set centre [expr {([$crossing yMin] + [$crossing yMax]) / 2}]
-            if {[$crossing yMin] >= $bottom && [$crossing yMax] <= $north && [$crossing getDY] >= [[$via getBBox] getDY]
+            # A crossing that already has a via, such as a strap end's, gets no second one.
+            set joined 0
+            foreach point $vias {
+                lassign $point x y
+                if {$x >= [$wire xMin] && $x <= [$wire xMax] && $y >= [$crossing yMin] && $y <= [$crossing yMax]} {
+                    set joined 1
+                }
+            }
+            if {!$joined && [$crossing yMin] >= $bottom && [$crossing yMax] <= $north && [$crossing getDY] >= [[$via getBBox] getDY]
                 && [$crossing xMin] <= [$wire xMin] && [$crossing xMax] >= [$wire xMax]} {
                 lappend shapes [list $name via $middle $centre]
                 if {$repair} {

@@ -93,6 +93,10 @@ if {$worst < $route_setup_floor} {
 }
 
 # DETAILED ROUTE
+# After a full global route, detailed routing leaves antennas unrepaired (353 nets in the first
+# release run), so they are repaired on the detailed routes and routed again.
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+repair_antennas $edge_diode -ratio_margin 10
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/5_2_antenna.rpt
 detailed_route -check_only -output_drc $build/reports/5_route_drc.rpt
