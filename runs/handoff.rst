@@ -151,3 +151,26 @@ Run release-2 built the hand-off with ``make handoff`` from a fresh clone of com
 Every file was written, with the IR maps before and after the hot-spot repair, and the manifest lists 53 files with a clean tree.
 ``make check-handoff`` read the top's views back and ended ``PORT BUDGET PASS (30 groups and corners)``.
 The least room is hold on the ``plane_*`` inputs at the fast corner (0.10 ns) and setup on ``pix_tready`` at the slow corner (0.63 ns).
+
+Release 1.1
+-----------
+
+Run release-3 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit f32365b, which took 44 minutes and ended with make's exit status 2.
+The partition passed with the release bars and the top failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS compositor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  antenna      0 of 1 items passed, 183 s
+   FAIL  drc          3 of 5 items passed, 1174 s
+   SIGNOFF FAIL lourmarin_vr (not signed off): 29 passed; failed: antenna, drc; not applicable: frozen, rebuilt, faults
+   make signoff: failed: signoff-lourmarin_vr
+
+The project checks that follow the top's sign-off in ``make signoff`` all passed on the same layouts (scan shift, four-state reset, flat timing, outlines, virus ranking, IR maps and ``make check-ir-budget``, worst-path tables).
+
+- Antenna. 14 input nets (``pix_tready``, ``rst_n``, ``reg_addr[3:1]``, ``reg_wdata[0]`` and ``reg_wdata[10:3]``) exceed the cumulative area ratio of 200 on Metal4 or Metal5, up to 1,260 on ``reg_wdata[5]``. The flow's own antenna report after the ECO round lists the same 14 nets.
+- DRC. Two markers each of TV2.a and TV2.b lie at x = 2,259.70 um, y = 2,545.22 to 2,548.16 um. On release 1.1's grid the repair stage also finds the strap ends of the cut pairs at the top of the upper bank row and gives each a via (``ir repair: applied, 57 vias on strap ends with 1 TopMetal2 straps widened, 7 channel straps carried north with 119 vias``). Its list holds two ``VDD`` vias on the middle channel's strap at x = 2,259.70 um, a strap-end via centred at y = 2,547.11 um and the channel extension's via centred at y = 2,543.34 um, which overlap where the markers lie.
+
+``make ir-before``, ``make handoff`` and ``make check-handoff`` were not run in release-3's clone.
+``make handoff`` copies a level only when its sign-off report says ``PASS``, so it could not have handed off the top.
+Release-3 therefore has no manifest, no views and no IR maps before the repair, and the last hand-off built from signed-off layouts is release-2's above.

@@ -148,6 +148,21 @@ The seven repeaters between the synchronizer and the root are gone, but the tree
 The issue's figure of 16 repeaters in 23 levels came from an earlier census; on closure-d the wire from the synchronizer took 7 of 27 levels.
 Every partition's reset port keeps more than 2.6 ns of slack, so the tree was left as it is.
 
+Release runs
+------------
+
+Run release-3 took a fresh clone of commit f32365b, margin-9's flow, through ``make signoff SIGNOFF_ARGS=--release``.
+The top's layout came out the same as margin-9's, and the partition signed off, but the top failed two checks:
+
+- ``antenna``: 14 port nets broke the rule, such as ``reg_addr[1]`` on Metal5 at ratio 1,014 against 200.
+  After the full global route that follows the repair, detailed routing left 353 nets unrepaired (closure-d's incremental update had been followed by the router's own repair with jumpers), and the ECO's reroute mended all but the port nets, which are held to their buffers.
+  The margin trials ran sign-off's checks with ``--only`` and left ``antenna`` out, so they had not shown it.
+- ``drc``: TV2.a and TV2.b at (2,259.70, 2,546.20) um.
+  The middle channel's VDD strap is one of the pairs that the grid cuts, and the repair stage's channel step carried it north again with a via at every TopMetal2 crossing, one of them where the strap-end step had already placed a via at the cut's north end. The two vias' cuts overlapped.
+
+Commit 4e03417 repairs antennas on the detailed routes and routes them again, which left no net over the rule in a trial on margin-9's layout, and gives a crossing that already has a via no second one.
+Run release-4 is the release run of 1.1 on that commit (:doc:`handoff`).
+
 What was not done
 -----------------
 
