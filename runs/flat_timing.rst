@@ -215,3 +215,26 @@ Result and open items
 - Reading the partition's parasitics gave four warnings that several entries for a net were summed (``u_view_setup.cfg_stop_level[6]``, ``u_view_setup.cfg_row_sample[21]``, ``net3852``, ``net1927``). They were not traced.
 - The flat mean counts 4,055 of the top's registers on the test clock where sign-off counts 4,048. The means agree within 1 ps, and the difference was not traced.
 - The typical corner was not timed flat. The worst paths were compared at the slow and fast corners only.
+
+On the release layout (release-4)
+---------------------------------
+
+Chains now start on a core register, so the ``scan_in[0]`` path of the first item above no longer exists (:doc:`routing_margin`).
+The flat check of release-4 passed in both modes at both corners, side by side with sign-off on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst path
+     - Sign-off (the partitions' views, the platform's Liberty)
+     - Flat (the partitions' netlists, the kit's Liberty)
+   * - setup, func, slow
+     - +1.162 ns, ``u_slab.g_bank[0].read_register[23]`` to ``u_compositor_3/slab_even_resp_data[23]``
+     - +1.181 ns, the same register to ``u_compositor_3/u_slab_fetch.g_port[0].resp_data_in[23]``
+   * - hold, func and shift, fast
+     - +0.056 ns, ``u_plane_input.g_entry[1].stored[46]`` to slab bank 3's ``A_DIN[46]``
+     - +0.031 ns, ``u_plane_input.g_entry[7].stored[46]`` to slab bank 3's ``A_DIN[46]``
+
+The 25 ps of hold that flat timing reads less is the Liberty's spread of early and late arrivals, traced above; with the platform's Liberty the two analyses agreed within 1 ps on closure-d.
+Flat timing is the stricter of the two, and it passes, so the layout was left as it is.
+The three worst paths of each group are in ``runs/paths/flat.rst``.

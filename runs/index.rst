@@ -295,3 +295,25 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0 (margin-5, -8, -9)
      - one change a trial, listed in the record
      - :doc:`routing_margin`
+   * - release-3
+     - both
+     - f32365b
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone; the partition ``SIGNOFF PASS``, the top ``SIGNOFF FAIL`` on antenna (14 port nets) and DRC (TV2.a, TV2.b at one via)
+     - +0.614, +1.162
+     - 0
+     - +0.062, +0.055
+     - 0, 0 edges
+     - 0, 4 markers
+     - 44 min for ``make signoff``
+     - :doc:`routing_margin`, :doc:`handoff`
+   * - release-4
+     - both
+     - 4e03417
+     - ``make signoff SIGNOFF_ARGS=--release``, ``make ir-before``, ``make handoff`` and ``make check-handoff`` from a fresh clone, SIGNOFF PASS at both levels with the release bars, every project check passing, the release of 1.1
+     - +0.614, +1.162
+     - 0
+     - +0.062, +0.056
+     - 0, 0 edges
+     - 0
+     - 52.7% of the partition core, 61.9% of the top die; 38 min for ``make signoff``
+     - :doc:`routing_margin`, :doc:`ir_repair`, :doc:`handoff`

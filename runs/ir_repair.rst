@@ -233,10 +233,45 @@ No clock buffer was spread.
 In ir-d1 only the partitions' current points remain hot, and no cell of the top stands in those tiles.
 A tile without any cell read the same drop as the tiles with the two leaf buffers, and the buffers draw about 11 uA together, so spreading them cannot lower the channel ends.
 
+On the release layout (release-4)
+----------------------------------
+
+Release 1.1's grid cuts every other TopMetal1 pair over the slab and the crossbar and thins the rail stacks in the port band (:doc:`routing_margin`).
+On that grid the repair stage added 57 strap-end vias, widened the VDD TopMetal2 strap along the port edge and carried 7 channel straps north; a crossing that already holds a strap-end via gets no second one, after release-3 broke TV2.a and TV2.b there.
+``make ir-before`` and ``make ir-maps`` ran in the clone of the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, release-4
+     - Before repair
+     - After repair
+   * - worst drop at virus power, sign-off
+     - 0.856% (10.28 mV) on VDD, 0.814% (9.77 mV) on VSS, both at the channel end at x = 3,400 um
+     - 0.875% (10.50 mV) on VDD, 0.778% (9.33 mV) on VSS
+   * - VDD and VSS worst at 1.25 times virus power
+     - 12.85 and 12.21 mV
+     - 13.13 and 11.67 mV
+   * - hot spots besides the partitions' current points
+     - 21 on VDD, 9 on VSS: the outer and middle channel ends at the port edge (12.0 to 12.9 mV against 8.8 to 10.3 mV) and a row along the upper banks' pins in the slab channel (7.6 to 8.7 mV against 6.3 to 7.1 mV)
+     - none on VDD; on VSS the single current points of the four lower slab banks, 7.61 to 7.84 mV, with no neighbouring tile holding a pin
+   * - combined figure, worst rail (``make check-ir-budget``)
+     - 
+     - 12.28 mV on VDD, limit 24 mV
+
+The repair lowers the hot tiles but raises the top's worst VDD drop by 0.2 mV, because the port-edge strap now also feeds the partitions from the northern grid, as in ir-d1.
+
+Every hot tile before the repair holds at most two clock buffers (``sg13g2_buf_4`` and ``sg13g2_buf_8`` leaves, a few microwatts each), and the channel end at x = 1,120 um holds none while reading like the one at x = 3,400 um.
+The repair cleared every one of those tiles without moving a cell, so no clock buffer was spread.
+The four lower banks stand in tiles of their own with no pin beside them, so the plan's rule holds them to the first test alone (above 7.5 mV at 1.25 times virus power), which they pass by 0.1 to 0.3 mV.
+Every other pair over the banks is cut, so the banks' Metal5 straps meet half as many TopMetal1 straps as in closure-d; the upper banks, nearer the northern taps, stay below the line.
+They are within every limit, and like the partitions they are single current points in sign-off's model, but they are hot spots by the rule and are listed as open.
+The worst VDD cell, a clock leaf buffer in the port band at (1,688, 1,806) um, reads 13.13 mV against neighbours that the rule does not separate from it.
+
 Pictures
 --------
 
-The pictures in ``doc/images/`` are drawn by ``make ir-maps`` and ``make ir-before`` (``scripts/ir_map.py``): the top's from closure-d, the partition's from closure-c, whose partition layout closure-d repeats. The hand-off of release 1.0 holds closure-c's maps.
+The pictures in ``doc/images/`` are drawn by ``make ir-maps`` and ``make ir-before`` (``scripts/ir_map.py``): the top's from the release run release-4, the partition's from closure-c, whose partition layout release 1.1 repeats. The hand-off of release 1.1 holds release-4's maps.
 
 .. image:: ../doc/images/ir_lourmarin_vr_VSS_before.png
    :width: 640
@@ -247,9 +282,9 @@ The pictures in ``doc/images/`` are drawn by ``make ir-maps`` and ``make ir-befo
 Open
 ----
 
-- The extended repair has not been through the flow, and no layout was placed or routed with it.
-  It adds nothing below TopMetal2 outside the existing straps, so placement and routing should not change, and its timing was checked only on closure-d's routing (ir-d1).
+- The extended repair went through the flow in release-4, which signed off.
   The widening raises TopMetal2's density in the 200 um windows at the edge from 58.3% to 59.4% by our count, against at most 64.0% elsewhere and the kit's 70%, which sign-off's DRC leaves out.
 - Sign-off's IR analysis joins a strap and an abutting extension only through some of their nodes (see above), so the channel extensions count for less than their metal.
 - The partitions' current points stay hot spots by the rule, because sign-off models each partition as one point; the partition's own map has none.
+- The four lower slab banks' current points are hot spots on VSS in release-4, 0.1 to 0.3 mV over the rule's 7.5 mV.
 - A lighter base grid with more targeted repair was not tried.

@@ -113,7 +113,7 @@ Reset root
 
 ``fanout_tree`` builds the core reset tree from the placed sinks, and its root stays on the net driven by the synchronizer's bypass mux.
 The synchronizer's two flops, the mux and any gate between them and the root now stand at the mean position of the tree's top level, found by query after the tree is built, and are legalized with the rest.
-``make reset-tree`` on closure-d and on margin-5's final layout (the tree does not depend on the grid changes after it):
+``make reset-tree`` on closure-d, on margin-5's final layout and on the release layout of release-4:
 
 .. list-table::
    :header-rows: 1
@@ -121,50 +121,43 @@ The synchronizer's two flops, the mux and any gate between them and the root now
    * - Core reset tree
      - closure-d
      - margin-5
+     - release-4
    * - synchronizer output stage
      - (473, 2559) um, 7 repeaters to the tree
      - (2183, 2173) um, at the tree's root
+     - (2184, 2174) um, at the tree's root
    * - depth, buffers and inverters
      - 27, 842
      - 27, 822
+     - 14, 819
    * - wire
      - 93.6 mm
      - 95.4 mm
+     - 95.1 mm
    * - ``u_compositor_0/rst_n``: level, slack
      - 6, +5.363 ns
      - 9, +5.014 ns
+     - 10, +4.236 ns
    * - ``u_compositor_1/rst_n``
      - 13, +4.065 ns
      - 9, +4.143 ns
+     - 8, +4.732 ns
    * - ``u_compositor_2/rst_n``
      - 18, +3.715 ns
      - 17, +3.540 ns
+     - 12, +4.467 ns
    * - ``u_compositor_3/rst_n``
      - 26, +3.140 ns
      - 27, +2.646 ns
+     - 9, +5.226 ns
 
-The depth did not fall: after the move the path to ``u_compositor_3/rst_n`` still runs 1,700 um east along the strip in 14 repeaters from ``repair_design``, then through tree buffers in the slab channel and back down 593 um to the port edge, because ``fanout_tree`` grouped the partition's pin with registers in the channel.
-The seven repeaters between the synchronizer and the root are gone, but the tree's own long branches set its depth.
-The issue's figure of 16 repeaters in 23 levels came from an earlier census; on closure-d the wire from the synchronizer took 7 of 27 levels.
-Every partition's reset port keeps more than 2.6 ns of slack, so the tree was left as it is.
-
-Release runs
-------------
-
-Run release-3 took a fresh clone of commit f32365b, margin-9's flow, through ``make signoff SIGNOFF_ARGS=--release``.
-The top's layout came out the same as margin-9's, and the partition signed off, but the top failed two checks:
-
-- ``antenna``: 14 port nets broke the rule, such as ``reg_addr[1]`` on Metal5 at ratio 1,014 against 200.
-  After the full global route that follows the repair, detailed routing left 353 nets unrepaired (closure-d's incremental update had been followed by the router's own repair with jumpers), and the ECO's reroute mended all but the port nets, which are held to their buffers.
-  The margin trials ran sign-off's checks with ``--only`` and left ``antenna`` out, so they had not shown it.
-- ``drc``: TV2.a and TV2.b at (2,259.70, 2,546.20) um.
-  The middle channel's VDD strap is one of the pairs that the grid cuts, and the repair stage's channel step carried it north again with a via at every TopMetal2 crossing, one of them where the strap-end step had already placed a via at the cut's north end. The two vias' cuts overlapped.
-
-Commit 4e03417 repairs antennas on the detailed routes and routes them again, which left no net over the rule in a trial on margin-9's layout, and gives a crossing that already has a via no second one.
-Run release-4 is the release run of 1.1 on that commit (:doc:`handoff`).
+On closure-d the wire from the synchronizer took 7 of the tree's 27 levels (the figure of 16 in 23 came from an earlier census).
+The move removed those repeaters, but in margin-5 the path to ``u_compositor_3/rst_n`` still ran 1,700 um east along the strip in 14 repeaters from ``repair_design``, then through tree buffers in the slab channel and back down 593 um to the port edge, because ``fanout_tree`` had grouped the partition's pin with registers in the channel.
+In the release layout the same tree came out 14 levels deep, with every partition's reset port at level 12 or less and more than 4.2 ns of slack.
+The depth thus depends on how the repair buffers the tree's long branches, which the flow does not control.
 
 What was not done
 -----------------
 
 - The IR figures of the trials above without the partitions' current are not used anywhere else.
-- The reset tree's branch to partition 3 was not rebuilt.
+- The reset tree's long branches are buffered by the repair, not by the flow's own tree, so its depth varies between layouts (27 in margin-5, 14 in release-4).

@@ -1,7 +1,7 @@
-Partition worst paths, closure-d
+Partition worst paths, release-4
 ================================
 
-Written by ``make worst-paths`` (``scripts/worst_paths.py``) from run closure-d, commit f1de301.
+Written by ``make worst-paths`` (``scripts/worst_paths.py``) from the release run release-4, commit 4e03417.
 
 .. list-table:: Worst paths of the partition, sign-off run build/signoff_compositor
    :header-rows: 1
