@@ -7,16 +7,10 @@ The beamformer's plane stream and the pixel stream to the display pipeline use t
 The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
-Each figure below names its run.
-The release run of release 1.1, release-3, rebuilt both levels from a fresh clone of commit f32365b, on the top's floor plan of run closure-d, and ran sign-off with the release bars.
-The partition passed (``SIGNOFF PASS``) and the top failed (``SIGNOFF FAIL``) on two checks:
-
-- antenna, where 14 nets from input ports (``pix_tready``, ``rst_n``, ``reg_addr[3:1]`` and nine bits of ``reg_wdata``) exceed the cumulative area ratio of 200 on Metal4 or Metal5 at a buffer's input;
-- DRC, with two markers each of the TopVia2 width and spacing rules (TV2.a, TV2.b) at x = 2,259.70 um, y = 2,545.2 to 2,548.2 um, where two vias that the hot-spot repair adds to one strap overlap.
-
-Release 1.1 is therefore not signed off, and no hand-off was built from it, since ``make handoff`` takes only a level whose sign-off run passed.
-The last signed-off layouts are those of release 1.0, which the release run release-2 (commit 894ae71) rebuilt from run closure-c, both levels ``SIGNOFF PASS``, and from which it built the hand-off.
-The figures below are release-3's wherever its outputs give them, and otherwise name the run that made them.
+The layouts of release 1.1 are those of release run release-4, which rebuilt both levels from a fresh clone of commit 4e03417, on the top's floor plan of run closure-d, and ran sign-off with the release bars.
+Both levels passed (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``), so release 1.1 is signed off, and the hand-off below was built from those layouts.
+The first release run of 1.1, release-3, had failed the top on antenna and on two overlapping TopVia2 cuts, which commit 4e03417 repaired (record Hand-off views and their read-back).
+The figures below are release-4's unless they name another run.
 
 Hand-off
 --------
@@ -130,7 +124,7 @@ West edge, north to south, pin centres at x = 0.36 um, at a pitch of 13.02 and 1
      - out
      - 1,782.90 to 1,690.50
 
-The pin positions are those of release-3's routed DEF.
+The pin positions are those of release-4's routed DEF, and its abstract has the same pin shapes.
 The north pins and the supply pins stand where they stood in release 1.0.
 The west pins are spread evenly between the die's north edge and the partitions' port edge, which the floor plan of closure-d raised by 3.42 um, so 94 of the 102 west pins lie 0.42 to 3.36 um further north than in release 1.0, and ``clk``, ``rst_n``, ``reg_clk`` and ``reg_addr[0]`` did not move.
 
@@ -142,7 +136,7 @@ Layers
 
 Signals route on Metal2 to TopMetal1, and Metal1 holds the cells' rails and pins.
 TopMetal2 carries power only.
-In release-3 the top's signal wiring is 350 mm on Metal2, 1,199 mm on Metal3, 679 mm on Metal4, 1,856 mm on Metal5, 118 mm on TopMetal1 and none on TopMetal2, by the wire length of each layer that the top's sign-off report gives for the routed DEF.
+In release-4 the top's signal wiring is 350 mm on Metal2, 1,199 mm on Metal3, 679 mm on Metal4, 1,856 mm on Metal5, 118 mm on TopMetal1 and none on TopMetal2, by the wire length of each layer that the top's sign-off report gives for the routed DEF.
 The partitions route on Metal2 to Metal5 and have their supply straps on Metal5 and TopMetal1.
 We obstruct every layer from Metal1 to TopMetal2 over the whole die in the abstract, so no chip wire may cross the block.
 
@@ -150,14 +144,14 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and the SRAMs' array supply is joined to ``VDD`` inside.
-The grid below is the one in release-3's layout.
+The grid below is the one in release-4's layout.
 The implementation plan, section Power grid and IR drop, derives it.
 
 - Metal1 rails along the cell rows, tied to TopMetal1 through stacks of four cuts.
-- TopMetal1 strap pairs running north-south, a ``VDD`` and a ``VSS`` strap of 3 um, 2 um apart, at a pitch of 79.2 um (11 cells of the router's 7.2 um grid). Between the partitions' port edges and the top of the upper bank row every other pair is cut out, the pair nearest the die's middle among them (58 straps in release-3), and within 200 um of the port edges a kept pair meets only every other rail of its net. Release 1.0 had 4 um straps at an 80 um pitch, none cut.
-- In each of the three channels between partitions the hot-spot repair carries the channel's TopMetal1 straps on from the port edge to the north end of the grid, with a via to every TopMetal2 strap of their net that they cross: 7 straps with 119 vias in release-3 (record IR hot spots and their repair).
+- TopMetal1 strap pairs running north-south, a ``VDD`` and a ``VSS`` strap of 3 um, 2 um apart, at a pitch of 79.2 um (11 cells of the router's 7.2 um grid). Between the partitions' port edges and the top of the upper bank row every other pair is cut out, the pair nearest the die's middle among them (58 straps in release-4), and within 200 um of the port edges a kept pair meets only every other rail of its net. Release 1.0 had 4 um straps at an 80 um pitch, none cut.
+- In each of the three channels between partitions the hot-spot repair carries the channel's TopMetal1 straps on from the port edge to the north end of the grid, with a via to every TopMetal2 strap of their net that they cross: 7 straps with 106 vias in release-4 (record IR hot spots and their repair). A crossing that already has a via, such as a strap end's, gets no second one.
 - TopMetal2 straps running east-west, 24 um wide at an 80 um pitch, 38 a rail, from the west edge to the east edge. They cover 60% of the die.
-- The ``VDD`` TopMetal2 strap along the partitions' port edge (y = 1,651.34 to 1,675.34 um) is widened by 2.2 um to the north between x = 119.80 and 4,399.60 um. The 28 ``VDD`` straps of the kept pairs start inside it and meet it through vias of 2 x 2 cuts, which the repair adds, since the grid alone placed none there. The same repair adds such a via at the 29 ``VDD`` strap ends at the top of the upper bank row (y = 2,547.11 um), one of which makes the TopVia2 markers above.
+- The ``VDD`` TopMetal2 strap along the partitions' port edge (y = 1,651.34 to 1,675.34 um) is widened by 2.2 um to the north between x = 119.80 and 4,399.60 um. The 28 ``VDD`` straps of the kept pairs start inside it and meet it through vias of 2 x 2 cuts, which the repair adds, since the grid alone placed none there. The same repair adds such a via at the 29 ``VDD`` strap ends at the top of the upper bank row (y = 2,547.11 um).
 - Metal5 straps over the slab SRAMs, crossing their Metal4 supply pins.
 - Each partition joined from the TopMetal2 straps that cross it to its own TopMetal1 straps.
 
@@ -199,33 +193,36 @@ The derivation is in the implementation plan, section Power grid and IR drop.
      - Run
    * - Virus power, typical corner, 37,845 to 101,168 ns of ``+test=virus``
      - 210.9 mW, 176 mA a rail at 1.2 V
-     - release-3
+     - release-4
    * - Of which partitions and SRAMs
      - 190.1 mW
-     - release-3
+     - release-4
    * - At 1.25 times virus power
      - 263.6 mW, 220 mA
-     - derived from release-3
+     - derived from release-4
    * - Static drop in the top at virus power
      - 10.50 mV (0.88%) on VDD, at a clock buffer in the crossbar strip, and 9.33 mV on VSS, limit 12.0 mV
-     - release-3
+     - release-4
    * - Static drop in a partition at virus power
      - 0.29 mV (0.024%), limit 7.2 mV
-     - release-3
+     - release-4
    * - Worst partition cell through both levels, at 1.25 times virus power
      - 12.28 mV on VDD, 12.02 mV on VSS, limit 24 mV (``make check-ir-budget``)
-     - release-3
+     - release-4
    * - Sustained workload against the virus, the ranking's own analysis
      - 151.4 mW against 181.9 mW (83%), about 126 mA
-     - virus ranking in release-3
+     - virus ranking in release-4
 
 Sign-off does not compute the workload's power.
 The ranking's own power analysis reads the virus 14% below sign-off's 210.9 mW, because it counts the flip-flops' state-dependent internal power differently, so its workload figure is an estimate and not sign-off's (see the record Power virus ranking).
 
-The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release-3, where every other TopMetal1 pair is cut over the slab and crossbar.
+The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release-4, where every other TopMetal1 pair is cut over the slab and crossbar.
 Its worst ``VDD`` point is now a leaf clock buffer at x = 1,688 um, y = 1,806 um, in the crossbar strip above partition 1.
-In the maps of release-3 (``make ir-maps``) the tiles of the lower slab banks (0, 2, 4 and 6) at y = 2,200 um read 7.6 to 7.8 mV on ``VSS`` at 1.25 times virus power and count as hot spots, as the partitions' current points do, because they have no neighbour with pins and exceed the 7.5 mV threshold.
+In the maps of release-4 (``make ir-maps``) the tiles of the lower slab banks (0, 2, 4 and 6) at y = 2,200 um read 7.6 to 7.8 mV on ``VSS`` at 1.25 times virus power and count as hot spots, as the partitions' current points do, because they have no neighbour with pins and exceed the 7.5 mV threshold.
 Both stay within the top's share, and no repair was made for them.
+The hand-off holds the maps before and after the hot-spot repair.
+Without the repair's shapes, the same layout reads 10.28 mV on ``VDD`` and 9.77 mV on ``VSS`` in sign-off's analysis, and its maps show 21 hot spots on ``VDD`` and 9 on ``VSS`` besides the partitions' points.
+After the repair only the partitions' points and the lower slab banks' tiles on ``VSS`` remain, and ``VDD`` rises over the crossbar strip (9.7 to 13.1 mV at 1.25 times virus power), because the partitions' pins then also draw from the northern grid (record IR hot spots and their repair).
 
 ``virus/activity.tcl`` holds the activity of sign-off's power run for a power or IR analysis of the chip.
 It sets entries of the array ``::so::activity``, so ``namespace eval ::so {}`` must come before it is sourced in OpenROAD or OpenSTA, with the block's netlist linked.
@@ -264,7 +261,7 @@ Each port delay names as its reference pin the register nearest the block's mean
 The timing views are of the functional mode.
 
 The views give the clock insertion from each clock port to the block's registers.
-No hand-off was built from release-3, so it wrote no views, and the spread below is that of the views of run handoff-1 (layouts of top-signoff-2), read at 0.1 ns transition:
+The spread below is that of release-4's views, read at 0.1 ns transition:
 
 .. list-table::
    :header-rows: 1
@@ -274,17 +271,17 @@ No hand-off was built from release-3, so it wrote no views, and the spread below
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 3.08 to 3.78
-     - 2.01 to 2.45
-     - 1.39 to 1.69
+     - 3.01 to 3.59
+     - 1.95 to 2.30
+     - 1.33 to 1.59
    * - ``reg_clk``
-     - 0.95 to 0.99
-     - 0.61 to 0.63
-     - 0.41 to 0.43
+     - 0.99 to 1.03
+     - 0.64 to 0.68
+     - 0.44 to 0.48
    * - ``tap_tck``
-     - 3.15 to 3.22
-     - 1.98 to 2.04
-     - 1.36 to 1.41
+     - 3.38 to 3.44
+     - 2.12 to 2.17
+     - 1.44 to 1.48
 
 The chip's tree must drive ``clk`` early by about the view's insertion, so that the block's port registers and the neighbours' registers see the clock at about the same time.
 The budgets below assume that, since they count from the mean arrival at the block's port registers.
@@ -294,7 +291,7 @@ Port budgets
 
 Inputs are driven by ``sg13g2_buf_4``, clocks included, and outputs drive 10 fF, or 20 fF on ``pix_*``.
 Each budget is the time outside the block, from the clock edge at the block's port registers, and minimum delays are 0 ns.
-The last column is the read-back of release-2's views (``make check-handoff``), since release-3 wrote none.
+The last column is the read-back of release-4's views (``make check-handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -302,35 +299,35 @@ The last column is the read-back of release-2's views (``make check-handoff``), 
    * - Ports
      - Clock
      - Outside
-     - Least room in the views (release-2)
+     - Least room in the views (release-4)
    * - ``plane_*`` inputs
      - ``core_clk``
      - 4.0 ns
-     - setup 1.76 ns (slow), hold 0.10 ns (fast)
+     - setup 1.920 ns (slow), hold 0.059 ns (fast)
    * - ``plane_ready``
      - ``core_clk``
      - 4.0 ns
-     - setup 3.16 ns (slow), hold 0.45 ns (fast)
+     - setup 4.323 ns (slow), hold 0.155 ns (fast)
    * - ``pix_tready``
      - ``core_clk``
      - 5.0 ns
-     - setup 0.63 ns (slow), hold 0.14 ns (fast)
+     - setup 1.521 ns (slow), hold 0.079 ns (fast)
    * - ``pix_*`` outputs
      - ``core_clk``
      - 5.0 ns
-     - setup 2.14 ns (slow), hold 0.13 ns (fast)
+     - setup 2.249 ns (slow), hold 0.243 ns (fast)
    * - ``reg_*``
      - ``reg_clk``
      - 22 ns of 40 ns
-     - setup 16.10 ns (slow), hold 0.15 ns (fast)
+     - setup 15.717 ns (slow), hold 0.133 ns (fast)
    * - ``tap_tdo``
      - ``test_clk``, launched on the falling edge
      - 40 ns
-     - setup 9.12 ns (slow)
+     - setup 9.038 ns (slow)
    * - ``tap_tms``, ``tap_tdi``, ``scan_*``, and every port in ``shift``
      - their own
      - half the period
-     - setup 0.72 ns (slow, ``scan_out``), hold 0.17 ns (fast)
+     - setup 2.194 ns (slow, ``scan_out``), hold 0.081 ns (fast, ``scan_in``)
 
 For the beamformer this means:
 
@@ -377,8 +374,8 @@ Test
 
 The block has full scan with eight chains.
 Chain ``c`` runs from ``scan_in[c]`` through a segment of the top's registers, then through chain ``c%2`` of partition ``c/2``, to ``scan_out[c]``.
-Each segment starts on a ``core_clk`` register (record Routing margin, test-port path and reset root), so a scan input reaches only the core domain in the functional mode (in release-3 ``scan_in[0]`` reaches ``u_reg_file.pending_tint[22]`` through three buffers).
-The scan shift simulation of release-3 (``make check-scan``) shifted every chain of the routed netlists:
+Each segment starts on a ``core_clk`` register (record Routing margin, test-port path and reset root), so a scan input reaches only the core domain in the functional mode (in release-4 ``scan_in[0]`` reaches ``u_reg_file.pending_tint[22]`` through three buffers).
+The scan shift simulation of release-4 (``make check-scan``) shifted every chain of the routed netlists:
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +405,7 @@ Volume gap and ``plane_ready``
 ------------------------------
 
 After the last word of a volume, ``plane_ready`` stays low until the drain has read every ray, because the next volume's first plane rewrites ray state that is still to be drained.
-In release-3's sign-off benches the gap was 11,186 to 11,193 core cycles (about 112 us) with an unthrottled beamformer and pixel sink, and a plane took 2,114 to 2,142 cycles, within the plan's bound of 2,340 cycles (implementation plan, section Throughput) and the limit of 2,500.
+In release-4's sign-off benches the gap was 11,186 to 11,193 core cycles (about 112 us) with an unthrottled beamformer and pixel sink, and a plane took 2,114 to 2,142 cycles, within the plan's bound of 2,340 cycles (implementation plan, section Throughput) and the limit of 2,500.
 ``plane_ready`` is also low while the half to be filled is not free or the write queue is full, while a memory test runs, and during and just after a core reset.
 The beamformer must hold its word until it is accepted, and a source that sends nothing is always allowed.
 
@@ -418,9 +415,8 @@ Not checked, and estimates
 - The SRAMs' insides are not checked by the DRC decks, and their Liberty views describe the pins only, so timing, power and IR drop rest on the kit's views of the macros.
 - The top's IR analysis takes each partition as one current point at its centre, so the top's share rests partly on that model.
 - The typical corner alone gives power and IR drop. The workload's power is the ranking's own analysis, not sign-off's.
-- The top's timing in sign-off reads the partitions by their timing views and the cells by the flow platform's Liberty. Flat timing of the whole hierarchy reads the kit's own cell Liberty, whose pin capacitance ranges move early and late arrivals apart, and counts the top's port budgets from the top's own registers. On release-3's layouts it gives +1.182 ns setup (a slab read register into partition 3, functional mode, slow corner) and +0.029 ns hold (into slab bank 3's data input at the fast corner), against +1.162 and +0.055 ns in sign-off. On closure-d's layouts, run flat-trace-1 found the flat figures within 1 ps of sign-off's when the flat run reads the platform's Liberty. That comparison was not repeated on release-3's layouts.
-- The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. In release 1.0 ``scan_in[0]`` reached a ``reg_clk`` register in the functional mode, so its view arc was not against its budget's clock. Release-3 wrote no views, so the arcs of release 1.1's chains, which all start on a ``core_clk`` register, were not read back.
+- The top's timing in sign-off reads the partitions by their timing views and the cells by the flow platform's Liberty. Flat timing of the whole hierarchy reads the kit's own cell Liberty, whose pin capacitance ranges move early and late arrivals apart, and counts the top's port budgets from the top's own registers. On release-4's layouts it gives +1.181 ns setup (a slab read register into partition 3, functional mode, slow corner) and +0.031 ns hold (into slab bank 3's data input at the fast corner), against +1.162 and +0.056 ns in sign-off. On closure-d's layouts, run flat-trace-1 found the flat figures within 1 ps of sign-off's when the flat run reads the platform's Liberty. That comparison was not repeated on release-4's layouts.
+- The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. In release 1.0 ``scan_in[0]`` reached a ``reg_clk`` register in the functional mode, so its view arc was not against its budget's clock. In release-4 every scan input starts on a ``core_clk`` register, and the read-back compared all eight against their budget.
 - The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
 - The mid-south supply taps have no pin in the abstract.
-- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off: on filled copies of layouts built ahead of closure-b they failed only the global Activ minimum (about 33% against 35%) and, in the partition alone, TopMetal2, which the top's straps cover. They were not run on release-3's GDS. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
-- The hand-off of release 1.1 was not written, so its abstract, timing views, stand-alone constraints and IR maps before the repair do not exist, and the figures above that come from views name the run that wrote them.
+- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off: on filled copies of layouts built ahead of closure-b they failed only the global Activ minimum (about 33% against 35%) and, in the partition alone, TopMetal2, which the top's straps cover. They were not run on release-4's GDS. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.

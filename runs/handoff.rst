@@ -155,22 +155,100 @@ The least room is hold on the ``plane_*`` inputs at the fast corner (0.10 ns) an
 Release 1.1
 -----------
 
-Run release-3 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit f32365b, which took 44 minutes and ended with make's exit status 2.
-The partition passed with the release bars and the top failed:
+Run release-3 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit f32365b.
+The partition passed and the top failed on two checks:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 183 s
+   FAIL  drc          3 of 5 items passed, 1174 s
+   SIGNOFF FAIL lourmarin_vr (not signed off): 29 passed; failed: antenna, drc; not applicable: frozen, rebuilt, faults
+
+- Antenna. 14 input nets (``pix_tready``, ``rst_n``, ``reg_addr[3:1]``, ``reg_wdata[0]`` and ``reg_wdata[10:3]``) exceeded the cumulative area ratio of 200 on Metal4 or Metal5, because detailed routing after the full global route left them unrepaired.
+- DRC. Two markers each of TV2.a and TV2.b at x = 2,259.70 um, y = 2,545.22 to 2,548.16 um, where the repair stage put a channel crossing via on top of a strap-end via of the same ``VDD`` strap.
+
+Commit 4e03417 repairs antennas on the detailed routes and routes them again, and gives a channel crossing that already has a via no second one.
+No hand-off was built from release-3.
+
+Run release-4 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 4e03417, which took 38 minutes and ended with make's exit status 0.
+``make ir-before``, ``make handoff`` and ``make check-handoff`` followed in the same clone, all with exit status 0.
+Both levels passed with the release bars:
 
 .. code-block:: text
 
    SIGNOFF PASS compositor: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   FAIL  antenna      0 of 1 items passed, 183 s
-   FAIL  drc          3 of 5 items passed, 1174 s
-   SIGNOFF FAIL lourmarin_vr (not signed off): 29 passed; failed: antenna, drc; not applicable: frozen, rebuilt, faults
-   make signoff: failed: signoff-lourmarin_vr
+   PASS  antenna      1 of 1 items passed, 71 s
+   PASS  drc          3 of 3 items passed, 960 s
+   SIGNOFF PASS lourmarin_vr: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: every step passed
 
-The project checks that follow the top's sign-off in ``make signoff`` all passed on the same layouts (scan shift, four-state reset, flat timing, outlines, virus ranking, IR maps and ``make check-ir-budget``, worst-path tables).
+The project checks that follow the top's sign-off all passed on the same layouts (scan shift, four-state reset, flat timing, outlines, virus ranking, IR maps, ``make check-ir-budget`` and worst-path tables).
+The repair stage now reports 106 channel vias instead of release-3's 119.
+The 13 it leaves out are the via on the strap end and 12 that release-3 placed a second time on a crossing the grid had already joined, so no crossing lost its via.
+Setup and hold slack in sign-off are +1.162 and +0.056 ns, against +1.162 and +0.055 ns in release-3.
 
-- Antenna. 14 input nets (``pix_tready``, ``rst_n``, ``reg_addr[3:1]``, ``reg_wdata[0]`` and ``reg_wdata[10:3]``) exceed the cumulative area ratio of 200 on Metal4 or Metal5, up to 1,260 on ``reg_wdata[5]``. The flow's own antenna report after the ECO round lists the same 14 nets.
-- DRC. Two markers each of TV2.a and TV2.b lie at x = 2,259.70 um, y = 2,545.22 to 2,548.16 um. On release 1.1's grid the repair stage also finds the strap ends of the cut pairs at the top of the upper bank row and gives each a via (``ir repair: applied, 57 vias on strap ends with 1 TopMetal2 straps widened, 7 channel straps carried north with 119 vias``). Its list holds two ``VDD`` vias on the middle channel's strap at x = 2,259.70 um, a strap-end via centred at y = 2,547.11 um and the channel extension's via centred at y = 2,543.34 um, which overlap where the markers lie.
+The manifest opens with these lines and lists 53 files, the IR maps before and after the repair among them:
 
-``make ir-before``, ``make handoff`` and ``make check-handoff`` were not run in release-3's clone.
-``make handoff`` copies a level only when its sign-off report says ``PASS``, so it could not have handed off the top.
-Release-3 therefore has no manifest, no views and no IR maps before the repair, and the last hand-off built from signed-off layouts is release-2's above.
+.. code-block:: text
+
+   commit 4e034173dbe0b3645c1dba1e947d40a05cec6497
+   tree clean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``compositor/``
+     - DEF, GDS, abstract, database, netlist, three timing views, three SPEF files, ``func`` and ``shift`` SDC (13 files)
+   * - ``lourmarin_vr/``
+     - the same 13, and the netlist with the partition (14 files)
+   * - ``lourmarin_vr/virus/``
+     - ``activity.tcl``, ``window.txt``
+   * - ``lourmarin_vr/ir/before``, ``lourmarin_vr/ir/after``
+     - the maps of both levels and both rails, each as a picture, a CSV table and a hot-spot list (12 files each)
+
+``make check-handoff`` read the abstract and the three timing views back, and every group keeps its budget at every corner:
+
+.. code-block:: text
+
+   abstract 4551.84 x 3046.68 um, die 4551.84 x 3046.68 um
+   asynchronous, bounded by set_max_delay: reg_rst_n rst_n tap_trst_n
+   captured by another clock than their budget's, bounded as crossings: 
+   PORT BUDGET PASS (30 groups and corners)
+
+All eight scan inputs are now compared against ``core_clk``, because no chain starts on a ``reg_clk`` register any more.
+The least room is hold on the ``plane_*`` inputs at the fast corner (0.059 ns) and setup on ``pix_tready`` at the slow corner (1.521 ns).
+We also compared the abstract's pin shapes with the routed DEF's by hand, and all 358 agree.
+
+``make ir-before`` took the repair's 171 shapes out of the final layout and had sign-off analyse it (``SIGNOFF PARTIAL``, ``ir`` passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, release-4
+     - Before repair
+     - After repair
+   * - worst drop at virus power, sign-off, VDD
+     - 0.856% (10.28 mV)
+     - 0.875% (10.50 mV)
+   * - worst drop at virus power, sign-off, VSS
+     - 0.814% (9.77 mV)
+     - 0.778% (9.33 mV)
+   * - VDD and VSS worst at 1.25 times virus power
+     - 12.85 and 12.21 mV
+     - 13.13 and 11.67 mV
+   * - hot spots besides the partitions' current points
+     - 21 on VDD, 9 on VSS, along the partitions' port edge (y = 1,640 um) and north of slab banks 3 and 5 (y = 2,400 um)
+     - 4 on VSS, the lower slab banks at y = 2,200 um (7.6 to 7.8 mV)
+   * - combined figure, worst rail (``make check-ir-budget``)
+     -
+     - 12.28 mV on VDD, limit 24 mV
+
+The partition's map is the same in both, 0.365 mV on VDD and 0.355 mV on VSS, with no hot spot.
+The repair raises VDD over the crossbar strip (the tile at x = 1,680, y = 1,800 um from 9.72 to 13.13 mV) because the partitions then draw from the northern grid, as the record IR hot spots and their repair found on closure-d.
+
+Not checked in release-4:
+
+- The kit's density rules and extra rules, which sign-off's DRC leaves out.
+- Flat timing against the platform's Liberty, which was compared only on closure-d's layouts.
