@@ -165,6 +165,7 @@ ci:
 -include scripts/ir.mk
 -include scripts/paths.mk
 -include scripts/handoff.mk
+-include scripts/fetch.mk
 
 # README PICTURE
 # The committed picture of the routed top, redrawn by hand after a release run.

@@ -357,8 +357,13 @@ Both benches hold every plane within the view limit at the fastest slab pace to 
 The extra jumps add no wait for data.
 The words that a column requests on a port are all different and rise with the row, and seven consecutive rows span less than two words, so the seven steps between the decide and the sampling stage request at most four words.
 The four credits and the four-entry response buffer carry them without holding a request back.
-We checked the count and the absence of waits with a cycle model of the decide, queue, credit and buffer logic of ``slab_fetch``, run over random and hill-climbed stop patterns and over patterns with one live ray in five to eight rows at all 64 window offsets, across column starts too.
-No pattern gave more than eight stalls a column. The model is not kept.
+``make check-fetch-model`` checks the count and the absence of waits with a cycle model of the decide, queue, credit and buffer logic of ``slab_fetch`` on both ports over one plane, in which every read returns four cycles after it is issued, the only pace that this plan allows within the limit (section Slab read timing).
+It runs 6,260 planes: random and hill-climbed stop patterns in views within the limit, one live ray in every five to eight rays at all 64 window offsets with the columns starting at words -1, 0 and 1, and every ray live.
+No column had more than eight stalls, which the one-in-eight patterns and a hill-climbed pattern reach, no step waited for a word, and no request was held back.
+The same target runs the RTL of the fetch over 43 of these planes and finds the same stall, wait and hold counts in every column (run record "Slab fetch cycle model").
+A word that a step requests in the decide stage is in the response buffer when that step reaches stage 10, with no cycle to spare.
+With every read one cycle late, the model adds up to 293 waits to a plane, and with a three-entry response buffer it holds requests back and waits.
+Three credits would still carry every pattern.
 
 Within the view limit no step waits for slab data or loses an arbitration (next sections), so the plane bound also holds for the steady plane time that ``FIGURE plane_cycles`` reports for an unthrottled beamformer.
 To keep the partitions busy when no ray has stopped, the beamformer must deliver a plane in 2,116 cycles, which is 1,024 / 2,116 = 0.48 words a cycle on average.
