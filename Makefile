@@ -165,6 +165,7 @@ ci:
 -include scripts/ir.mk
 -include scripts/paths.mk
 -include scripts/handoff.mk
+-include scripts/base_layers.mk
 -include scripts/fetch.mk
 
 # README PICTURE
