@@ -714,6 +714,50 @@ In top-signoff-2 the top's cells in the channels on either side of partitions 1 
 Adding the worst drops of both levels, wherever they lie, also errs on the safe side.
 Neither effect has been measured with the current spread over the partition.
 
+Metal-only ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 left the current points of the four lower slab banks at 7.61 to 7.84 mV on VSS at 1.25 times virus power (run rebuild-1.1), over the 7.5 mV of the first hot-spot rule.
+A bank tile holds only the bank's point, so the first rule alone applies to it.
+The upper banks read 6.21 to 6.52 mV.
+
+Each bank draws 0.67 to 0.75 mW, and sign-off's current report shows how little of the drop its own supply path takes.
+The current spreads over 272 joints of 24 Via4 cuts (0.83 ohm each) between the bank's Metal4 pins and the four Metal5 straps of the rail, at most 0.03 mA a joint, and rises through 20 joints of 6 TopVia1 cuts (0.67 ohm) into the kept TopMetal1 pairs, at most 0.15 mA a joint at a lower bank.
+That path adds about 0.1 mV.
+The rest is the level of the grid where the bank stands, and it rises from north to south:
+
+.. code-block:: text
+
+   VSS at virus power, mean of the top's cells     rebuild-1.1
+   north edge, y 2,900 to 3,000 um                 3.3 mV
+   above the upper bank row, y 2,500 to 2,600      4.6 mV
+   lower bank row, y 2,200 to 2,300                6.2 mV
+   port edge of the partitions, y 1,700 to 1,800   7.5 mV
+
+Both rails enter in the north only at the two corners.
+The current of the north half, about 13 mA a corner at virus power, runs along the TopMetal2 straps toward the middle, and the northmost strap, which holds the taps, carries most of it for the first few hundred micrometres.
+Summing current times resistance along that strap from the west tap gives 4.65 mV at 1.25 times virus power at the x of bank 2, the worst bank, which is more than half of its 7.84 mV.
+Further south the current turns down the TopMetal1 straps, and over the slab and crossbar only every other pair carries it, so the level climbs twice as fast there as in the north.
+The lower row lies 256 um further south than the upper row, which accounts for the 1.1 mV between the rows.
+
+Two ECOs were judged with sign-off's IR analysis on release 1.1's layout before one was chosen (run record "IR ECO of release 1.2").
+Putting back the cut TopMetal1 straps clear of the banks (18 straps of both rails) lowered the lower banks by 0.16 mV, and all 58 cut straps by 0.43 mV, and both take signal tracks.
+Widening the TopMetal2 straps takes no signal track, since TopMetal2 carries power only, and acts on the larger part of the drop.
+
+The ECO widens every TopMetal2 strap of both rails from the one that crosses the lower bank row to the north edge from 24 to 34 um, into the gaps beside it:
+
+.. code-block:: text
+
+   strap width                    24 -> 34 um, under the 35 um above which a plate needs slits
+   space to the other rail        8 and 24 um -> 6 and 6 um, over the 5 um of wide straps
+   straps widened                 22, from y 2,179 um to the north edge
+   TopMetal2 density              60% -> 67% of the die, kit maximum 70%
+   first-order gain at bank 2     4.65 x (1 - 24/34) = 1.37 mV, so 7.84 -> 6.5 mV
+
+The estimate holds the currents fixed and counts only the northmost strap.
+Wider straps in the north also draw more of the block's current from the north taps, which raises the north's share of the drop, so the run is expected to gain less than the estimate and to end below 7.5 mV at every bank.
+The ECO changes no cell and no signal wire, so setup and hold change only through the straps' capacitance to the wires below.
+
 Test
 ----
 

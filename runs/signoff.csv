@@ -21,16 +21,16 @@ lourmarin_vr,bench_plane_cycles,2114
 lourmarin_vr,bench_virus_end_ns,101168
 lourmarin_vr,bench_virus_start_ns,37845
 lourmarin_vr,bench_volume_gap_cycles,11193
-lourmarin_vr,cell_area_um2,428931
+lourmarin_vr,cell_area_um2,429173
 lourmarin_vr,core_area_um2,1.37038e+07
 lourmarin_vr,die_area_um2,1.3868e+07
 lourmarin_vr,excepted_endpoints,906
 lourmarin_vr,exceptions,9
-lourmarin_vr,hold_slack_ns,0.054564
+lourmarin_vr,hold_slack_ns,0.05452
 lourmarin_vr,max_delays_ns,10
 lourmarin_vr,period_ns,10
-lourmarin_vr,power_mw,210.896
-lourmarin_vr,setup_slack_ns,1.16165
+lourmarin_vr,power_mw,210.889
+lourmarin_vr,setup_slack_ns,1.15644
 lourmarin_vr,synth_cells,12701
 lourmarin_vr,timed_endpoints,33002
-lourmarin_vr,wire_length_um,4.20229e+06
+lourmarin_vr,wire_length_um,4.20232e+06

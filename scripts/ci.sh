@@ -43,7 +43,7 @@ fails_with() {
 
 # FUNCTION
 step "top lock, design, bench, coverage and mutants" \
-    signoff run signoff/lourmarin_vr.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/top_function
+    signoff run signoff/lourmarin_vr_eco.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/top_function
 step "partition lock, design and bench" \
     signoff run signoff/compositor.toml --only lock,design,bench -j "$THREADS" --out build/ci/compositor_function
 

@@ -109,7 +109,7 @@ def drop_marked(region, marks):
 
 
 # FILL
-def add_fill(layout, top, srams=(), partitions=(), log=print):
+def add_fill(layout, top, srams=(), partitions=(), devices=True, log=print):
     start = time.time()
     dbu = layout.dbu
     die = top.bbox()
@@ -130,6 +130,8 @@ def add_fill(layout, top, srams=(), partitions=(), log=print):
             outlines.append((instance.cell_index, instance.bbox()))
 
     for spec in LAYERS:
+        if spec.device and not devices:
+            continue
         layer_start = time.time()
         pitch = round(spec.pitch / dbu)
         step = pitch * max(1, round(TILE / spec.pitch))

@@ -1,13 +1,16 @@
 source flow/lourmarin_vr/setup.tcl
 
 # LAYOUT BEFORE REPAIR
-# The final layout with the hot-spot repair's straps and vias taken out again, for sign-off's IR
-# analysis of the grid as it was. Nothing else of the layout changes.
+# The final layout with the listed straps and vias of the hot-spot repair or the IR ECO taken out
+# again, for sign-off's IR analysis of the grid as it was. Nothing else of the layout changes.
 top_open final
 set block [ord::get_db_block]
-set file [open $build/ir_repair.txt]
-set shapes [split [string trim [read $file]] \n]
-close $file
+set shapes {}
+foreach list $::env(SHAPE_LISTS) {
+    set file [open $build/$list]
+    lappend shapes {*}[split [string trim [read $file]] \n]
+    close $file
+}
 
 set removed 0
 foreach shape $shapes {
@@ -30,4 +33,4 @@ if {$removed != [llength $shapes]} {
     error "before repair: $removed of [llength $shapes] repair shapes found in the final layout"
 }
 puts "before repair: $removed repair shapes taken out"
-write_def $build/final_before_repair.def
+write_def $build/$::env(LAYOUT_NAME).def

@@ -41,6 +41,33 @@ build/lourmarin_vr/1_synth.v: build/lourmarin_vr/synth.sum
 build/lourmarin_vr/2_floorplan.odb: $(top_views)
 build/lourmarin_vr/3_place.odb: $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib)
 
+# METAL-ONLY ECO
+# The timing ECO round writes the routed top as final. At the top a metal-only ECO for IR drop
+# follows it, so the round's result is kept as 7_eco, the layout of release 1.1, and the ECO
+# writes the final database. Its shapes are listed like the repair's.
+build/lourmarin_vr/7_eco.odb: build/lourmarin_vr/eco.sum
+	BUILD_DIR=$(@D) $(PNR_RUN) flow/lourmarin_vr/eco.tcl > $(@D)/logs/7_eco.log 2>&1 || (tail -30 $(@D)/logs/7_eco.log; false)
+	grep -h "^final: " $(@D)/logs/7_eco.log
+	for suffix in odb def v; do mv $(@D)/final.$$suffix $(@D)/7_eco.$$suffix; done
+	mv $(@D)/reports/final.rpt $(@D)/reports/7_eco.rpt
+	mv $(@D)/reports/final_drc.rpt $(@D)/reports/7_eco_drc_check.rpt
+
+build/lourmarin_vr/7_eco.def build/lourmarin_vr/7_eco.v: build/lourmarin_vr/7_eco.odb ;
+
+build/lourmarin_vr/ir_eco.sum: build/lourmarin_vr/7_eco.odb FORCE
+	$(call content_sum,build/lourmarin_vr/7_eco.def constraints/lourmarin_vr.sdc $(stage_lib) flow/lib/floorplan.tcl \
+	    flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/ir_eco.tcl tools/tools.mk)
+
+build/lourmarin_vr/final.odb: build/lourmarin_vr/ir_eco.sum
+	BUILD_DIR=$(@D) $(PNR_RUN) flow/lourmarin_vr/ir_eco.tcl > $(@D)/logs/8_ir_eco.log 2>&1 || (tail -30 $(@D)/logs/8_ir_eco.log; false)
+	grep -h "^ir eco: \|^7_1_ir_eco\|^final: " $(@D)/logs/8_ir_eco.log
+
+# The layout of the final database without the ECO's shapes, for the IR maps before it.
+build/lourmarin_vr/final_before_eco.def: build/lourmarin_vr/final.odb flow/lourmarin_vr/before_repair.tcl
+	BUILD_DIR=$(@D) SHAPE_LISTS=ir_eco.txt LAYOUT_NAME=final_before_eco $(PNR_RUN) flow/lourmarin_vr/before_repair.tcl \
+	    > $(@D)/logs/before_eco.log 2>&1 || (tail -30 $(@D)/logs/before_eco.log; false)
+	grep -h "^before repair: " $(@D)/logs/before_eco.log
+
 # HOT-SPOT REPAIR
 # A stage between the grid and placement. IR_REPAIR=0 leaves the grid as pdn.tcl drew it. The
 # repair's shapes are listed, so that the final layout before repair can be written for sign-off's
@@ -57,16 +84,20 @@ build/lourmarin_vr/3_repair.odb: build/lourmarin_vr/repair.sum
 build/lourmarin_vr/place.sum: build/lourmarin_vr/3_repair.odb FORCE
 	$(call content_sum,build/lourmarin_vr/3_repair.def constraints/lourmarin_vr.sdc $(flow_lib) flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/place.tcl tools/tools.mk)
 
+# The grid before any repair lacks the IR ECO's shapes as well.
 build/lourmarin_vr/final_before_repair.def: build/lourmarin_vr/final.odb flow/lourmarin_vr/before_repair.tcl
-	BUILD_DIR=$(@D) $(PNR_RUN) flow/lourmarin_vr/before_repair.tcl > $(@D)/logs/before_repair.log 2>&1 || (tail -30 $(@D)/logs/before_repair.log; false)
+	BUILD_DIR=$(@D) SHAPE_LISTS="ir_repair.txt ir_eco.txt" LAYOUT_NAME=final_before_repair $(PNR_RUN) flow/lourmarin_vr/before_repair.tcl \
+	    > $(@D)/logs/before_repair.log 2>&1 || (tail -30 $(@D)/logs/before_repair.log; false)
 	grep -h "^before repair: " $(@D)/logs/before_repair.log
 
-# Sign-off's IR analysis of the final layout without the repair, and its maps. The partition has
-# no repair, so its maps are the same in both sets.
+# Sign-off's IR analysis of the final layout without the repair and the ECO, and without the ECO
+# alone, and their maps. The partition has neither, so its maps are the same in every set.
 .PHONY: ir-before
-ir-before: build/lourmarin_vr/final_before_repair.def build/lourmarin_vr/final.gds
+ir-before: build/lourmarin_vr/final_before_repair.def build/lourmarin_vr/final_before_eco.def build/lourmarin_vr/final.gds
 	signoff run signoff/lourmarin_vr.toml -D layout=final_before_repair --only ir -j 6 --out build/signoff_top_before
 	$(MAKE) --no-print-directory ir-maps IR_NAME=before IR_TOP_SIGNOFF=build/signoff_top_before
+	signoff run signoff/lourmarin_vr.toml -D layout=final_before_eco --only ir -j 6 --out build/signoff_top_before_eco
+	$(MAKE) --no-print-directory ir-maps IR_NAME=before_eco IR_TOP_SIGNOFF=build/signoff_top_before_eco
 
 # Results of the top's layout change with the thread count, so it is pinned.
 build/lourmarin_vr/%: THREADS = 6
@@ -84,9 +115,17 @@ build/lourmarin_vr/clock.sum: build/lourmarin_vr/3_place.odb $(partition_libs) F
 # which brings the ray-bank SRAMs with it.
 top_gds_macros := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-build/lourmarin_vr/final.gds: build/lourmarin_vr/final.odb build/compositor/final.gds $(view_dir)/compositor.lef flow/lourmarin_vr/gds.py flow/lib/fill.py
-	$(PYTHON_EXE) flow/lourmarin_vr/gds.py --def $(@D)/final.def --top lourmarin_vr --lefs $(view_dir)/compositor.lef \
-	    --macros "$(top_gds_macros)" --blocks build/compositor/final.gds --out $@ \
+top_gds_inputs := build/compositor/final.gds $(view_dir)/compositor.lef flow/lourmarin_vr/gds.py flow/lib/fill.py
+top_gds_run    := $(PYTHON_EXE) flow/lourmarin_vr/gds.py --top lourmarin_vr --lefs $(view_dir)/compositor.lef \
+	--macros "$(top_gds_macros)" --blocks build/compositor/final.gds
+
+build/lourmarin_vr/7_eco.gds: build/lourmarin_vr/7_eco.odb $(top_gds_inputs)
+	$(top_gds_run) --def $(@D)/7_eco.def --out $@ > $(@D)/logs/7_gds.log 2>&1 || (tail -30 $(@D)/logs/7_gds.log; false)
+	grep -h "^gds: " $(@D)/logs/7_gds.log
+
+# The layout after the metal-only ECO keeps the Activ fill of the layout before it.
+build/lourmarin_vr/final.gds: build/lourmarin_vr/final.odb build/lourmarin_vr/7_eco.gds $(top_gds_inputs)
+	$(top_gds_run) --def $(@D)/final.def --base-fill $(@D)/7_eco.gds --out $@ \
 	    > $(@D)/logs/8_gds.log 2>&1 || (tail -30 $(@D)/logs/8_gds.log; false)
 	grep -h "^gds: " $(@D)/logs/8_gds.log
 
@@ -100,13 +139,14 @@ build/%/3_place.png: export PICTURE_SUPPLIES = hide
 # SIGN-OFF
 .PHONY: signoff-lourmarin_vr signoff
 signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
-	signoff run signoff/lourmarin_vr.toml -j 6 --out build/signoff_top $(SIGNOFF_ARGS)
+	signoff run signoff/lourmarin_vr_eco.toml -j 6 --out build/signoff_top $(SIGNOFF_ARGS)
 
 # Every level is rebuilt to its GDS and signed off, the partition first, then its views and the
 # top, and the project's own checks follow. A step that fails is reported and the later steps
 # still run, so that one run shows every failure; the rule fails at the end if any step failed.
 signoff_steps := gds-compositor signoff-compositor views-compositor gds-lourmarin_vr signoff-lourmarin_vr \
-    check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths
+    check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths \
+    check-base-layers check-fetch-model
 
 signoff:
 	@failed=""; \
