@@ -758,6 +758,9 @@ The estimate holds the currents fixed and counts only the northmost strap.
 Wider straps in the north also draw more of the block's current from the north taps, which raises the north's share of the drop, so the run is expected to gain less than the estimate and to end below 7.5 mV at every bank.
 The ECO changes no cell and no signal wire, so setup and hold change only through the straps' capacitance to the wires below.
 
+Run eco-1 on release 1.1's layout gave 7.00 to 7.18 mV at the lower banks, 0.66 mV better at bank 2 where the estimate gave 1.37 mV, and setup and hold moved by at most 6 ps (record IR ECO of release 1.2).
+It also left six tiles of the slab channel's north row 20 to 21% above their neighbours, which the record lists.
+
 Test
 ----
 
