@@ -7,10 +7,11 @@ The beamformer's plane stream and the pixel stream to the display pipeline use t
 The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
-The layouts of release 1.1 are those of release run release-4, which rebuilt both levels from a fresh clone of commit 4e03417, on the top's floor plan of run closure-d, and ran sign-off with the release bars.
-Both levels passed (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``), so release 1.1 is signed off, and the hand-off below was built from those layouts.
-The first release run of 1.1, release-3, had failed the top on antenna and on two overlapping TopVia2 cuts, which commit 4e03417 repaired (record Hand-off views and their read-back).
-The figures below are release-4's unless they name another run.
+The layouts of release 1.2 are those of release run release-5, which rebuilt both levels from a fresh clone of commit 6407efb and ran sign-off with the release bars.
+Both levels passed (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``), so release 1.2 is signed off, and the hand-off below was built from those layouts.
+Release 1.2 is release 1.1 (release-4, commit 4e03417) with a metal-only ECO on the top that widens TopMetal2 straps in the north (record IR ECO of release 1.2).
+Every cell, pin and signal wire of the top, every layer below TopMetal2 and the partition are those of release 1.1, so the pin positions, the abstract's pins and the wire lengths below are unchanged from release-4.
+The figures below are release-5's unless they name another run.
 
 Hand-off
 --------
@@ -144,13 +145,13 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and the SRAMs' array supply is joined to ``VDD`` inside.
-The grid below is the one in release-4's layout.
+The grid below is the one in release-5's layout.
 The implementation plan, section Power grid and IR drop, derives it.
 
 - Metal1 rails along the cell rows, tied to TopMetal1 through stacks of four cuts.
 - TopMetal1 strap pairs running north-south, a ``VDD`` and a ``VSS`` strap of 3 um, 2 um apart, at a pitch of 79.2 um (11 cells of the router's 7.2 um grid). Between the partitions' port edges and the top of the upper bank row every other pair is cut out, the pair nearest the die's middle among them (58 straps in release-4), and within 200 um of the port edges a kept pair meets only every other rail of its net. Release 1.0 had 4 um straps at an 80 um pitch, none cut.
 - In each of the three channels between partitions the hot-spot repair carries the channel's TopMetal1 straps on from the port edge to the north end of the grid, with a via to every TopMetal2 strap of their net that they cross: 7 straps with 106 vias in release-4 (record IR hot spots and their repair). A crossing that already has a via, such as a strap end's, gets no second one.
-- TopMetal2 straps running east-west, 24 um wide at an 80 um pitch, 38 a rail, from the west edge to the east edge. They cover 60% of the die.
+- TopMetal2 straps running east-west at an 80 um pitch, 38 a rail, from the west edge to the east edge. They are 24 um wide, and 34 um wide from the strap that crosses the lower bank row (``VSS`` at y = 2,170.34 to 2,204.34 um) to the north edge, 6 um from the other rail, which the IR ECO of release 1.2 added. They cover 66.9% of the die, against the kit's maximum of 70%.
 - The ``VDD`` TopMetal2 strap along the partitions' port edge (y = 1,651.34 to 1,675.34 um) is widened by 2.2 um to the north between x = 119.80 and 4,399.60 um. The 28 ``VDD`` straps of the kept pairs start inside it and meet it through vias of 2 x 2 cuts, which the repair adds, since the grid alone placed none there. The same repair adds such a via at the 29 ``VDD`` strap ends at the top of the upper bank row (y = 2,547.11 um).
 - Metal5 straps over the slab SRAMs, crossing their Metal4 supply pins.
 - Each partition joined from the TopMetal2 straps that cross it to its own TopMetal1 straps.
@@ -193,36 +194,35 @@ The derivation is in the implementation plan, section Power grid and IR drop.
      - Run
    * - Virus power, typical corner, 37,845 to 101,168 ns of ``+test=virus``
      - 210.9 mW, 176 mA a rail at 1.2 V
-     - release-4
+     - release-5
    * - Of which partitions and SRAMs
      - 190.1 mW
-     - release-4
+     - release-5
    * - At 1.25 times virus power
      - 263.6 mW, 220 mA
-     - derived from release-4
+     - derived from release-5
    * - Static drop in the top at virus power
-     - 10.50 mV (0.88%) on VDD, at a clock buffer in the crossbar strip, and 9.33 mV on VSS, limit 12.0 mV
-     - release-4
+     - 10.41 mV (0.87%) on VDD, at a clock buffer in the crossbar strip, and 9.27 mV on VSS, limit 12.0 mV
+     - release-5
    * - Static drop in a partition at virus power
      - 0.29 mV (0.024%), limit 7.2 mV
-     - release-4
+     - release-5
    * - Worst partition cell through both levels, at 1.25 times virus power
-     - 12.28 mV on VDD, 12.02 mV on VSS, limit 24 mV (``make check-ir-budget``)
-     - release-4
+     - 12.23 mV on VDD, 11.94 mV on VSS, limit 24 mV (``make check-ir-budget``)
+     - release-5
    * - Sustained workload against the virus, the ranking's own analysis
      - 151.4 mW against 181.9 mW (83%), about 126 mA
-     - virus ranking in release-4
+     - virus ranking in release-4; release-5's ranking gave the virus 181.9 mW again
 
 Sign-off does not compute the workload's power.
 The ranking's own power analysis reads the virus 14% below sign-off's 210.9 mW, because it counts the flip-flops' state-dependent internal power differently, so its workload figure is an estimate and not sign-off's (see the record Power virus ranking).
 
-The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release-4, where every other TopMetal1 pair is cut over the slab and crossbar.
-Its worst ``VDD`` point is now a leaf clock buffer at x = 1,688 um, y = 1,806 um, in the crossbar strip above partition 1.
-In the maps of release-4 (``make ir-maps``) the tiles of the lower slab banks (0, 2, 4 and 6) at y = 2,200 um read 7.6 to 7.8 mV on ``VSS`` at 1.25 times virus power and count as hot spots, as the partitions' current points do, because they have no neighbour with pins and exceed the 7.5 mV threshold.
-Both stay within the top's share, and no repair was made for them.
-The hand-off holds the maps before and after the hot-spot repair.
-Without the repair's shapes, the same layout reads 10.28 mV on ``VDD`` and 9.77 mV on ``VSS`` in sign-off's analysis, and its maps show 21 hot spots on ``VDD`` and 9 on ``VSS`` besides the partitions' points.
-After the repair only the partitions' points and the lower slab banks' tiles on ``VSS`` remain, and ``VDD`` rises over the crossbar strip (9.7 to 13.1 mV at 1.25 times virus power), because the partitions' pins then also draw from the northern grid (record IR hot spots and their repair).
+The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release 1.1, where every other TopMetal1 pair is cut over the slab and crossbar, and the IR ECO of release 1.2 brought it to 10.41 mV.
+Its worst ``VDD`` point is a leaf clock buffer at x = 1,688 um, y = 1,806 um, in the crossbar strip above partition 1.
+In release 1.1 the tiles of the lower slab banks (0, 2, 4 and 6) read 7.61 to 7.84 mV on ``VSS`` at 1.25 times virus power and counted as hot spots, because they have no neighbour with pins and exceed the 7.5 mV threshold.
+The ECO widens the TopMetal2 straps from the lower bank row to the north edge, which carry the current of the north taps at the die's corners, and the banks now read 7.00 to 7.18 mV (record IR ECO of release 1.2).
+In release-5's maps six tiles of the slab channel's north row beside upper bank 5 (x = 2,480 to 2,560 um and 3,240 to 3,360 um, y = 2,400 um) count as ``VSS`` hot spots at 7.9 to 9.2 mV, 20.1 to 21.3% above their neighbours; they were 18.5 to 19.4% above them and 0.7 mV higher before the ECO. They are peaks of rails fed every 158.4 um and stay within every limit.
+The hand-off holds the maps before the hot-spot repair and the ECO, before the ECO alone, and after both.
 
 ``virus/activity.tcl`` holds the activity of sign-off's power run for a power or IR analysis of the chip.
 It sets entries of the array ``::so::activity``, so ``namespace eval ::so {}`` must come before it is sourced in OpenROAD or OpenSTA, with the block's netlist linked.
@@ -261,7 +261,7 @@ Each port delay names as its reference pin the register nearest the block's mean
 The timing views are of the functional mode.
 
 The views give the clock insertion from each clock port to the block's registers.
-The spread below is that of release-4's views, read at 0.1 ns transition:
+The spread below is that of release-4's views, read at 0.1 ns transition; release-5's views were not read for it again:
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ Port budgets
 
 Inputs are driven by ``sg13g2_buf_4``, clocks included, and outputs drive 10 fF, or 20 fF on ``pix_*``.
 Each budget is the time outside the block, from the clock edge at the block's port registers, and minimum delays are 0 ns.
-The last column is the read-back of release-4's views (``make check-handoff``).
+The last column is the read-back of release-5's views (``make check-handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -299,35 +299,35 @@ The last column is the read-back of release-4's views (``make check-handoff``).
    * - Ports
      - Clock
      - Outside
-     - Least room in the views (release-4)
+     - Least room in the views (release-5)
    * - ``plane_*`` inputs
      - ``core_clk``
      - 4.0 ns
-     - setup 1.920 ns (slow), hold 0.059 ns (fast)
+     - setup 1.923 ns (slow), hold 0.054 ns (fast)
    * - ``plane_ready``
      - ``core_clk``
      - 4.0 ns
-     - setup 4.323 ns (slow), hold 0.155 ns (fast)
+     - setup 4.316 ns (slow), hold 0.158 ns (fast)
    * - ``pix_tready``
      - ``core_clk``
      - 5.0 ns
-     - setup 1.521 ns (slow), hold 0.079 ns (fast)
+     - setup 1.519 ns (slow), hold 0.078 ns (fast)
    * - ``pix_*`` outputs
      - ``core_clk``
      - 5.0 ns
-     - setup 2.249 ns (slow), hold 0.243 ns (fast)
+     - setup 2.201 ns (slow), hold 0.245 ns (fast)
    * - ``reg_*``
      - ``reg_clk``
      - 22 ns of 40 ns
-     - setup 15.717 ns (slow), hold 0.133 ns (fast)
+     - setup 15.707 ns (slow), hold 0.133 ns (fast)
    * - ``tap_tdo``
      - ``test_clk``, launched on the falling edge
      - 40 ns
-     - setup 9.038 ns (slow)
+     - setup 9.039 ns (slow)
    * - ``tap_tms``, ``tap_tdi``, ``scan_*``, and every port in ``shift``
      - their own
      - half the period
-     - setup 2.194 ns (slow, ``scan_out``), hold 0.081 ns (fast, ``scan_in``)
+     - setup 2.198 ns (slow, ``scan_out``), hold 0.077 ns (fast, ``scan_in``)
 
 For the beamformer this means:
 
@@ -415,8 +415,8 @@ Not checked, and estimates
 - The SRAMs' insides are not checked by the DRC decks, and their Liberty views describe the pins only, so timing, power and IR drop rest on the kit's views of the macros.
 - The top's IR analysis takes each partition as one current point at its centre, so the top's share rests partly on that model.
 - The typical corner alone gives power and IR drop. The workload's power is the ranking's own analysis, not sign-off's.
-- The top's timing in sign-off reads the partitions by their timing views and the cells by the flow platform's Liberty. Flat timing of the whole hierarchy reads the kit's own cell Liberty, whose pin capacitance ranges move early and late arrivals apart, and counts the top's port budgets from the top's own registers. On release-4's layouts it gives +1.181 ns setup (a slab read register into partition 3, functional mode, slow corner) and +0.031 ns hold (into slab bank 3's data input at the fast corner), against +1.162 and +0.056 ns in sign-off. On closure-d's layouts, run flat-trace-1 found the flat figures within 1 ps of sign-off's when the flat run reads the platform's Liberty. That comparison was not repeated on release-4's layouts.
+- The top's timing in sign-off reads the partitions by their timing views and the cells by the flow platform's Liberty. Flat timing of the whole hierarchy reads the kit's own cell Liberty, whose pin capacitance ranges move early and late arrivals apart, and counts the top's port budgets from the top's own registers. On release-5's layouts it gives +1.176 ns setup (a slab read register into partition 3, functional mode, slow corner) and +0.029 ns hold (into slab bank 3's data input at the fast corner), against +1.156 and +0.055 ns in sign-off. On closure-d's layouts, run flat-trace-1 found the flat figures within 1 ps of sign-off's when the flat run reads the platform's Liberty. That comparison was not repeated on later layouts.
 - The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. In release 1.0 ``scan_in[0]`` reached a ``reg_clk`` register in the functional mode, so its view arc was not against its budget's clock. In release-4 every scan input starts on a ``core_clk`` register, and the read-back compared all eight against their budget.
 - The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
 - The mid-south supply taps have no pin in the abstract.
-- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off: on filled copies of layouts built ahead of closure-b they failed only the global Activ minimum (about 33% against 35%) and, in the partition alone, TopMetal2, which the top's straps cover. They were not run on release-4's GDS. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
+- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off: on filled copies of layouts built ahead of closure-b they failed only the global Activ minimum (about 33% against 35%) and, in the partition alone, TopMetal2, which the top's straps cover. They were not run on the GDS of release 1.1 or 1.2; the ECO of release 1.2 takes the top's TopMetal2 density from 59.9% to 66.9% against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.

@@ -252,3 +252,24 @@ Not checked in release-4:
 
 - The kit's density rules and extra rules, which sign-off's DRC leaves out.
 - Flat timing against the platform's Liberty, which was compared only on closure-d's layouts.
+
+Release 1.2
+-----------
+
+Run release-5 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 6407efb, which took 89 minutes and ended with ``make signoff: every step passed``.
+``make ir-before``, ``make handoff`` and ``make check-handoff`` followed in the same clone, all with exit status 0.
+The top's layout is release 1.1's with the IR ECO's TopMetal2 straps (record IR ECO of release 1.2), and the partition's is release 1.1's, byte for byte in the DEF.
+
+.. code-block:: text
+
+   SIGNOFF PASS compositor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lourmarin_vr: 32 passed; not applicable: rebuilt, faults
+   commit 6407efb70bbd75adc12263065cd54d4a9efa1109
+   tree clean
+   7ebefc27e4f7807397f231a588b97dfde6148d1e3986b8ea1fdd57cf76d46036  63745801 lourmarin_vr/lourmarin_vr.def
+   5e83299795a8adc6a3ed5fd4931df85f32f5e990048804a37a9397bd86290dcf 171589926 lourmarin_vr/lourmarin_vr.gds
+   PORT BUDGET PASS (30 groups and corners)
+
+The manifest lists 65 files, the 53 of release 1.1 and the 12 maps of ``lourmarin_vr/ir/before_eco``, the layout without the ECO's shapes.
+The read-back of the top's views moved by at most 48 ps against release 1.1's: the least room is still hold on the ``plane_*`` inputs at the fast corner (0.054 ns, from 0.059 ns) and setup on ``pix_tready`` at the slow corner (1.519 ns, from 1.521 ns).
+The abstract's pins were not compared with the DEF's by hand again, since the ECO moves no pin and sign-off's frozen check found the pins unchanged.

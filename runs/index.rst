@@ -6,6 +6,9 @@ Slack is at the slow corner with 5% derates and 0.3 ns setup uncertainty, read b
 Hold before the clock tree is read with ideal clocks and is not repaired yet.
 Overflow and DRC count are empty until global and detailed routing have run.
 
+``runs/signoff.csv`` holds the partition's figures as run closure-c wrote them and the top's as run eco-1 wrote them with ``--record``.
+The release run of 1.2, release-5, rebuilt both layouts byte for byte in the DEF and gave exactly those figures, among them the top's hold slack of 0.05452 ns.
+
 .. list-table::
    :header-rows: 1
 
@@ -317,3 +320,69 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 52.7% of the partition core, 61.9% of the top die; 38 min for ``make signoff``
      - :doc:`routing_margin`, :doc:`ir_repair`, :doc:`handoff`
+   * - fetch-model-1
+     - compositor
+     - e89f5cf with the model uncommitted
+     - ``make check-fetch-model``: the cycle model of the slab fetch over 6,260 planes, at most 8 stalls a column and no wait, and the RTL's counts equal over 43 planes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 69 s on four cores
+     - :doc:`fetch_model`
+   * - rebuild-1.1
+     - both
+     - 4e03417
+     - ``make signoff SIGNOFF_ARGS=--release``, ``make ir-before``, ``make handoff`` and ``make check-handoff`` from a fresh clone, SIGNOFF PASS at both levels, release-4's figures and the start of the IR ECO
+     - +0.614, +1.162
+     - 0
+     - +0.062, +0.056
+     - 0, 0 edges
+     - 0
+     - lower banks' VSS points 7.61 to 7.84 mV at 1.25 x virus power
+     - :doc:`ir_eco`
+   * - trial-gaps, trial-all, trial-all-north, trial-tm2
+     - lourmarin_vr
+     - rebuild-1.1's layout with shapes added by uncommitted scripts
+     - ``signoff run --only ir`` on each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lower banks' worst 7.68, 7.41, 6.61 and 6.90 mV
+     - :doc:`ir_eco`
+   * - eco-1
+     - lourmarin_vr
+     - e4d60d1's ECO stage on rebuild-1.1's layout, in a work folder
+     - IR ECO, GDS and the top's whole sign-off with ``--record``, SIGNOFF PASS, frozen check passing; it wrote the top's rows of ``runs/signoff.csv``
+     - +1.156
+     - 0
+     - +0.055
+     - 
+     - 0
+     - lower banks' VSS points 7.00 to 7.18 mV; six channel tiles become hot spots
+     - :doc:`ir_eco`
+   * - trial-channel-stacks
+     - lourmarin_vr
+     - eco-1's layout with shapes added by an uncommitted script
+     - ``signoff run --only ir``; the same shapes routed in trial channel-route left 759 violations and 100 antenna nets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - only the partitions' points left as hot spots; 1,122 signal nets under the new shapes
+     - :doc:`ir_eco`
+   * - release-5
+     - both
+     - 6407efb
+     - ``make signoff SIGNOFF_ARGS=--release``, ``make ir-before``, ``make handoff`` and ``make check-handoff`` from a fresh clone, SIGNOFF PASS at both levels with the release bars, every project check passing, the release of 1.2
+     - +0.614, +1.156
+     - 0
+     - +0.062, +0.055
+     - 0, 0 edges
+     - 0
+     - 52.7% of the partition core, 61.9% of the top die; 89 min for ``make signoff``
+     - :doc:`ir_eco`, :doc:`handoff`
