@@ -237,6 +237,8 @@ The same command on release-5's final GDS against rebuild-1.1's reports only the
    make signoff: every step passed
 
 Every figure of the top's sign-off equals eco-1's to the last digit printed, and the partition's equal closure-c's, so ``runs/signoff.csv`` stays as eco-1 wrote it.
+``make check-faults`` followed in the same clone and ended with exit status 0 in 392 s, each of its 18 faulty inputs rejected for the expected reason.
+On a copy of the final GDS with one ``sg13g2_buf_8`` moved east by one site the base-layer check reported ``FAIL (6 of 11 layers differ: 1/0 5/0 6/0 14/0 31/0 189/4)``, and on a copy with one Activ fill shape shrunk ``FAIL (1 of 11 layers differ: 1/22)``.
 Flat timing gives +1.176 ns setup and +0.029 ns hold (release-4: +1.181 and +0.031 ns), and ``make check-ir-budget`` 12.23 mV on ``VDD`` and 11.94 mV on ``VSS`` against 24 mV (release-4: 12.28 and 12.02 mV).
 
 ``make ir-before`` analysed the final layout without the ECO's 43 shapes and without those and the repair's 171 (``SIGNOFF PARTIAL``, ``ir`` passed in both), and drew the maps of all three:
