@@ -1,12 +1,14 @@
 #!/bin/bash
 # Slab fetch stall counts of the RTL over the model's stop patterns.
 # Usage: tools/fetch_sim.sh PATTERNS OUT_DIR [PLUSARGS...]
+# RTL_DIR names the folder of the RTL (the ECO's patched copy), rtl by default.
 set -euo pipefail
 
 patterns=$1
 out=$2
 shift 2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+rtl=${RTL_DIR:-rtl}
 
 mkdir -p "$out"
 [ -s "$patterns" ] || { echo "fetch sim: no pattern file $patterns"; exit 1; }
@@ -14,11 +16,11 @@ mkdir -p "$out"
 cat > "$out/files.f" <<FILES
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-rtl/cell_clock_gate.sv
-rtl/step_control.sv
-rtl/ray_walker.sv
-rtl/sampler.sv
-rtl/slab_fetch.sv
+$rtl/cell_clock_gate.sv
+$rtl/step_control.sv
+$rtl/ray_walker.sv
+$rtl/sampler.sv
+$rtl/slab_fetch.sv
 tests/fetch_model_tb.sv
 FILES
 
