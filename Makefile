@@ -136,14 +136,16 @@ early-%: build/%/3_place.odb
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 .PHONY: signoff-compositor
-signoff-compositor: build/compositor/final.gds build/compositor/1_synth.v
-	signoff run signoff/compositor.toml -j 8 --out build/signoff_compositor $(SIGNOFF_ARGS)
+signoff-compositor: build/compositor/final.gds build/compositor/eco/patched.v eco-sources
+	signoff run signoff/compositor_eco.toml -j 8 --out build/signoff_compositor $(SIGNOFF_ARGS)
 
 # The partition's layout is pinned to eight threads, because results change with the count.
 build/compositor/%: THREADS = 8
 
 .SECONDARY:
 .DELETE_ON_ERROR:
+-include scripts/eco.mk
+-include flow/compositor/rules.mk
 -include flow/lourmarin_vr/rules.mk
 
 # FLOORPLAN CHECK ON A FAULTY LAYOUT

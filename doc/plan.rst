@@ -110,6 +110,20 @@ What each reset alone does:
   A running memory test goes on, and its result can be read afterwards.
   Rendering is not affected.
 
+Window reset of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.2 the four 64-bit slab windows of ``slab_fetch`` (``window_low`` and ``window_high`` of each port, 256 registers) had no reset.
+A window is loaded before any live ray samples it, and a stopped ray's sample is weighted by zero, so no drained colour depends on a window that was never loaded.
+A four-state simulation does not see that: with the stop level at 0 no window is ever loaded, the sampler reads unknown words, and the blender's product of a zero weight and an unknown colour is unknown, so the drained colours read unknown (``+test=config`` of the partition bench).
+A chip team's gate-level simulation of the pixel stream would see the same.
+
+From release 1.3 the core reset clears the windows to zero.
+Nothing changes at the ports in a two-state simulation or in silicon, since every drained colour is the same for any start value of the windows.
+In a four-state simulation every drained colour is known after reset.
+The change is a patch to the frozen RTL (``eco/window_reset.patch``), put into release 1.2's routed partition as a functional ECO (run record "Functional ECO of release 1.3").
+The reset pins of the 256 registers move from tie-offs to the reset, through a buffer tree of their own with eight loads a buffer, which adds one reset recovery path per window register.
+
 Data formats
 ------------
 

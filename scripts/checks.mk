@@ -36,7 +36,8 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 .PHONY: checks check-faults
 checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
-    check-fault-ir check-fault-paths check-fault-handoff check-fault-base-layers check-fetch-model-fault
+    check-fault-ir check-fault-paths check-fault-handoff check-fault-base-layers check-fetch-model-fault \
+    check-equiv-eco-fault check-eco-changes-fault
 
 # SCAN SHIFT
 .PHONY: check-scan check-scan-partition check-scan-top
@@ -52,9 +53,9 @@ check-scan-top:
 .PHONY: check-xcheck check-xcheck-rtl check-xcheck-netlist
 check-xcheck: check-xcheck-rtl check-xcheck-netlist
 
-check-xcheck-rtl:
+check-xcheck-rtl: eco-sources
 	mkdir -p $(CHECK_DIR)/xcheck_rtl
-	printf '%s\n' $(call json_list,lourmarin_vr,files) > $(CHECK_DIR)/xcheck_rtl/design.f
+	printf '%s\n' $(call eco_files,$(eco_src)/design.json) > $(CHECK_DIR)/xcheck_rtl/design.f
 	tools/xcheck.sh $(CHECK_DIR)/xcheck_rtl/design.f $(CHECK_DIR)/xcheck_rtl
 
 check-xcheck-netlist:

@@ -6,7 +6,7 @@ set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
 
 kit_read $macros [list $corner]
-read_db $build/final.odb
+read_db $build/$::env(VIEW_LAYOUT).odb
 
 # The constraints without the driving cells, which would otherwise count into every arc.
 set ::clock_tree_built 1

@@ -1,28 +1,37 @@
 include tools/top.mk
 
 # PARTITION VIEWS
-# The partition's abstract and one timing view a corner, from its final routed database. The
-# views are written from its constraints without the driving cells.
-view_corners := slow typ fast
-view_dir     := build/compositor_views
+# The partition's abstract and one timing view a corner, written from its constraints without the
+# driving cells. The views of the final partition are signed off and handed off. The top's layout
+# stays that of release 1.2, so its flow reads the views of the partition before the functional
+# ECO (7_eco).
+view_corners  := slow typ fast
+view_dir      := build/compositor_views
+base_view_dir := build/compositor_base_views
 
-$(view_dir)/compositor.sdc: constraints/compositor.sdc
+build/%/compositor.sdc: constraints/compositor.sdc
 	mkdir -p $(@D)/logs
 	sed '/set_driving_cell/d' $< > $@
 
 $(view_dir)/compositor_%.lib: build/compositor/final.odb $(view_dir)/compositor.sdc flow/compositor/views.tcl $(flow_lib)
-	BUILD_DIR=build/compositor VIEW_DIR=$(@D) VIEW_CORNER=$* $(PNR_RUN) flow/compositor/views.tcl \
+	BUILD_DIR=build/compositor VIEW_LAYOUT=final VIEW_DIR=$(@D) VIEW_CORNER=$* $(PNR_RUN) flow/compositor/views.tcl \
+	    > $(@D)/logs/views_$*.log 2>&1 || (tail -20 $(@D)/logs/views_$*.log; false)
+
+$(base_view_dir)/compositor_%.lib: build/compositor/7_eco.odb $(base_view_dir)/compositor.sdc flow/compositor/views.tcl $(flow_lib)
+	BUILD_DIR=build/compositor VIEW_LAYOUT=7_eco VIEW_DIR=$(@D) VIEW_CORNER=$* $(PNR_RUN) flow/compositor/views.tcl \
 	    > $(@D)/logs/views_$*.log 2>&1 || (tail -20 $(@D)/logs/views_$*.log; false)
 
 $(view_dir)/compositor.lef: $(view_dir)/compositor_slow.lib ;
+$(base_view_dir)/compositor.lef: $(base_view_dir)/compositor_slow.lib ;
 
-.PHONY: views-compositor
+.PHONY: views-compositor base-views-compositor
 views-compositor: $(view_dir)/compositor.lef $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib) ;
+base-views-compositor: $(base_view_dir)/compositor.lef $(foreach corner,$(view_corners),$(base_view_dir)/compositor_$(corner).lib) ;
 
 # TOP SYNTHESIS
 # The partitions are black boxes, timed by their slow view.
 top_partitions := compositor
-top_views      := $(view_dir)/compositor.lef $(view_dir)/compositor_slow.lib
+top_views      := $(base_view_dir)/compositor.lef $(base_view_dir)/compositor_slow.lib
 
 build/lourmarin_vr/synth.sum: $(top_views) FORCE
 	$(call content_sum,$(call json_list,lourmarin_vr,files) constraints/lourmarin_vr.sdc design.json $(top_views) $(SYNTH_TOP_SCRIPT) tools/top.mk tools/tools.mk,)
@@ -30,7 +39,7 @@ build/lourmarin_vr/synth.sum: $(top_views) FORCE
 build/lourmarin_vr/1_synth.v: build/lourmarin_vr/synth.sum
 	mkdir -p $(@D)/synth
 	SYNTH_TOP=lourmarin_vr SYNTH_FILES="$(call json_list,lourmarin_vr,files)" SYNTH_SDC=constraints/lourmarin_vr.sdc \
-	SYNTH_MACROS="$(filter-out $(top_partitions),$(call json_list,lourmarin_vr,macros))" SYNTH_PARTITIONS="$(top_partitions)" SYNTH_PARTITION_VIEWS=$(view_dir) \
+	SYNTH_MACROS="$(filter-out $(top_partitions),$(call json_list,lourmarin_vr,macros))" SYNTH_PARTITIONS="$(top_partitions)" SYNTH_PARTITION_VIEWS=$(base_view_dir) \
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/synth/stages SYNTH_REPORTS=$(@D)/synth MODE=func \
 	$(SYNTH_TOP_RUN) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	grep -h "FLOW-040" $(@D)/logs/1_synth.log
@@ -39,7 +48,7 @@ build/lourmarin_vr/1_synth.v: build/lourmarin_vr/synth.sum
 # The generic rules build these, with the partitions' views as further inputs. Sign-off reads
 # the partition at every corner, so the placed top waits for all three timing views.
 build/lourmarin_vr/2_floorplan.odb: $(top_views)
-build/lourmarin_vr/3_place.odb: $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib)
+build/lourmarin_vr/3_place.odb: $(foreach corner,$(view_corners),$(base_view_dir)/compositor_$(corner).lib)
 
 # METAL-ONLY ECO
 # The timing ECO round writes the routed top as final. At the top a metal-only ECO for IR drop
@@ -105,7 +114,7 @@ build/lourmarin_vr/%: THREADS = 6
 # CLOCK TREE
 # The tree drives each partition's clock pin early by the insertion delay of its timing views,
 # so a new view redoes the tree even where the placed top stays the same.
-partition_libs := $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib)
+partition_libs := $(foreach corner,$(view_corners),$(base_view_dir)/compositor_$(corner).lib)
 
 build/lourmarin_vr/clock.sum: build/lourmarin_vr/3_place.odb $(partition_libs) FORCE
 	$(call content_sum,build/lourmarin_vr/3_place.def constraints/lourmarin_vr.sdc $(stage_lib) flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/clock.tcl tools/tools.mk $(partition_libs))
@@ -144,7 +153,8 @@ signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
 # Every level is rebuilt to its GDS and signed off, the partition first, then its views and the
 # top, and the project's own checks follow. A step that fails is reported and the later steps
 # still run, so that one run shows every failure; the rule fails at the end if any step failed.
-signoff_steps := gds-compositor signoff-compositor views-compositor gds-lourmarin_vr signoff-lourmarin_vr \
+signoff_steps := gds-compositor equiv-compositor-eco check-eco-changes signoff-compositor views-compositor \
+    gds-lourmarin_vr signoff-lourmarin_vr \
     check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths \
     check-base-layers check-fetch-model
 
