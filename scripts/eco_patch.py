@@ -493,8 +493,9 @@ def main():
             commands.append("eco_connect {%s} %s %s" % (layout_name, pin, target))
 
     # New loads on signals that the layout already carries go under buffers of their own, in
-    # groups of at most the fanout limit, and the top of each such tree takes a free load on the
-    # nearest net of that signal.
+    # groups of at most the fanout limit. The top of each such tree takes a free load on the net of
+    # that signal with the fewest buffers ahead of it, the nearest of those, because the new tree
+    # itself adds levels.
     spare = {}
     for nets in by_value.values():
         for net in nets:
@@ -530,10 +531,11 @@ def main():
                     commands.append("eco_connect {%s} %s %s" % (item[0], item[1], output))
                 next_items.append((name, "A"))
             items = next_items
+        levels = buffer_levels(layout, library, candidates)
         for item in items:
             x, y = position(item)
             usable = [net for net in candidates if spare[net] > 0]
-            net = min(usable, key=lambda candidate: distance(layout, candidate, x, y))
+            net = min(usable, key=lambda candidate: (levels[candidate], distance(layout, candidate, x, y)))
             spare[net] -= 1
             attached.append(net)
             commands.append("eco_connect {%s} %s {%s}" % (item[0], item[1], net))
@@ -637,6 +639,27 @@ def write_netlist(netlist, commands, path):
     end = text.rindex("endmodule")
     with open(path, "w") as out:
         out.write(text[:end] + added + text[end:])
+
+
+def buffer_levels(layout, library, nets):
+    """Buffers between each net and the first net of the same signal."""
+    members = set(nets)
+    levels = {}
+
+    def level(net):
+        if net not in levels:
+            levels[net] = 0
+            driver = layout.driver.get(net)
+            if driver:
+                master, pins = layout.instances[driver[0]]
+                inputs = [pins.get(pin) for pin in library[master]["inputs"]]
+                if len(inputs) == 1 and inputs[0] in members:
+                    levels[net] = level(inputs[0]) + 1
+        return levels[net]
+
+    for net in nets:
+        level(net)
+    return levels
 
 
 def distance(layout, net, x, y):

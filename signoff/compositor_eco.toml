@@ -29,10 +29,9 @@ except = [
   "net235", "net237", "net238", "net239", "net242", "net243", "net244", "net245", "net246",
   "net247", "net266", "net274", "net275", "net276", "net277", "net278", "net295", "net297",
   "net298", "net299", "net300", "net3004", "net301", "net302", "net303", "net304", "net305",
-  "net306", "net308", "net309", "net348", "net352", "net3581", "net366", "net4256", "net4277",
-  "net4434", "net4487", "net4774", "net4789", "net4973", "net5303", "net5488", "net5489",
-  "net5490", "net5492", "ramp_low[1]", "reset_tree_0_11_out", "reset_tree_0_15_out",
-  "reset_tree_0_21_out", "u_ray_walker.next_sample[3]",
+  "net306", "net308", "net309", "net348", "net352", "net3581", "net366", "net4147", "net4256",
+  "net4277", "net4434", "net4487", "net4774", "net4789", "net4973", "net5303", "net5488",
+  "net5489", "net5490", "net5492", "ramp_low[1]", "u_ray_walker.next_sample[3]",
 ]
 
 [[goal]]

@@ -102,7 +102,7 @@ build/lourmarin_vr/final_before_repair.def: build/lourmarin_vr/final.odb flow/lo
 # Sign-off's IR analysis of the final layout without the repair and the ECO, and without the ECO
 # alone, and their maps. The partition has neither, so its maps are the same in every set.
 .PHONY: ir-before
-ir-before: build/lourmarin_vr/final_before_repair.def build/lourmarin_vr/final_before_eco.def build/lourmarin_vr/final.gds
+ir-before: build/lourmarin_vr/final_before_repair.def build/lourmarin_vr/final_before_eco.def build/lourmarin_vr/final.gds eco-sources
 	signoff run signoff/lourmarin_vr.toml -D layout=final_before_repair --only ir -j 6 --out build/signoff_top_before
 	$(MAKE) --no-print-directory ir-maps IR_NAME=before IR_TOP_SIGNOFF=build/signoff_top_before
 	signoff run signoff/lourmarin_vr.toml -D layout=final_before_eco --only ir -j 6 --out build/signoff_top_before_eco
@@ -147,7 +147,7 @@ build/%/3_place.png: export PICTURE_SUPPLIES = hide
 
 # SIGN-OFF
 .PHONY: signoff-lourmarin_vr signoff
-signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
+signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v eco-sources
 	signoff run signoff/lourmarin_vr_eco.toml -j 6 --out build/signoff_top $(SIGNOFF_ARGS)
 
 # Every level is rebuilt to its GDS and signed off, the partition first, then its views and the
