@@ -154,3 +154,41 @@ The fixed plan was read a second time in the same way.
        ``reg_ack`` is cleared asynchronously only by ``reg_rst_n``.
        The core reset reaches the front end through a synchronizer on ``reg_clk``, and a transfer counts as accepted when the core performs it (interface specification, "Register port").
      - ``+test=resets``, ``+test=reset_sweep``
+
+Changes after freeze
+--------------------
+
+Each row is a failing test or a finding after RTL freeze, with the change it led to or the reason for none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 9 36 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R1
+     - ``+test=config`` of the partition bench fails in the four-state simulator.
+       With the stop level at 0 no slab window is ever loaded, the window registers stay unknown, and a zero weight times an unknown sample colour drains unknown colours.
+       A gate-level simulation of the pixel stream by the chip team would see the same.
+     - minor
+     - Fixed in release 1.3.
+       The core reset clears the 256 window registers of ``slab_fetch`` (specification, "Window reset of release 1.3").
+       Nothing changes at the ports in a two-state simulation, and every drained colour is known after reset in a four-state one.
+       The change went into release 1.2's routed partition as a functional ECO (run record "Functional ECO of release 1.3").
+     - ``make check-bench-four-state`` (every run of both benches, each drained pixel and ray checked for unknown bits), ``+test=config``, ``+test=reset_sweep``
+   * - R2
+     - Partitions out of step lose slab reads.
+       The plan's claim that no read loses an arbitration within the view limit rests on lockstep partitions, 16 lines apart.
+       With one strip holding one live ray in eight rows and the others none stopped, at the 30-degree limit with the next plane streaming in, the slow partition falls up to 251 cycles behind, meets its neighbour's banks, and loses round-robin arbitrations.
+       The fetch has no spare cycle at the four-cycle return, so a read granted one cycle late costs a wait.
+       Run drift-1 counted 146 conflict cycles, 173 lost reads and up to 19 waits in a plane, and a plane of 2,348 cycles against the plan's bound of 2,340.
+     - moderate
+     - Open.
+       The 2,500-cycle limit holds with 152 cycles to spare.
+       A fix changes the architecture and must be read as the plan was before it is written, so it is not part of release 1.3.
+       Candidates are a bypass from each port's response register to the consume stage, which would give the fetch one cycle of slack, or an arbitration in the top that favours the partition behind, which would need an ECO of the top.
+       The bound stands as the plan's, and the drift run stays in as a listed miss.
+     - ``make check-bench-drift`` (the drift run, which must fail on the bound alone and stay within the limit)

@@ -379,7 +379,15 @@ A word that a step requests in the decide stage is in the response buffer when t
 With every read one cycle late, the model adds up to 293 waits to a plane, and with a three-entry response buffer it holds requests back and waits.
 Three credits would still carry every pattern.
 
-Within the view limit no step waits for slab data or loses an arbitration (next sections), so the plane bound also holds for the steady plane time that ``FIGURE plane_cycles`` reports for an unthrottled beamformer.
+Within the view limit no step waits for slab data or loses an arbitration while the partitions step in lockstep (next sections), so the plane bound also holds for the steady plane time that ``FIGURE plane_cycles`` reports for an unthrottled beamformer.
+
+Partitions out of step break this.
+A strip with one live ray in eight rows stalls 224 cycles more than a strip with none stopped, so within a plane the partitions drift apart, and a partition that falls behind meets its neighbour on the neighbour's banks.
+Round-robin arbitration then grants one read a cycle late, and with no cycle to spare at the four-cycle return that read costs a wait.
+The drift run of the top's bench (``make check-bench-drift``, run drift-1) renders that case at the 30-degree limit in both directions with the next plane streaming in.
+It measured a largest drift of 251 cycles, 146 conflict cycles, 173 lost reads and up to 19 waits in a plane, and a longest plane of 2,348 cycles, 8 over the bound and 152 under the limit.
+The bound of 2,340 therefore holds only for partitions in lockstep, and the drift run is kept as a listed miss until the fetch or the arbitration changes (design review, "Changes after freeze", R2).
+The same bench renders the sparse plane of the partition bench at the top in 2,329 cycles on every partition.
 To keep the partitions busy when no ray has stopped, the beamformer must deliver a plane in 2,116 cycles, which is 1,024 / 2,116 = 0.48 words a cycle on average.
 Views beyond the limit have no throughput promise.
 

@@ -37,7 +37,7 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
     check-fault-ir check-fault-paths check-fault-handoff check-fault-base-layers check-fetch-model-fault \
-    check-equiv-eco-fault check-eco-changes-fault
+    check-equiv-eco-fault check-eco-changes-fault check-bench-fault
 
 # SCAN SHIFT
 .PHONY: check-scan check-scan-partition check-scan-top
@@ -62,6 +62,56 @@ check-xcheck-netlist:
 	mkdir -p $(CHECK_DIR)/xcheck_netlist
 	printf '%s\n' $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) > $(CHECK_DIR)/xcheck_netlist/design.f
 	tools/xcheck.sh $(CHECK_DIR)/xcheck_netlist/design.f $(CHECK_DIR)/xcheck_netlist
+
+# FOUR-STATE BENCH RUNS
+# Every run of the benches that sign-off runs for the top and the partition, extra benches
+# included, in the four-state simulator. Sign-off's two-state build reads an unknown bit as 0,
+# so only these runs see an unknown drained pixel or ray.
+BENCH_CONFIGS ?= signoff/lourmarin_vr_eco.toml signoff/compositor.toml
+BENCH_DIR     ?= $(CHECK_DIR)/bench
+
+.PHONY: check-bench-four-state
+check-bench-four-state: eco-sources
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	python3 scripts/bench_runs.py $(BENCH_DIR) $(BENCH_CONFIGS) > $(BENCH_DIR)/runs.txt
+	@total=0; failed=""; \
+	while read -r run top sources includes plusargs; do \
+	    total=$$((total + 1)); \
+	    if BENCH_INCLUDES=$$includes tools/bench.sh $$sources $$top $(BENCH_DIR)/$$run $$plusargs \
+	        < /dev/null > $(BENCH_DIR)/$$run/summary.txt 2>&1; then \
+	        echo "PASS $$run"; \
+	    else \
+	        echo "FAIL $$run"; \
+	        grep -E "^(ERROR|BENCH|bench:)" $(BENCH_DIR)/$$run/summary.txt | head -8; \
+	        failed="$$failed $$run"; \
+	    fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "four-state bench: $$((total - $$(echo $$failed | wc -w))) of $$total runs passed"; \
+	[ "$$total" -gt 0 ] && [ -z "$$failed" ]
+
+# PARTITIONS OUT OF STEP
+# The drift run of the top's bench counts bank conflicts, lost reads and fetch waits through probes
+# bound into the bench, so it stays out of sign-off's benches, which also run on netlists. It
+# misses the plan's bound of 2,340 cycles (2,348 in run drift-1) and is kept as a listed miss:
+# the check passes while the run fails on that bound alone and every plane stays within the
+# 2,500-cycle limit, and fails on any other error or once the bound holds.
+DRIFT_DIR      := $(CHECK_DIR)/bench_drift
+drift_sources   = $(call eco_files,$(eco_src)/design.json) $(eco_src)/model/render_model_pkg.sv \
+	$(eco_src)/tb/lourmarin_vr_tb.sv $(eco_src)/tb/lourmarin_vr_probes.sv
+
+.PHONY: check-bench-drift
+check-bench-drift: eco-sources
+	rm -rf $(DRIFT_DIR)
+	mkdir -p $(DRIFT_DIR)
+	printf '%s\n' $(drift_sources) > $(DRIFT_DIR)/sources.f
+	BENCH_INCLUDES=$(eco_src)/tb tools/bench.sh $(DRIFT_DIR)/sources.f lourmarin_vr_tb $(DRIFT_DIR)/run +test=drift \
+	    > $(DRIFT_DIR)/summary.txt 2>&1 || true
+	grep -E "^(ERROR|FIGURE|BENCH|bench:)" $(DRIFT_DIR)/summary.txt
+	@grep -q "^BENCH FAIL" $(DRIFT_DIR)/summary.txt || { echo "drift: the run no longer fails; the listed miss must go"; false; }
+	@! grep "^ERROR" $(DRIFT_DIR)/summary.txt | grep -v "over the bound of 2340$$" || { echo "drift: an error other than the plan's bound"; false; }
+	@grep -q "^FIGURE drift_plane_cycles" $(DRIFT_DIR)/summary.txt || { echo "drift: no plane time reported"; false; }
+	@echo "drift: listed miss as expected, every plane within the limit of 2500 cycles"
 
 # FLAT TIMING
 flat_inputs = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
@@ -123,6 +173,40 @@ check-flat-timing-fault:
 	$(expect_failure) "$$(cat $(CHECK_DIR)/flat_fault/port_shortcut.v.expect)" \
 	    env $(flat_inputs) FLAT_TOP_NETLIST=$(CHECK_DIR)/flat_fault/port_shortcut.v FLAT_MODES=shift FLAT_CORNERS=fast \
 	    tools/flat_timing.sh $(CHECK_DIR)/flat_fault/port_shortcut
+
+# The partition bench with the plane bound at 2,048 cycles, which no plane meets, the drift run
+# with its bound and then its limit under the plane times that it measures, and both benches on a
+# copy of the slab fetch whose window registers have no reset, so that colours behind a zero
+# weight drain unknown.
+BENCH_FAULT_DIR := $(CHECK_DIR)/bench_fault
+
+.PHONY: check-bench-fault
+check-bench-fault: eco-sources
+	rm -rf $(BENCH_FAULT_DIR)
+	mkdir -p $(BENCH_FAULT_DIR)/limit
+	python3 scripts/bench_runs.py $(BENCH_FAULT_DIR) $(BENCH_CONFIGS) > $(BENCH_FAULT_DIR)/runs.txt
+	printf '%s\n' $(drift_sources) > $(BENCH_FAULT_DIR)/drift.f
+	$(expect_failure) "cycles, over the bound of 2048" \
+	    env BENCH_INCLUDES=$(eco_src)/tb \
+	    tools/bench.sh $(BENCH_FAULT_DIR)/compositor_tb.test=steady/sources.f compositor_tb $(BENCH_FAULT_DIR)/steady \
+	    +test=steady +plane_cycles_bound=2048
+	$(expect_failure) "from start to done, over the bound of 2200" \
+	    env BENCH_INCLUDES=$(eco_src)/tb \
+	    tools/bench.sh $(BENCH_FAULT_DIR)/drift.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/drift_bound \
+	    +test=drift +plane_cycles_bound=2200
+	sed 's/PLANE_CYCLES_LIMIT = 2500;/PLANE_CYCLES_LIMIT = 2300;/' $(eco_src)/tb/bench_checks.svh > $(BENCH_FAULT_DIR)/limit/bench_checks.svh
+	grep -q "PLANE_CYCLES_LIMIT = 2300;" $(BENCH_FAULT_DIR)/limit/bench_checks.svh
+	$(expect_failure) "from start to done, over the limit of 2300" \
+	    env BENCH_INCLUDES=$(BENCH_FAULT_DIR)/limit,$(eco_src)/tb \
+	    tools/bench.sh $(BENCH_FAULT_DIR)/drift.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/drift_limit +test=drift
+	tests/cases/window_no_reset.py $(BENCH_FAULT_DIR)/compositor_tb.test=config/sources.f $(BENCH_FAULT_DIR)/window
+	$(expect_failure) "with unknown bits" \
+	    env BENCH_INCLUDES=$(eco_src)/tb \
+	    tools/bench.sh $(BENCH_FAULT_DIR)/window/sources.f compositor_tb $(BENCH_FAULT_DIR)/window/config +test=config
+	tests/cases/window_no_reset.py $(BENCH_FAULT_DIR)/lourmarin_vr_tb.test=reset_sweep/sources.f $(BENCH_FAULT_DIR)/window_top
+	$(expect_failure) "with unknown bits" \
+	    env BENCH_INCLUDES=$(eco_src)/tb \
+	    tools/bench.sh $(BENCH_FAULT_DIR)/window_top/sources.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/window_top/reset_sweep +test=reset_sweep
 
 check-outline-fault:
 	tests/cases/outline_moved_partition.sh $(CHECK_TOP_DEF) $(CHECK_DIR)/outline_fault/lourmarin_vr.def u_compositor_2 60

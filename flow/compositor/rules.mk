@@ -26,7 +26,8 @@ build/compositor/eco/1_synth.v: build/compositor/eco/synth.sum
 
 # FUNCTIONAL ECO
 # The changed registers' fan-in cones of the new netlist become edits of the routed partition,
-# which the stage then places and routes where they lie.
+# which the stage then places and routes where they lie. The router also moves some neighbours of
+# the new wires, so the changes are counted again from the DEF before and after.
 eco_liberty := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(call json_list,compositor,macros),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
@@ -51,6 +52,7 @@ build/compositor/final.odb: build/compositor/functional_eco.sum
 	BUILD_DIR=$(@D) ECO_PATCH=$(@D)/functional_eco_patch.tcl $(PNR_RUN) flow/compositor/functional_eco.tcl \
 	    > $(@D)/logs/8_functional_eco.log 2>&1 || (tail -30 $(@D)/logs/8_functional_eco.log; false)
 	grep -h "^functional eco: \|^final: " $(@D)/logs/8_functional_eco.log
+	python3 scripts/eco_changes.py --before $(@D)/7_eco.def --after $(@D)/final.def --out $(@D)/functional_eco_changes.txt
 
 # EQUIVALENCE OF THE ECO
 # The final netlist and the patched synthesized netlist against the changed RTL, and the netlist
