@@ -86,3 +86,18 @@ check-eco-changes-fault: build/compositor/final.odb
 	tests/expect_failure.sh "net1134 changed but is not excepted" \
 	    python3 scripts/eco_changes.py --before build/compositor/7_eco.def --after build/compositor/final.def \
 	    --out build/compositor/eco/fault/changes.txt --config build/compositor/eco/fault/compositor_eco.toml
+
+# RELEASE 1.2 REBUILT
+# The partition before the ECO and the top must be release 1.2's layouts, byte for byte in the
+# DEF (digests of the release run release-5 and of rebuild-1.1, whose partition release-5 kept).
+# A copy of the partition's DEF with one cell moved must be refused.
+.PHONY: check-release-base check-release-base-fault
+check-release-base: build/compositor/7_eco.odb build/lourmarin_vr/final.odb
+	sha256sum --check eco/release_1_2.sha256
+
+check-release-base-fault: build/compositor/7_eco.odb
+	mkdir -p build/compositor/eco/fault
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' build/compositor/7_eco.def > build/compositor/eco/fault/7_eco.def
+	sed 's|build/compositor/7_eco.def|build/compositor/eco/fault/7_eco.def|' eco/release_1_2.sha256 | head -1 \
+	    > build/compositor/eco/fault/release_1_2.sha256
+	tests/expect_failure.sh "7_eco.def: FAILED" sha256sum --check build/compositor/eco/fault/release_1_2.sha256

@@ -153,7 +153,7 @@ signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v 
 # Every level is rebuilt to its GDS and signed off, the partition first, then its views and the
 # top, and the project's own checks follow. A step that fails is reported and the later steps
 # still run, so that one run shows every failure; the rule fails at the end if any step failed.
-signoff_steps := gds-compositor equiv-compositor-eco check-eco-changes signoff-compositor views-compositor \
+signoff_steps := gds-compositor check-release-base equiv-compositor-eco check-eco-changes signoff-compositor views-compositor \
     gds-lourmarin_vr signoff-lourmarin_vr \
     check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths \
     check-base-layers check-fetch-model check-bench-four-state check-bench-drift
