@@ -169,6 +169,7 @@ ci:
 -include scripts/handoff.mk
 -include scripts/base_layers.mk
 -include scripts/fetch.mk
+-include scripts/density.mk
 
 # README PICTURE
 # The committed picture of the routed top, redrawn by hand after a release run.

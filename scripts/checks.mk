@@ -37,7 +37,8 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
     check-fault-ir check-fault-paths check-fault-handoff check-fault-base-layers check-fetch-model-fault \
-    check-equiv-eco-fault check-eco-changes-fault check-bench-fault check-release-base-fault
+    check-equiv-eco-fault check-eco-changes-fault check-bench-fault check-release-base-fault \
+    check-fault-density
 
 # SCAN SHIFT
 .PHONY: check-scan check-scan-partition check-scan-top
