@@ -189,6 +189,11 @@ Each row is a failing test or a finding after RTL freeze, with the change it led
      - Open.
        The 2,500-cycle limit holds with 152 cycles to spare.
        A fix changes the architecture and must be read as the plan was before it is written, so it is not part of release 1.3.
-       Candidates are a bypass from each port's response register to the consume stage, which would give the fetch one cycle of slack, or an arbitration in the top that favours the partition behind, which would need an ECO of the top.
+       One candidate, a bypass from each port's response register to the consume stage, which gives the fetch one cycle of slack, was read that way by a reading independent of the plan, the RTL and the candidate, with trial runs on a scratch copy.
+       It holds for one late grant, and a trial drift run with it took 2,330 cycles at most, with the waits down from 146 to 9.
+       The reading found that two requests of a jump meeting on one bank are served alternately, so a word can still be two cycles late (10 reads in the trial), and back-to-back jumps up to four.
+       The bound would then hold by measurement only, the new path into ``advance`` is untimed, and the change touches about 410 registers, two clock-gate enables and the ray banks' pins, several hundred cells where release 1.3's ECO has 36, which suits a new layout of the partition better than a functional ECO.
+       Before it is written, the throughput argument needs the meeting geometry (at most two partitions on a bank), the lateness under round-robin with head-of-line queues, the slack per word, a term for waits or a second cycle of slack, a model of the top's arbitration, and a timing statement for ``advance``.
+       An arbitration in the top that favours the partition behind is the other candidate, and it would need an ECO of the top.
        The bound stands as the plan's, and the drift run stays in as a listed miss.
      - ``make check-bench-drift`` (the drift run, which must fail on the bound alone and stay within the limit)

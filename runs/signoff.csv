@@ -4,18 +4,18 @@ compositor,bench_plane_cycles,2114
 compositor,bench_virus_end_ns,101168
 compositor,bench_virus_start_ns,37845
 compositor,bench_volume_gap_cycles,11193
-compositor,cell_area_um2,418018
+compositor,cell_area_um2,418161
 compositor,core_area_um2,1.79381e+06
 compositor,die_area_um2,1.82624e+06
 compositor,excepted_endpoints,0
 compositor,exceptions,2
-compositor,hold_slack_ns,0.062442
+compositor,hold_slack_ns,0.062447
 compositor,period_ns,10
-compositor,power_mw,46.0483
-compositor,setup_slack_ns,0.61442
+compositor,power_mw,46.0508
+compositor,setup_slack_ns,0.556012
 compositor,synth_cells,18250
-compositor,timed_endpoints,24338
-compositor,wire_length_um,1.24928e+06
+compositor,timed_endpoints,24850
+compositor,wire_length_um,1.2504e+06
 lourmarin_vr,bench_cycles,35468
 lourmarin_vr,bench_plane_cycles,2114
 lourmarin_vr,bench_virus_end_ns,101168
@@ -29,8 +29,8 @@ lourmarin_vr,exceptions,9
 lourmarin_vr,hold_slack_ns,0.05452
 lourmarin_vr,max_delays_ns,10
 lourmarin_vr,period_ns,10
-lourmarin_vr,power_mw,210.889
-lourmarin_vr,setup_slack_ns,1.15644
+lourmarin_vr,power_mw,210.899
+lourmarin_vr,setup_slack_ns,1.15574
 lourmarin_vr,synth_cells,12701
 lourmarin_vr,timed_endpoints,33002
 lourmarin_vr,wire_length_um,4.20232e+06
