@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cells and wires that an ECO changed, from the DEF before and after it."""
 
 import argparse
 import fnmatch

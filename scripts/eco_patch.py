@@ -1,17 +1,8 @@
 #!/usr/bin/env python3
-"""Functional ECO patch: the changed registers' fan-in cones of a new netlist, as layout edits.
-
-The routed layout (DEF) and the netlist synthesized from the changed RTL are simulated side by
-side on random values of every register output, macro output and port. A register input whose
-value differs between the two has a changed cone. The cone is copied from the new netlist down
-to the first nets that the layout already carries (same values), and the layout's gates that are
-left without a load are removed.
-"""
 
 import argparse
 import random
 import re
-import sys
 from collections import defaultdict
 
 WIDTH = 512
@@ -355,6 +346,9 @@ def simulate(netlist, library, boundary, constants):
 
 
 # PATCH
+# Both netlists are simulated on the same random register, macro and port values. A register
+# input whose value differs has a changed cone, which is copied from the new netlist down to the
+# first nets that the target already carries with the same values.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", help="routed DEF, patched by the Tcl commands that --tcl names")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copies the released sources, applies the ECO's patches and points the design files at the copy."""
 
 import argparse
 import json
