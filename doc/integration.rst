@@ -7,11 +7,17 @@ The beamformer's plane stream and the pixel stream to the display pipeline use t
 The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
-The layouts of release 1.2 are those of release run release-5, which rebuilt both levels from a fresh clone of commit 6407efb and ran sign-off with the release bars.
-Both levels passed (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``), so release 1.2 is signed off, and the hand-off below was built from those layouts.
-Release 1.2 is release 1.1 (release-4, commit 4e03417) with a metal-only ECO on the top that widens TopMetal2 straps in the north (record IR ECO of release 1.2).
-Every cell, pin and signal wire of the top, every layer below TopMetal2 and the partition are those of release 1.1, so the pin positions, the abstract's pins and the wire lengths below are unchanged from release-4.
-The figures below are release-5's unless they name another run.
+The layouts of release 1.3 are those of release run release-6, which rebuilt both levels from a fresh clone of commit 848145d and ran sign-off with the release bars.
+Both levels passed (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``), so release 1.3 is signed off, and the hand-off below was built from those layouts.
+Release 1.3 is release 1.2 (release-5, commit 6407efb) with a functional ECO on the routed partition: the core reset now clears the 256 slab-window registers of ``slab_fetch`` (record Functional ECO of release 1.3).
+The ECO adds 36 buffers of a reset tree and removes 27 tie-off buffers and inverters inside the partition, and no port, pin or abstract shape changes.
+The top's layout is release 1.2's byte for byte in the DEF, so the pin positions and the wire lengths below are unchanged from release-4 and release-5.
+The figures below are release-6's unless they name another run.
+
+What changes at the ports:
+
+- Nothing in function. Every drained pixel is the same for any start value of the windows, so a two-state simulation, and silicon, see the same stream as with release 1.2. In a four-state gate-level simulation every drained pixel is now known after reset, where release 1.2 could drain unknown colours after a volume at stop level 0.
+- The partition's ``rst_n`` pin has 512 more recovery and removal ends behind it, reached through the port buffer's net, so the partition's timing views carry new ``rst_n`` constraints. The top's slack on ``rst_n`` into the partitions moved by at most 1 ps, and the top's figures are release 1.2's within 1 ps.
 
 Hand-off
 --------
@@ -42,8 +48,8 @@ It refuses a level whose sign-off run did not pass, and a layout whose DEF or GD
      - stand-alone constraints of each mode
    * - ``virus/activity.tcl``, ``virus/window.txt``
      - the toggle rate and high probability of every pin over the virus's power window, and the window
-   * - ``ir/before``, ``ir/after``
-     - IR drop maps and their CSV tables, before and after the hot-spot repair
+   * - ``ir/before``, ``ir/before_eco``, ``ir/after``
+     - IR drop maps and their CSV tables, before the hot-spot repair and the IR ECO, before the IR ECO alone, and after both
    * - ``compositor/``
      - the same set for the partition: GDS, DEF, database, abstract, three timing views, netlist, three SPEF files and two SDC files
 
@@ -145,7 +151,7 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and the SRAMs' array supply is joined to ``VDD`` inside.
-The grid below is the one in release-5's layout.
+The grid below is the one in release-5's layout, which release 1.3 keeps.
 The implementation plan, section Power grid and IR drop, derives it.
 
 - Metal1 rails along the cell rows, tied to TopMetal1 through stacks of four cuts.
@@ -194,22 +200,22 @@ The derivation is in the implementation plan, section Power grid and IR drop.
      - Run
    * - Virus power, typical corner, 37,845 to 101,168 ns of ``+test=virus``
      - 210.9 mW, 176 mA a rail at 1.2 V
-     - release-5
+     - release-6
    * - Of which partitions and SRAMs
      - 190.1 mW
-     - release-5
+     - release-6
    * - At 1.25 times virus power
      - 263.6 mW, 220 mA
-     - derived from release-5
+     - derived from release-6
    * - Static drop in the top at virus power
      - 10.41 mV (0.87%) on VDD, at a clock buffer in the crossbar strip, and 9.27 mV on VSS, limit 12.0 mV
-     - release-5
+     - release-6
    * - Static drop in a partition at virus power
      - 0.29 mV (0.024%), limit 7.2 mV
-     - release-5
+     - release-6
    * - Worst partition cell through both levels, at 1.25 times virus power
      - 12.23 mV on VDD, 11.94 mV on VSS, limit 24 mV (``make check-ir-budget``)
-     - release-5
+     - release-6
    * - Sustained workload against the virus, the ranking's own analysis
      - 151.4 mW against 181.9 mW (83%), about 126 mA
      - virus ranking in release-4; release-5's ranking gave the virus 181.9 mW again
@@ -221,8 +227,8 @@ The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release 1.1, 
 Its worst ``VDD`` point is a leaf clock buffer at x = 1,688 um, y = 1,806 um, in the crossbar strip above partition 1.
 In release 1.1 the tiles of the lower slab banks (0, 2, 4 and 6) read 7.61 to 7.84 mV on ``VSS`` at 1.25 times virus power and counted as hot spots, because they have no neighbour with pins and exceed the 7.5 mV threshold.
 The ECO widens the TopMetal2 straps from the lower bank row to the north edge, which carry the current of the north taps at the die's corners, and the banks now read 7.00 to 7.18 mV (record IR ECO of release 1.2).
-In release-5's maps six tiles of the slab channel's north row beside upper bank 5 (x = 2,480 to 2,560 um and 3,240 to 3,360 um, y = 2,400 um) count as ``VSS`` hot spots at 7.9 to 9.2 mV, 20.1 to 21.3% above their neighbours; they were 18.5 to 19.4% above them and 0.7 mV higher before the ECO. They are peaks of rails fed every 158.4 um and stay within every limit.
-The hand-off holds the maps before the hot-spot repair and the ECO, before the ECO alone, and after both.
+In the maps of release-5 and release-6 six tiles of the slab channel's north row beside upper bank 5 (x = 2,480 to 2,560 um and 3,240 to 3,360 um, y = 2,400 um) count as ``VSS`` hot spots at 7.9 to 9.2 mV, 20.1 to 21.3% above their neighbours; they were 18.5 to 19.4% above them and 0.7 mV higher before the ECO. They are peaks of rails fed every 158.4 um and stay within every limit.
+The hand-off holds the maps before the hot-spot repair and the IR ECO, before the IR ECO alone, and after both. The functional ECO of release 1.3 left every figure of this section as it was, and the partition's own map has no hot spot.
 
 ``virus/activity.tcl`` holds the activity of sign-off's power run for a power or IR analysis of the chip.
 It sets entries of the array ``::so::activity``, so ``namespace eval ::so {}`` must come before it is sourced in OpenROAD or OpenSTA, with the block's netlist linked.
@@ -415,8 +421,9 @@ Not checked, and estimates
 - The SRAMs' insides are not checked by the DRC decks, and their Liberty views describe the pins only, so timing, power and IR drop rest on the kit's views of the macros.
 - The top's IR analysis takes each partition as one current point at its centre, so the top's share rests partly on that model.
 - The typical corner alone gives power and IR drop. The workload's power is the ranking's own analysis, not sign-off's.
-- The top's timing in sign-off reads the partitions by their timing views and the cells by the flow platform's Liberty. Flat timing of the whole hierarchy reads the kit's own cell Liberty, whose pin capacitance ranges move early and late arrivals apart, and counts the top's port budgets from the top's own registers. On release-5's layouts it gives +1.176 ns setup (a slab read register into partition 3, functional mode, slow corner) and +0.029 ns hold (into slab bank 3's data input at the fast corner), against +1.156 and +0.055 ns in sign-off. On closure-d's layouts, run flat-trace-1 found the flat figures within 1 ps of sign-off's when the flat run reads the platform's Liberty. That comparison was not repeated on later layouts.
+- The top's timing in sign-off reads the partitions by their timing views and the cells by the flow platform's Liberty. Flat timing of the whole hierarchy reads the kit's own cell Liberty, whose pin capacitance ranges move early and late arrivals apart, and counts the top's port budgets from the top's own registers. On release-6's layouts it gives +1.175 ns setup (functional mode, slow corner) and +0.029 ns hold (fast corner), against +1.156 and +0.055 ns in sign-off; release-5 gave +1.176 and +0.029 ns. On closure-d's layouts, run flat-trace-1 found the flat figures within 1 ps of sign-off's when the flat run reads the platform's Liberty. That comparison was not repeated on later layouts.
 - The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. In release 1.0 ``scan_in[0]`` reached a ``reg_clk`` register in the functional mode, so its view arc was not against its budget's clock. In release-4 every scan input starts on a ``core_clk`` register, and the read-back compared all eight against their budget.
 - The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
 - The mid-south supply taps have no pin in the abstract.
-- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off: on filled copies of layouts built ahead of closure-b they failed only the global Activ minimum (about 33% against 35%) and, in the partition alone, TopMetal2, which the top's straps cover. They were not run on the GDS of release 1.1 or 1.2; the ECO of release 1.2 takes the top's TopMetal2 density from 59.9% to 66.9% against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
+- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off. On the GDS of release-6 (``make density``) they fail only the global Activ minimum (33.34% in the partition and 32.34% at the top, against 35%) and, in the partition alone, the TopMetal2 minimum, since the top's straps cover TopMetal2. TopMetal2 covers 66.86% of the top die, against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
+- The slab fetch loses reads when the partitions fall out of step: with one strip at one live ray in eight rows and the others none stopped, the drift run measured a plane of 2,348 cycles, 8 over the plan's bound and 152 under the 2,500-cycle limit (design review, "Changes after freeze", R2). The plane time that a beamformer must feed stays within the limit, but the bound of 2,340 holds only for partitions in step.

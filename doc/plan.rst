@@ -834,7 +834,7 @@ Weighted switching activity counts a toggle by the loads that it charges and not
 Verification
 ------------
 
-The self-checking testbench compares every image with the reference model, bit for bit.
+The self-checking testbench compares every image with the reference model, bit for bit, and reports any pixel with an unknown bit.
 
 .. list-table::
    :header-rows: 1
@@ -860,9 +860,11 @@ The self-checking testbench compares every image with the reference model, bit f
    * - ``+test=resets``
      - each reset alone in traffic (core reset while streaming, rendering, draining and testing memory, register-port reset during an access, TAP reset during a shift), an access in the first cycle after each, and all resets together at their minimum lengths
    * - ``+test=reset_sweep``
-     - a core reset and a register-port reset at 56 points across a register handshake, and all resets at their minimum lengths followed by normal work
+     - a first volume at stop level 0 after power-up, which drains the start state of the slab windows, a core reset and a register-port reset at 56 points across a register handshake, and all resets at their minimum lengths followed by normal work
    * - ``+test=test_mode``
      - power-up and capture in test mode, the reset synchronizers bypassed, the clock muxes on the test clock, and the return to functional mode
+   * - ``+test=drift``
+     - one strip at one live ray in eight rows and three with none stopped, at the 30-degree limit both ways with the next plane streaming in, and the partition bench's sparse plane; probes count bank conflicts, lost reads and each partition's waits. It runs in ``make check-bench-drift`` and not in sign-off, because its probes name signals inside the design
 
 .. list-table::
    :header-rows: 1
@@ -885,4 +887,4 @@ The assertion in ``ray_state`` on a read and a write to one ray bank in a cycle 
 The partition also has a testbench of its own, which stands in for the slab, crossbar, plane control, view setup and pixel drain around one ``compositor`` and compares every drained ray with the model.
 Its ten runs drive the ports as the top does and in ways that the top never does: the slowest and random slab responses and credits, views and configuration at their extremes, short volumes, resets in traffic, the memory test, and drain reads while plane 0 stalls.
 It counts for the partition's coverage and mutants, and its runs are listed in the mutant record.
-Our own scripts add a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
+Our own scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and every run of both benches in the four-state simulator, where each drained pixel and ray must be free of unknown bits.

@@ -162,5 +162,5 @@ Seen to fail and open
 
 - The bench was seen to fail twice by hand: on the copy with ``advance`` stuck at 1 (above), and on a copy of the bench whose expected value of one ray had one bit flipped (``+test=steady``, four rays reported, BENCH FAIL).
 - A stopped ray fetches nothing, so the next live ray of its column can find its window two words on and need the two requests of a jump. ``+test=steady`` measured 2,189 cycles from start to done for a plane that began with 1,608 of 2,048 rays stopped, over the 2,116 cycles that the implementation plan then gave. The plan (section Throughput) now counts these jumps and bounds every plane within the view limit at 2,340 cycles. Both benches hold every plane within the view limit at the fastest slab pace to that bound, ``+test=config``, ``+test=short_volumes`` and ``+test=memory_test`` included, and the partition bench holds a plane with no ray stopped to 2,116. The sparse plane that ``+test=steady`` now adds took 2,329 cycles from start to done in the simulator, and ``make check-bench-fault`` lowers the bound to 2,048 cycles and must see the run fail.
-- ``+test=config`` fails in the four-state simulator, though it passes in sign-off's two-state build. With the stop level at 0 no window is ever loaded, so the window registers stay unknown, and the blender's products of a zero weight and an unknown sample colour are unknown too. The drained colours then read unknown. The bench before the checks moved into ``tb/bench_checks.svh`` fails the same way.
+- Up to release 1.2, ``+test=config`` failed in the four-state simulator, though it passed in sign-off's two-state build. With the stop level at 0 no window is ever loaded, so the window registers stayed unknown, and the blender's products of a zero weight and an unknown sample colour were unknown too. Release 1.3 resets the windows, and every run of both benches passes in the four-state simulator with each drained value checked for unknown bits (record Functional ECO of release 1.3).
 - Gate-level runs of the partition bench were not made (sign-off's ``gatesim`` was not in the command above).

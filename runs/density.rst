@@ -246,3 +246,52 @@ Not run
 - The deck's optional boundary checks (``density_sanity``), which only count prBoundary and seal ring shapes. Neither level has either, so the deck takes the die from the layout's extent.
 - The SRAMs' insides are counted as their GDS draws them and were not looked at apart.
 - ``make density`` is not part of ``make signoff``.
+
+Release 1.3
+-----------
+
+Run density-2 ran ``make density`` on release 1.3's GDS in the working build, with the partition after the functional ECO and the top of release 1.2 merged with it, and run density-3 on the GDS of the release run release-6 gave the same tables, figure for figure.
+The figures are release 1.2's but for Metal2 to Metal5, whose fill the merge drew anew round the ECO's wires in the partition, which the top holds four times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+     - Partition, 1.2 and 1.3
+     - Top, 1.2 and 1.3
+   * - AFil.g, global Activ
+     - at least 35%
+     - **33.34%, 33.34%, FAIL**
+     - **32.34%, 32.34%, FAIL**
+   * - M4.j, M4.k, global Metal4
+     - 35 to 60%
+     - 47.28%, 47.25%
+     - 46.76%, 46.75%
+   * - M5.j, M5.k, global Metal5
+     - 35 to 60%
+     - 47.27%, 47.11%
+     - 46.09%, 46.01%
+   * - M2Fil.k, M3Fil.k, highest Metal2 and Metal3 windows
+     - at most 75%
+     - 45.58% and 45.29%, 45.59% and 45.30%
+     - unchanged
+   * - M3Fil.h, lowest Metal3 window
+     - at least 25%
+     - unchanged
+     - 40.31%, 40.30%
+   * - M4Fil.k, highest Metal4 window
+     - at most 75%
+     - unchanged
+     - 48.78%, 48.79%
+   * - M5Fil.h, lowest Metal5 window
+     - at least 25%
+     - unchanged
+     - 40.68%, 40.70%
+   * - TM2.c, global TopMetal2
+     - at least 25%
+     - **0.00%, 0.00%, FAIL**
+     - 66.86%, 66.86%
+
+Every other rule has release 1.2's figure to the hundredth of a percent and passes.
+The deck took 1,051 s on the top with three threads in density-2, and 1,282 s in density-3 beside the release run.

@@ -273,3 +273,28 @@ The top's layout is release 1.1's with the IR ECO's TopMetal2 straps (record IR 
 The manifest lists 65 files, the 53 of release 1.1 and the 12 maps of ``lourmarin_vr/ir/before_eco``, the layout without the ECO's shapes.
 The read-back of the top's views moved by at most 48 ps against release 1.1's: the least room is still hold on the ``plane_*`` inputs at the fast corner (0.054 ns, from 0.059 ns) and setup on ``pix_tready`` at the slow corner (1.519 ns, from 1.521 ns).
 The abstract's pins were not compared with the DEF's by hand again, since the ECO moves no pin and sign-off's frozen check found the pins unchanged.
+
+Release 1.3
+-----------
+
+Run release-6 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 848145d, which took 93 minutes and ended with ``make signoff: every step passed``.
+``make ir-before``, ``make handoff`` and ``make check-handoff`` followed in the same clone, all with exit status 0.
+The partition's layout is release 1.2's with the functional ECO (record Functional ECO of release 1.3), and its layout before the ECO is release 1.2's byte for byte in the DEF (``65faa165...``, ``make check-release-base``).
+The top's layout is release 1.2's byte for byte in the DEF.
+
+.. code-block:: text
+
+   SIGNOFF PASS compositor: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lourmarin_vr: 32 passed; not applicable: rebuilt, faults
+   commit 848145d4bd9d5b9a668f7fc4a8c9cbd45ebbe6c9
+   tree clean
+   dd92e1a8030817bab13d55d340906f0491752de237b6e1145730e459c9070a33  32368899 compositor/compositor.def
+   29b37ebdb18324437e8caeae358714093f2c21452612b9f60edb18539519cdda  48151720 compositor/compositor.gds
+   7ebefc27e4f7807397f231a588b97dfde6148d1e3986b8ea1fdd57cf76d46036  63745801 lourmarin_vr/lourmarin_vr.def
+   634adbd6e6d4c17d533c0cdd579849f40113d1b843b7d9645c22d9044b5565da 171613672 lourmarin_vr/lourmarin_vr.gds
+   PORT BUDGET PASS (30 groups and corners)
+
+The manifest lists 65 files, the same set as release 1.2's.
+The partition's files are new, and the top's DEF is release-5's; the top's GDS holds the new partition GDS, and each merge writes its time into the header.
+The read-back of the top's views, which come from the top's unchanged layout with the partition's new views, left the least room where release-5 did: hold on the ``plane_*`` inputs at the fast corner (0.054 ns) and setup on ``pix_tready`` at the slow corner (1.519 ns).
+The partition's timing views gain the ``rst_n`` constraints of the 256 window registers, and the partition's abstract is unchanged.

@@ -6,8 +6,8 @@ Slack is at the slow corner with 5% derates and 0.3 ns setup uncertainty, read b
 Hold before the clock tree is read with ideal clocks and is not repaired yet.
 Overflow and DRC count are empty until global and detailed routing have run.
 
-``runs/signoff.csv`` holds the partition's figures as run closure-c wrote them and the top's as run eco-1 wrote them with ``--record``.
-The release run of 1.2, release-5, rebuilt both layouts byte for byte in the DEF and gave exactly those figures, among them the top's hold slack of 0.05452 ns.
+``runs/signoff.csv`` holds the figures of both levels as run record-1.3 wrote them with ``--record``, after the functional ECO moved the partition's.
+The release run of 1.2, release-5, rebuilt both layouts byte for byte in the DEF and gave exactly the figures recorded before, among them the top's hold slack of 0.05452 ns.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +386,102 @@ The release run of 1.2, release-5, rebuilt both layouts byte for byte in the DEF
      - 0
      - 52.7% of the partition core, 61.9% of the top die; 89 min for ``make signoff``
      - :doc:`ir_eco`, :doc:`handoff`
+   * - rebuild-1.2
+     - both
+     - d2ef75d
+     - ``make signoff`` from a fresh clone, stopped in the top's GDS merge once the partition had passed: SIGNOFF PASS for the partition with the record, its timing ECO round's DEF equal to release-5's (``65faa165...``)
+     - +0.614
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 52.7% of the partition core
+     - :doc:`functional_eco`
+   * - feco-1
+     - compositor
+     - 1324a3d
+     - functional ECO on rebuild-1.2's partition, the new reset tree hung on the nearest leaves: 36 cells added, 27 removed, 75 nets routed again, frozen check passing; the final netlist equal to the changed RTL
+     - +0.359 (a window register's reset recovery)
+     - 0
+     - +0.073
+     - 
+     - 0
+     - 
+     - :doc:`functional_eco`
+   * - feco-2
+     - compositor
+     - da5065b
+     - the same with the tree hung on the port buffer's net: 36 added, 27 removed, 73 nets routed again, 21 neighbours moved by the router
+     - +0.621
+     - 0
+     - +0.073
+     - 
+     - 0
+     - 
+     - :doc:`functional_eco`
+   * - drift-1
+     - top bench
+     - 3d30980
+     - ``make check-bench-drift``: one strip at one live ray in eight, three with none stopped, 30-degree views both ways; 251 cycles of drift, 146 conflict cycles, 173 lost reads, longest plane 2,348 cycles against the bound of 2,340 and the limit of 2,500 (listed miss)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`functional_eco`
+   * - record-1.3
+     - both
+     - 3d30980
+     - sign-off of both levels with ``--record`` in the working build: SIGNOFF PASS for the partition after the ECO (frozen check and goals) and for the top with the partition's new views; every project check passing
+     - +0.556, +1.156
+     - 0
+     - +0.062, +0.055
+     - 0, 0 edges
+     - 0
+     - 52.7% of the partition core, 61.9% of the top die
+     - :doc:`functional_eco`
+   * - density-1
+     - both
+     - d2ef75d with the density check uncommitted
+     - ``make density`` on release 1.2's GDS: the kit's density deck and a table of its 37 rules at each level, every figure agreeing with the deck's markers; the global Activ minimum fails at both levels (33.34% and 32.34% against 35%) and the TopMetal2 minimum in the partition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - TopMetal2 66.86% of the top die; 6 and 24 min with three threads
+     - :doc:`density`
+   * - density-2
+     - both
+     - 3d30980 (the flow of 848145d)
+     - ``make density`` on release 1.3's GDS in the working build: the same rules fail as on release 1.2 (global Activ minimum at both levels, TopMetal2 minimum in the partition); Metal2 to Metal5 moved by at most 0.16 points
+     - 
+     - 
+     - 
+     - 
+     - 
+     - deck 1,051 s on the top with three threads
+     - :doc:`density`
+   * - density-3
+     - both
+     - 848145d
+     - ``make density`` on release-6's GDS in the release clone: the tables of density-2, figure for figure
+     - 
+     - 
+     - 
+     - 
+     - 
+     - deck 1,282 s on the top
+     - :doc:`density`
+   * - release-6
+     - both
+     - 848145d
+     - ``make signoff SIGNOFF_ARGS=--release``, ``make ir-before``, ``make handoff`` and ``make check-handoff`` from a fresh clone, SIGNOFF PASS at both levels with the release bars and the record, every project check passing (the drift run as its listed miss), the release of 1.3
+     - +0.556, +1.156
+     - 0
+     - +0.062, +0.055
+     - 0, 0 edges
+     - 0
+     - 52.7% of the partition core, 61.9% of the top die; 93 min for ``make signoff``
+     - :doc:`functional_eco`, :doc:`handoff`
