@@ -178,6 +178,8 @@ The partition with the stopped rays falls up to 251 cycles behind, meets its nei
 A fix changes the architecture, so it is not part of release 1.3 (design review, "Changes after freeze", R2).
 The run is kept as a listed miss: ``make check-bench-drift`` passes while the run fails on the bound alone and fails on any other error.
 
+``make check-faults`` passed in the working build at the release's flow in 695 s: every check rejected its faulty inputs (30 expected failures), among them the netlist before the ECO against the changed RTL, an except list with one net left out, a moved cell in the DEF before the ECO, the drift run with its bound and its limit lowered, and both benches on the RTL without the window reset.
+
 Not checked
 -----------
 
