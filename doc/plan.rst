@@ -110,8 +110,8 @@ What each reset alone does:
   A running memory test goes on, and its result can be read afterwards.
   Rendering is not affected.
 
-Window reset of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Window reset
+~~~~~~~~~~~~
 
 Up to release 1.2 the four 64-bit slab windows of ``slab_fetch`` (``window_low`` and ``window_high`` of each port, 256 registers) had no reset.
 A window is loaded before any live ray samples it, and a stopped ray's sample is weighted by zero, so no drained colour depends on a window that was never loaded.
@@ -121,8 +121,8 @@ A chip team's gate-level simulation of the pixel stream would see the same.
 From release 1.3 the core reset clears the windows to zero.
 Nothing changes at the ports in a two-state simulation or in silicon, since every drained colour is the same for any start value of the windows.
 In a four-state simulation every drained colour is known after reset.
-The change is a patch to the frozen RTL (``eco/window_reset.patch``), put into release 1.2's routed partition as a functional ECO (run record "Functional ECO of release 1.3").
-The reset pins of the 256 registers move from tie-offs to the reset, through a buffer tree of their own with eight loads a buffer, which adds one reset recovery path per window register.
+Release 1.3 put the change into release 1.2's routed partition as a functional ECO (run record "Functional ECO of release 1.3").
+From release 2.0 it is part of the RTL, and the partition is laid out from it.
 
 Data formats
 ------------
@@ -329,8 +329,11 @@ An assertion in ``ray_state`` fails on a read and a write to one bank in one cyc
 
 Each slab port keeps a window of two words of one line.
 When the window base moves up by one word, one request is issued.
-A jump (a new column, a new line, the first ray of a plane, or a window two or more words past the last one) needs two requests on the port, issued on two cycles, so the pipeline stalls one cycle.
-Slab responses wait in a buffer per port until their step reaches the sampling stage.
+A jump (a new column, a new line, the first ray of a plane, or a window two or more words past the last one) needs two requests on the port.
+The decide stage puts both into the port's request queue in one cycle, and the queue issues one request a cycle, so the second word of a jump leaves one cycle after its step's decide stage.
+Slab responses wait in a buffer per port until their step reaches the consume stage.
+A word that arrives in the consume cycle itself is taken straight from the port's input register (the response bypass), so a word may be one cycle late without a wait.
+The pipeline stalls only when a port's queue cannot take a step's requests or a word is missing at the consume stage, and within the view limit neither happens (section Throughput).
 A ray that has reached the stop level, or whose lines or words fall outside the plane, issues no request.
 
 Throughput
@@ -342,54 +345,48 @@ On top of the steps a plane pays for:
 
 - The pipeline fill. The last ray is written D cycles after it is read, where D is the odd read-to-write distance. D is 17 + 2 x ``SAMPLES`` (two blender stages a sample), so 21 as planned and 23 at most.
 - The parity wait, at most one cycle at the plane start.
-- The jumps. Each slab port needs two requests for the window of a new column, so the pipeline stalls once at each of the 32 column starts. Stopped rays add more jumps, as counted below.
 - The plane handshake, from the last write through ``ctl_plane_done``, ``plane_control`` and ``ctl_plane_start`` to the first read of the next plane, budgeted at 12 cycles.
 
-A ray that has reached the stop level fetches nothing and leaves the window where the last live ray put it.
-The next live ray of the column then finds its window moved on by as many words as the rows between them advanced, and needs a jump when that is two words or more.
-Within the limit each row moves two samples along its column's line pair, so the window base only rises within a column.
-A jump stalls only when both of its words lie inside the line, so its base word is 0 to 14, and the bases of successive jumps in a column are at least two words apart.
-A column therefore has at most eight jumps, seven more than its start.
-The worst case has one live ray every eight rows, for example rows 0, 8, ..., 56 with row 0 at sample 0, and the partition bench renders exactly that plane.
+Within the view limit a partition never stalls and never waits, whatever rays have stopped, so these are the only cycles beyond the steps.
 
 .. code-block:: text
 
    steps                          32 x 64     2,048
-   column jumps                   32 x 1         32
    parity wait                                    1
    pipeline fill                  D <= 23        23
    plane handshake                               12
-   plane, no ray stopped                      2,116
-   jumps after stopped rays       32 x 7        224
-   plane, at most                             2,340
+   plane, at most                             2,084
    limit                                      2,500
-   margin                                       160   (6.4% of the limit)
+   margin                                       416   (16.6% of the limit)
 
-The plane bound is therefore 2,340 cycles.
-Both benches hold every plane within the view limit at the fastest slab pace to it, and the partition bench holds a plane that starts with no ray stopped to 2,116 cycles.
+The plane bound is therefore 2,084 cycles for every plane within the view limit.
+Both benches hold every plane within the view limit to it.
 
-The extra jumps add no wait for data.
-The words that a column requests on a port are all different and rise with the row, and seven consecutive rows span less than two words, so the seven steps between the decide and the sampling stage request at most four words.
-The four credits and the four-entry response buffer carry them without holding a request back.
-``make check-fetch-model`` checks the count and the absence of waits with a cycle model of the decide, queue, credit and buffer logic of ``slab_fetch`` on both ports over one plane, in which every read returns four cycles after it is issued, the only pace that this plan allows within the limit (section Slab read timing).
-It runs 6,260 planes: random and hill-climbed stop patterns in views within the limit, one live ray in every five to eight rays at all 64 window offsets with the columns starting at words -1, 0 and 1, and every ray live.
-No column had more than eight stalls, which the one-in-eight patterns and a hill-climbed pattern reach, no step waited for a word, and no request was held back.
-The same target runs the RTL of the fetch over 43 of these planes and finds the same stall, wait and hold counts in every column (run record "Slab fetch cycle model").
-A word that a step requests in the decide stage is in the response buffer when that step reaches stage 10, with no cycle to spare.
-With every read one cycle late, the model adds up to 293 waits to a plane, and with a three-entry response buffer it holds requests back and waits.
-Three credits would still carry every pattern.
+Partitions in step
+~~~~~~~~~~~~~~~~~~
 
-Within the view limit no step waits for slab data or loses an arbitration while the partitions step in lockstep (next sections), so the plane bound also holds for the steady plane time that ``FIGURE plane_cycles`` reports for an unthrottled beamformer.
+The bound rests on four facts, each of which holds while the partitions step in lockstep, and which together keep them in lockstep.
 
-Partitions out of step break this.
-A strip with one live ray in eight rows stalls 224 cycles more than a strip with none stopped, so within a plane the partitions drift apart, and a partition that falls behind meets its neighbour on the neighbour's banks.
-Round-robin arbitration then grants one read a cycle late, and with no cycle to spare at the four-cycle return that read costs a wait.
-The drift run of the top's bench (``make check-bench-drift``, run drift-1) renders that case at the 30-degree limit in both directions with the next plane streaming in.
-It measured a largest drift of 251 cycles, 146 conflict cycles, 173 lost reads and up to 19 waits in a plane, and a longest plane of 2,348 cycles, 8 over the bound and 152 under the limit.
-The bound of 2,340 therefore holds only for partitions in lockstep, and the drift run is kept as a listed miss until the fetch or the arbitration changes (design review, "Changes after freeze", R2).
-The same bench renders the sparse plane of the partition bench at the top in 2,329 cycles on every partition.
-To keep the partitions busy when no ray has stopped, the beamformer must deliver a plane in 2,116 cycles, which is 1,024 / 2,116 = 0.48 words a cycle on average.
-Views beyond the limit have no throughput promise.
+1. ``plane_control`` starts the four partitions on the same cycle, and a partition advances in every cycle in which it neither stalls nor waits. Partitions that never stall or wait therefore hold the same ray in the same stage on every cycle of the plane.
+2. In lockstep no two ports request one bank in one cycle. Within the view limit adjacent strips are at least 16 lines apart in any column, a port reads one line of the pair, and the eight banks hold 16 lines each of their parity (section Slab bank cycles). Reads win over stream writes, so every read is granted in the cycle after the top's request register captures it, and returns four cycles after it leaves the partition (section Slab read timing).
+3. A port's requests leave at most one cycle after their step's decide stage. A step puts at most two requests into its port's queue, two only at a jump, and the queue issues one a cycle. Within the view limit each row moves two samples along its column's line pair, a quarter of a word, so a jump is at least eight rows after the last request of a column and a single request at least four rows after the one before, apart from the column change. The longest run of requests on a port is therefore a window move in row 63, the two words of the next column's jump and a window move in its row 1, four requests on four cycles of which the last two leave one cycle late. The seven steps between the decide and the consume stage request at most four words on a port, because seven consecutive rows span less than two words, and the four credits and the four-entry response buffer then never hold a request back (section Slab read timing).
+4. A word that leaves one cycle late arrives one cycle late, in the consume cycle of its step, and the response bypass takes it from the port's input register. No word is later than that, so no step waits.
+
+By 2 and 3 no word is more than one cycle late, by 4 no step waits, and the queue never stalls the decide stage because it drains a request a cycle and a step adds at most two to at most three waiting. So by 1 the partitions stay in lockstep for the whole plane, and each plane takes its steps plus the fill, the parity wait and the handshake.
+
+Up to release 1.3 a jump stalled the pipeline for one cycle, because the second word had no cycle to spare.
+A strip with one live ray in eight rows stalled 224 cycles more than a strip with none stopped, so the partitions drifted apart within a plane and the partition behind met its neighbour on the neighbour's banks.
+Round-robin arbitration then granted reads late, and each late word cost a wait (design review, "Changes after freeze", R2).
+The drift run of release 1.3 measured a drift of 251 cycles, 173 lost reads and a plane of 2,348 cycles, 8 over that release's bound of 2,340.
+Release 2.0 removes the cause: with the bypass a jump needs no stall, so nothing makes one partition slower than another within the view limit.
+
+``make check-read-path-model`` checks the argument with a cycle model of the whole read path: the four partitions' step pipelines and fetches, the top's request queues, credits, bank arbiters and read registers, the stream writes with their write queue, and the plane handshake.
+The target fails unless the model reproduces release 1.3's drift run exactly and agrees with the RTL on the patterns it renders, and unless its search over stop patterns chosen per strip, views at and within the limit in both directions and both stream paces finds no plane over the bound, no read over five cycles and no stall or wait on release 2.0 (run record "Slab read path model").
+``make check-fetch-model`` keeps the one-partition model of the fetch, now with the bypass and the double push.
+
+To keep the partitions busy, the beamformer must deliver a plane in 2,084 cycles, which is 1,024 / 2,084 = 0.49 words a cycle on average.
+A slower beamformer sets the plane time itself, since a plane starts only once it is full.
+Views beyond the limit have no throughput promise: there a port can read another strip's banks in lockstep, reads lose arbitrations, and the partitions can fall out of step.
 
 Slab bank cycles
 ----------------
@@ -401,8 +398,8 @@ The rows of a column touch samples ``s0`` to ``s0 + 128`` (126 for the rows, one
 .. code-block:: text
 
    requests per port and column    2 + 15                 <= 17
-   cycles per column               64 steps + 1 stall        65
-   read share of one bank          17 / 65 = 0.26, one read in 3.8 cycles
+   cycles per column               64 steps                  64
+   read share of one bank          17 / 64 = 0.27, one read in 3.8 cycles
    planning figure                 one read in 3.5 cycles, rounded to the safe side
 
 A partition reads one even and one odd line, and lockstep partitions are 16 lines apart, so in any column each bank is read by at most one port.
@@ -414,7 +411,7 @@ The write queue is a single FIFO of 16 words, so a word that waits for its bank 
 .. code-block:: text
 
    stream rate into a bank         1 - 1/3.5 = 0.71 words a cycle   (0.74 at one read in 3.8)
-   plane fill at that rate         1,024 / 0.71 = 1,440 cycles, under the 2,116 of the shortest plane
+   plane fill at that rate         1,024 / 0.71 = 1,440 cycles, under the 2,048 steps of any plane
    backlog of one full-rate line   at most 5 words
    write queue                     16 words, the backlog of three lines
 
@@ -454,11 +451,19 @@ A slab read crosses four registers after it leaves the partition's request regis
             (bank column 0 to partition 3), 2.7 ns in the partition
 
 A read that wins arbitration thus returns four cycles after it leaves the partition, one cycle inside the five-cycle bound.
-Within the limit every read wins at once, because no two ports meet on a bank and reads win over stream writes.
+Within the limit every read wins at once, because the partitions stay in step, no two ports meet on a bank and reads win over stream writes (section Throughput, Partitions in step).
+Every read within the limit therefore returns four cycles after it leaves the partition, and the interface promises five.
+Beyond the limit reads can lose arbitrations and no read time is promised.
 
 A credit is away from the partition for four cycles, from the request register through the queue, the grant and the credit register in the top to the partition's input register.
-Four credits a port therefore allow a request every cycle, and a view within the limit needs at most two in a row and then one in four.
-The response buffer of each port holds the four responses that can be in flight when a stall starts.
+Four credits a port therefore allow a request every cycle, and a view within the limit needs at most four in a row and then one in four.
+A response buffer entry is reserved when its request is issued and freed when its step takes the word in the consume stage.
+The words of the seven steps from the decide to the consume stage are at most four, so the four entries never hold a request back.
+
+The response bypass adds paths inside the partition that are timed like every other path, with no exception:
+
+- the input register's valid bit into the consume check, and through ``advance`` to the step clock's gate enable, the ray banks' enables and the pipeline's registers;
+- the input register's data through the window multiplexer into the window registers.
 
 SRAM timing
 -----------
@@ -564,11 +569,11 @@ With an unthrottled beamformer and sink the gap is:
 
 .. code-block:: text
 
-   rest of the previous plane    2,116 - 1,440 = 676 to 2,340 - 1,440 = 900 cycles
-   last plane                    2,116 to 2,340
+   rest of the previous plane    at most 2,084 - 1,440 = 644 cycles
+   last plane                    at most 2,084
    drain reads                   8,198
    plane_ready back              about 3
-   FIGURE volume_gap_cycles      about 11,000 to 11,450 cycles (110 to 115 us)
+   FIGURE volume_gap_cycles      about 10,900 cycles (109 us)
 
 The gap has no limit of its own, and the bench reports it.
 
