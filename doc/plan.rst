@@ -329,10 +329,11 @@ An assertion in ``ray_state`` fails on a read and a write to one bank in one cyc
 
 Each slab port keeps a window of two words of one line.
 When the window base moves up by one word, one request is issued.
-A jump (a new column, a new line, the first ray of a plane, or a window two or more words past the last one) needs two requests on the port.
+A window that is neither the last one nor one word past it (a new column, a new line, the first ray of a plane, or a window that moved back or two or more words on) is a jump and needs two requests on the port, one for each of its words that lies in the line.
 The decide stage puts both into the port's request queue in one cycle, and the queue issues one request a cycle, so the second word of a jump leaves one cycle after its step's decide stage.
 Slab responses wait in a buffer per port until their step reaches the consume stage.
-A word that arrives in the consume cycle itself is taken straight from the port's input register (the response bypass), so a word may be one cycle late without a wait.
+The decide stage is stage 3 and the consume stage stage 10, and a word that arrives in the consume cycle itself is taken straight from the port's input register (the response bypass).
+A word may therefore arrive two cycles later than a read that leaves in the decide cycle and wins its bank at once, and still cause no wait.
 The pipeline stalls only when a port's queue cannot take a step's requests or a word is missing at the consume stage, and within the view limit neither happens (section Throughput).
 A ray that has reached the stop level, or whose lines or words fall outside the plane, issues no request.
 
@@ -367,22 +368,25 @@ Partitions in step
 
 The bound rests on four facts, each of which holds while the partitions step in lockstep, and which together keep them in lockstep.
 
-1. ``plane_control`` starts the four partitions on the same cycle, and a partition advances in every cycle in which it neither stalls nor waits. Partitions that never stall or wait therefore hold the same ray in the same stage on every cycle of the plane.
-2. In lockstep no two ports request one bank in one cycle. Within the view limit adjacent strips are at least 16 lines apart in any column, a port reads one line of the pair, and the eight banks hold 16 lines each of their parity (section Slab bank cycles). Reads win over stream writes, so every read is granted in the cycle after the top's request register captures it, and returns four cycles after it leaves the partition (section Slab read timing).
-3. A port's requests leave at most one cycle after their step's decide stage. A step puts at most two requests into its port's queue, two only at a jump, and the queue issues one a cycle. Within the view limit each row moves two samples along its column's line pair, a quarter of a word, so a jump is at least eight rows after the last request of a column and a single request at least four rows after the one before, apart from the column change. The longest run of requests on a port is therefore a window move in row 63, the two words of the next column's jump and a window move in its row 1, four requests on four cycles of which the last two leave one cycle late. The seven steps between the decide and the consume stage request at most four words on a port, because seven consecutive rows span less than two words, and the four credits and the four-entry response buffer then never hold a request back (section Slab read timing).
-4. A word that leaves one cycle late arrives one cycle late, in the consume cycle of its step, and the response bypass takes it from the port's input register. No word is later than that, so no step waits.
+1. ``plane_control`` starts the four partitions on the same cycle, and a partition advances in every cycle in which it neither stalls nor waits. Partitions that never stall or wait hold the same ray in the same stage on every cycle of the plane.
+2. A port's requests leave at most one cycle after their step's decide stage. A step puts at most two requests into its port's queue, two only at a jump whose two words both lie in the line, and the queue issues one a cycle. Within the view limit every column of a plane starts at the same sample ``s0`` and each row moves two samples along its column's line pair, a quarter of a word (section Slab bank cycles). Inside a column a jump is therefore at least eight rows after the last request and a single request at least four rows after the one before. At a column change row 63 and the next column's row 0 can both jump, but not both with two words: row 63's window base is 15 or 16 words past row 0's, so when row 63's base is 14 or lower, row 0's base is -1 or lower and its low word lies outside the line. Only the second word of a jump and a word decided in the next cycle leave late, by one cycle.
+3. A read waits at most one cycle for its bank. Adjacent strips are 16 lines apart in any column, and a port reads one line of the pair, so on-time requests of the four partitions never meet on a bank. A word that leaves one cycle late belongs to the step before, and at a column change that step is in the previous column, where the partition is 15.5 lines from its lower neighbour's new column. Its row-63 word (line 16g + 14 or 16g + 15) can then meet the neighbour's row-0 word (line 16g or 16g + 1) on one bank. Only these two ports can meet, only in that cycle, and round-robin grants the other one a cycle later. Behind it, the same port's next requests are at most one cycle late in the top's queue, and neither port meets another again, since both then read lines of their new columns. Reads win over stream writes.
+4. So a word arrives at most two cycles after a read that leaves in its decide cycle and wins at once, one cycle for the port and one for the bank, and the two cycles of slack between the decide and the consume stage take it. No step waits.
 
-By 2 and 3 no word is more than one cycle late, by 4 no step waits, and the queue never stalls the decide stage because it drains a request a cycle and a step adds at most two to at most three waiting. So by 1 the partitions stay in lockstep for the whole plane, and each plane takes its steps plus the fill, the parity wait and the handshake.
+Words are reserved in the response buffer from issue to consume, which covers the steps in stages 3 to 10. Eight consecutive rows of a column span 14 samples, so their windows touch at most four words, and the column change keeps that count (row 63's words lie at the end of the line and row 0's at its start, so rows 56 to 63 and rows 0 to 7 each touch at most four and any eight consecutive steps at most four). The four entries and the four credits, each away four cycles or five after a lost arbitration, then never hold a request back, and the ten-entry queue holds at most three requests, so it never stalls the decide stage.
+
+By 2 to 4 no step waits or stalls, so by 1 the partitions stay in lockstep for the whole plane, and each plane takes its steps plus the fill, the parity wait and the handshake.
+Every read returns four cycles after it leaves the partition, or five when it meets a late word of the partition above or below it at a column change, within the five cycles of the interface.
 
 Up to release 1.3 a jump stalled the pipeline for one cycle, because the second word had no cycle to spare.
 A strip with one live ray in eight rows stalled 224 cycles more than a strip with none stopped, so the partitions drifted apart within a plane and the partition behind met its neighbour on the neighbour's banks.
 Round-robin arbitration then granted reads late, and each late word cost a wait (design review, "Changes after freeze", R2).
 The drift run of release 1.3 measured a drift of 251 cycles, 173 lost reads and a plane of 2,348 cycles, 8 over that release's bound of 2,340.
-Release 2.0 removes the cause: with the bypass a jump needs no stall, so nothing makes one partition slower than another within the view limit.
+Release 2.0 removes the cause: the decide stage moves one stage earlier and the bypass takes a word in its consume cycle, so a jump needs no stall and a word two cycles late causes no wait, and nothing makes one partition slower than another within the view limit.
 
 ``make check-read-path-model`` checks the argument with a cycle model of the whole read path: the four partitions' step pipelines and fetches, the top's request queues, credits, bank arbiters and read registers, the stream writes with their write queue, and the plane handshake.
 The target fails unless the model reproduces release 1.3's drift run exactly and agrees with the RTL on the patterns it renders, and unless its search over stop patterns chosen per strip, views at and within the limit in both directions and both stream paces finds no plane over the bound, no read over five cycles and no stall or wait on release 2.0 (run record "Slab read path model").
-``make check-fetch-model`` keeps the one-partition model of the fetch, now with the bypass and the double push.
+``make check-fetch-model`` keeps the one-partition model of the fetch, now with the earlier decide stage, the bypass and the double push, and with every read a cycle late it still finds no wait.
 
 To keep the partitions busy, the beamformer must deliver a plane in 2,084 cycles, which is 1,024 / 2,084 = 0.49 words a cycle on average.
 A slower beamformer sets the plane time itself, since a plane starts only once it is full.
@@ -393,11 +397,11 @@ Slab bank cycles
 
 Within the limit the view is the normal one, so all 64 rows of a column use one line pair, and each row moves two samples along it.
 A slab port therefore issues two requests at the column's jump and one more each time its two-word window moves up a word, which happens every fourth row.
-The rows of a column touch samples ``s0`` to ``s0 + 128`` (126 for the rows, one for the interpolation and under one for the spread of the samples), which is at most 17 words, so the window moves at most 15 times.
+The rows of a column touch samples ``s0`` to ``s0 + 128`` (126 for the rows, one for the interpolation and under one for the spread of the samples), which is at most 17 words, of which at most 16 lie in the line.
 
 .. code-block:: text
 
-   requests per port and column    2 + 15                 <= 17
+   requests per port and column    one a word in the line   <= 16 (17 taken below)
    cycles per column               64 steps                  64
    read share of one bank          17 / 64 = 0.27, one read in 3.8 cycles
    planning figure                 one read in 3.5 cycles, rounded to the safe side
@@ -405,17 +409,17 @@ The rows of a column touch samples ``s0`` to ``s0 + 128`` (126 for the rows, one
 A partition reads one even and one odd line, and lockstep partitions are 16 lines apart, so in any column each bank is read by at most one port.
 
 A stream at full rate writes the 16 words of a line to one bank on 16 successive cycles.
-Reads win over writes, so that bank gives about 16 / 3.5 = 4.6 of those cycles to reads, and at most five (four window moves and the second request of a jump).
+Reads win over writes, so that bank gives about 16 / 3.5 = 4.6 of those cycles to reads, and at most six (a column change's jump and window moves, for example rows 61, 0, 0, 1, 5 and 9 within 13 cycles).
 The write queue is a single FIFO of 16 words, so a word that waits for its bank also holds back the words behind it.
 
 .. code-block:: text
 
    stream rate into a bank         1 - 1/3.5 = 0.71 words a cycle   (0.74 at one read in 3.8)
    plane fill at that rate         1,024 / 0.71 = 1,440 cycles, under the 2,048 steps of any plane
-   backlog of one full-rate line   at most 5 words
-   write queue                     16 words, the backlog of three lines
+   backlog of one full-rate line   at most 6 words
+   write queue                     16 words, the backlog of two and a half lines
 
-``plane_ready`` therefore falls only when more than three lines arrive back to back at full rate.
+``plane_ready`` therefore falls only when more than two lines arrive back to back at full rate.
 The beamformer can then keep sending at about 0.7 words a cycle, which fills a plane well before the partitions finish the previous one, so the stream never sets the plane time.
 
 Slab read timing
@@ -451,19 +455,33 @@ A slab read crosses four registers after it leaves the partition's request regis
             (bank column 0 to partition 3), 2.7 ns in the partition
 
 A read that wins arbitration thus returns four cycles after it leaves the partition, one cycle inside the five-cycle bound.
-Within the limit every read wins at once, because the partitions stay in step, no two ports meet on a bank and reads win over stream writes (section Throughput, Partitions in step).
-Every read within the limit therefore returns four cycles after it leaves the partition, and the interface promises five.
+Within the limit the partitions stay in step and reads win over stream writes, so a read waits for its bank only when a late word of a neighbouring partition meets it at a column change, and then for one cycle (section Throughput, Partitions in step).
+Every read within the limit therefore returns four or five cycles after it leaves the partition, and the interface promises five.
 Beyond the limit reads can lose arbitrations and no read time is promised.
 
 A credit is away from the partition for four cycles, from the request register through the queue, the grant and the credit register in the top to the partition's input register.
-Four credits a port therefore allow a request every cycle, and a view within the limit needs at most four in a row and then one in four.
+Four credits a port therefore allow a request every cycle, and a view within the limit needs at most four in eight steps.
 A response buffer entry is reserved when its request is issued and freed when its step takes the word in the consume stage.
-The words of the seven steps from the decide to the consume stage are at most four, so the four entries never hold a request back.
+The words of the eight steps from the decide to the consume stage are at most four, so the four entries never hold a request back.
 
+The double push is all or nothing, and one register a port records that a stalled step has pushed its requests, so the step does not push them again and ``advance`` stays off the queue's path.
 The response bypass adds paths inside the partition that are timed like every other path, with no exception:
 
 - the input register's valid bit into the consume check, and through ``advance`` to the step clock's gate enable, the ray banks' enables and the pipeline's registers;
 - the input register's data through the window multiplexer into the window registers.
+
+.. code-block:: text
+
+   valid bit to a ray bank enable
+            10.0 - 0.3 uncertainty - 0.4 clock to output - 1.4 two hold cells - 0.3 setup
+            = 7.6 ns for the consume check, the AND of both ports, the fan-out of
+            advance and about 2 mm of wire from the north edge to the ray banks
+   valid bit to the step clock's gate enable
+            the same, less the clock tree below the gate (under 0.5 ns), no hold cell
+   data to a window register
+            10.0 - 0.3 - 0.4 - 0.3 = 9.0 ns for a two-input multiplexer and the wire
+
+A false path or multicycle path on these would be wrong, since beyond the limit words are late and steps wait, and the data path is what the bypass saves a cycle on.
 
 SRAM timing
 -----------
@@ -569,11 +587,12 @@ With an unthrottled beamformer and sink the gap is:
 
 .. code-block:: text
 
-   rest of the previous plane    at most 2,084 - 1,440 = 644 cycles
-   last plane                    at most 2,084
+   rest of the previous plane    2,079 - 1,440 = 639 cycles, up to 2,084 - 1,024 = 1,060
+                                 when no port reads the banks that the stream fills
+   last plane                    2,079 (SAMPLES = 1) to 2,084
    drain reads                   8,198
    plane_ready back              about 3
-   FIGURE volume_gap_cycles      about 10,900 cycles (109 us)
+   FIGURE volume_gap_cycles      about 10,900 to 11,350 cycles (109 to 114 us)
 
 The gap has no limit of its own, and the bench reports it.
 
