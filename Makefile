@@ -110,7 +110,7 @@ build/%/check.done: build/%/3_place.odb flow/check_floorplan.tcl
 build/%/3_place.png: build/%/3_place.odb flow/lib/picture.tcl
 	BUILD_DIR=$(@D) PICTURE_DEF=$(@D)/3_place.def PICTURE_PNG=$@ $(VIEW_RUN) flow/lib/picture.tcl > $(@D)/logs/picture.log 2>&1
 
-.PHONY: synth-% floorplan-% pdn-% place-% clock-% route-% fill-% eco-% gds-% check-% picture-% equiv-% early-%
+.PHONY: synth-% floorplan-% pdn-% place-% clock-% route-% fill-% eco-% gds-% check-% picture-% equiv-% equiv-final-% early-%
 synth-%: build/%/1_synth.v ;
 floorplan-%: build/%/2_floorplan.odb ;
 pdn-%: build/%/3_pdn.odb ;
@@ -127,6 +127,10 @@ picture-%: build/%/3_place.png ;
 equiv-%: build/%/3_place.odb
 	$(EQUIV_CHECK) $* build/$* build/$*/3_1_global.v
 
+# The same for the final netlist, with the layout's buffers and repairs.
+equiv-final-%: build/%/final.odb
+	EQUIV_WORK=build/$*/equiv_final $(EQUIV_CHECK) $* build/$* build/$*/final.v
+
 # Sign-off's early check of constraints and taps on the placed layout.
 early-%: build/%/3_place.odb
 	signoff run signoff/$*.toml --early build/$*/3_place.def --out build/signoff_early_$*
@@ -136,16 +140,14 @@ early-%: build/%/3_place.odb
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 .PHONY: signoff-compositor
-signoff-compositor: build/compositor/final.gds build/compositor/eco/patched.v eco-sources
-	signoff run signoff/compositor_eco.toml -j 8 --out build/signoff_compositor $(SIGNOFF_ARGS)
+signoff-compositor: build/compositor/final.gds build/compositor/1_synth.v
+	signoff run signoff/compositor.toml -j 8 --out build/signoff_compositor $(SIGNOFF_ARGS)
 
 # The partition's layout is pinned to eight threads, because results change with the count.
 build/compositor/%: THREADS = 8
 
 .SECONDARY:
 .DELETE_ON_ERROR:
--include scripts/eco.mk
--include flow/compositor/rules.mk
 -include flow/lourmarin_vr/rules.mk
 
 # FLOORPLAN CHECK ON A FAULTY LAYOUT

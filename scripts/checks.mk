@@ -37,7 +37,7 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
     check-fault-ir check-fault-paths check-fault-handoff check-fault-base-layers check-fetch-model-fault \
-    check-equiv-eco-fault check-eco-changes-fault check-bench-fault check-release-base-fault \
+    check-equiv-fault check-bench-fault check-release-base-fault \
     check-fault-density
 
 # SCAN SHIFT
@@ -54,9 +54,9 @@ check-scan-top:
 .PHONY: check-xcheck check-xcheck-rtl check-xcheck-netlist
 check-xcheck: check-xcheck-rtl check-xcheck-netlist
 
-check-xcheck-rtl: eco-sources
+check-xcheck-rtl:
 	mkdir -p $(CHECK_DIR)/xcheck_rtl
-	printf '%s\n' $(call eco_files,$(eco_src)/design.json) > $(CHECK_DIR)/xcheck_rtl/design.f
+	printf '%s\n' $(call json_list,lourmarin_vr,files) > $(CHECK_DIR)/xcheck_rtl/design.f
 	tools/xcheck.sh $(CHECK_DIR)/xcheck_rtl/design.f $(CHECK_DIR)/xcheck_rtl
 
 check-xcheck-netlist:
@@ -72,7 +72,7 @@ BENCH_CONFIGS ?= signoff/lourmarin_vr_eco.toml signoff/compositor.toml
 BENCH_DIR     ?= $(CHECK_DIR)/bench
 
 .PHONY: check-bench-four-state
-check-bench-four-state: eco-sources
+check-bench-four-state:
 	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
 	python3 scripts/bench_runs.py $(BENCH_DIR) $(BENCH_CONFIGS) > $(BENCH_DIR)/runs.txt
@@ -98,15 +98,15 @@ check-bench-four-state: eco-sources
 # the check passes while the run fails on that bound alone and every plane stays within the
 # 2,500-cycle limit, and fails on any other error or once the bound holds.
 DRIFT_DIR      := $(CHECK_DIR)/bench_drift
-drift_sources   = $(call eco_files,$(eco_src)/design.json) $(eco_src)/model/render_model_pkg.sv \
-	$(eco_src)/tb/lourmarin_vr_tb.sv $(eco_src)/tb/lourmarin_vr_probes.sv
+drift_sources   = $(call json_list,lourmarin_vr,files) model/render_model_pkg.sv \
+	tb/lourmarin_vr_tb.sv tb/lourmarin_vr_probes.sv
 
 .PHONY: check-bench-drift
-check-bench-drift: eco-sources
+check-bench-drift:
 	rm -rf $(DRIFT_DIR)
 	mkdir -p $(DRIFT_DIR)
 	printf '%s\n' $(drift_sources) > $(DRIFT_DIR)/sources.f
-	BENCH_INCLUDES=$(eco_src)/tb tools/bench.sh $(DRIFT_DIR)/sources.f lourmarin_vr_tb $(DRIFT_DIR)/run +test=drift \
+	BENCH_INCLUDES=tb tools/bench.sh $(DRIFT_DIR)/sources.f lourmarin_vr_tb $(DRIFT_DIR)/run +test=drift \
 	    > $(DRIFT_DIR)/summary.txt 2>&1 || true
 	grep -E "^(ERROR|FIGURE|BENCH|bench:)" $(DRIFT_DIR)/summary.txt
 	@grep -q "^BENCH FAIL" $(DRIFT_DIR)/summary.txt || { echo "drift: the run no longer fails; the listed miss must go"; false; }
@@ -182,32 +182,39 @@ check-flat-timing-fault:
 BENCH_FAULT_DIR := $(CHECK_DIR)/bench_fault
 
 .PHONY: check-bench-fault
-check-bench-fault: eco-sources
+check-bench-fault:
 	rm -rf $(BENCH_FAULT_DIR)
 	mkdir -p $(BENCH_FAULT_DIR)/limit
 	python3 scripts/bench_runs.py $(BENCH_FAULT_DIR) $(BENCH_CONFIGS) > $(BENCH_FAULT_DIR)/runs.txt
 	printf '%s\n' $(drift_sources) > $(BENCH_FAULT_DIR)/drift.f
 	$(expect_failure) "cycles, over the bound of 2048" \
-	    env BENCH_INCLUDES=$(eco_src)/tb \
+	    env BENCH_INCLUDES=tb \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/compositor_tb.test=steady/sources.f compositor_tb $(BENCH_FAULT_DIR)/steady \
 	    +test=steady +plane_cycles_bound=2048
 	$(expect_failure) "from start to done, over the bound of 2200" \
-	    env BENCH_INCLUDES=$(eco_src)/tb \
+	    env BENCH_INCLUDES=tb \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/drift.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/drift_bound \
 	    +test=drift +plane_cycles_bound=2200
-	sed 's/PLANE_CYCLES_LIMIT = 2500;/PLANE_CYCLES_LIMIT = 2300;/' $(eco_src)/tb/bench_checks.svh > $(BENCH_FAULT_DIR)/limit/bench_checks.svh
+	sed 's/PLANE_CYCLES_LIMIT = 2500;/PLANE_CYCLES_LIMIT = 2300;/' tb/bench_checks.svh > $(BENCH_FAULT_DIR)/limit/bench_checks.svh
 	grep -q "PLANE_CYCLES_LIMIT = 2300;" $(BENCH_FAULT_DIR)/limit/bench_checks.svh
 	$(expect_failure) "from start to done, over the limit of 2300" \
-	    env BENCH_INCLUDES=$(BENCH_FAULT_DIR)/limit,$(eco_src)/tb \
+	    env BENCH_INCLUDES=$(BENCH_FAULT_DIR)/limit,tb \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/drift.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/drift_limit +test=drift
 	tests/cases/window_no_reset.py $(BENCH_FAULT_DIR)/compositor_tb.test=config/sources.f $(BENCH_FAULT_DIR)/window
 	$(expect_failure) "with unknown bits" \
-	    env BENCH_INCLUDES=$(eco_src)/tb \
+	    env BENCH_INCLUDES=tb \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/window/sources.f compositor_tb $(BENCH_FAULT_DIR)/window/config +test=config
 	tests/cases/window_no_reset.py $(BENCH_FAULT_DIR)/lourmarin_vr_tb.test=reset_sweep/sources.f $(BENCH_FAULT_DIR)/window_top
 	$(expect_failure) "with unknown bits" \
-	    env BENCH_INCLUDES=$(eco_src)/tb \
+	    env BENCH_INCLUDES=tb \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/window_top/sources.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/window_top/reset_sweep +test=reset_sweep
+
+# The partition's equivalence check on the netlist of release 1.2, whose slab fetch leaves the
+# window registers without a reset, so it must differ from the RTL.
+.PHONY: check-equiv-fault
+check-equiv-fault: build/compositor/1_synth.v $(base_view_dir)/compositor_slow.lib
+	EQUIV_WORK=build/compositor/equiv_fault $(expect_failure) "equivalence: exit 1" \
+	    $(EQUIV_CHECK) compositor build/compositor $(frozen_tree)/build/compositor/7_eco.v
 
 check-outline-fault:
 	tests/cases/outline_moved_partition.sh $(CHECK_TOP_DEF) $(CHECK_DIR)/outline_fault/lourmarin_vr.def u_compositor_2 60

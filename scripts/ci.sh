@@ -41,10 +41,6 @@ fails_with() {
     return $found
 }
 
-# ECO SOURCES
-# The released RTL and benches with the patches of release 1.3, which every later step reads.
-step "ECO patches apply to the released sources" make eco-sources
-
 # FUNCTION
 step "top lock, design, bench, coverage and mutants" \
     signoff run signoff/lourmarin_vr_eco.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/top_function
@@ -59,11 +55,8 @@ step "floorplan check rejects an unmirrored ray bank" \
     fails_with "FAIL" make check-fault-compositor
 step "partition early sign-off" make early-compositor
 
-# CHANGED RTL
-step "synthesis of the changed partition RTL, equal to it" make equiv-compositor-eco-synth
-
 # TOP
-step "partition views and top synthesis" make base-views-compositor synth-lourmarin_vr
+step "frozen partition views and top synthesis" make base-views-compositor synth-lourmarin_vr
 step "top early sign-off" \
     signoff run signoff/lourmarin_vr.toml --early build/lourmarin_vr/1_synth.v --out build/ci/top_early
 

@@ -5,12 +5,12 @@
 FETCH_DIR ?= build/fetch_model
 
 .PHONY: check-fetch-model check-fetch-model-fault
-check-fetch-model: eco-sources
+check-fetch-model:
 	mkdir -p $(FETCH_DIR)
 	python3 scripts/fetch_model.py --jobs $(THREADS) --out $(FETCH_DIR)
-	RTL_DIR=$(eco_src)/rtl tools/fetch_sim.sh $(FETCH_DIR)/patterns.txt $(FETCH_DIR)/rtl
+	tools/fetch_sim.sh $(FETCH_DIR)/patterns.txt $(FETCH_DIR)/rtl
 	python3 scripts/fetch_model.py --patterns $(FETCH_DIR)/patterns.txt --compare $(FETCH_DIR)/rtl/rtl_counts.txt
-	RTL_DIR=$(eco_src)/rtl tools/fetch_sim.sh $(FETCH_DIR)/patterns.txt $(FETCH_DIR)/rtl_late +grant_delay=1
+	tools/fetch_sim.sh $(FETCH_DIR)/patterns.txt $(FETCH_DIR)/rtl_late +grant_delay=1
 	python3 scripts/fetch_model.py --patterns $(FETCH_DIR)/patterns.txt --compare $(FETCH_DIR)/rtl_late/rtl_counts.txt \
 	    --grant-delay 1
 

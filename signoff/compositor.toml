@@ -1,12 +1,8 @@
 include = "signoff/compositor.limits.toml"
-design = "build/eco/src/designs/compositor.json"
+design = "designs/compositor.json"
 
-# The layout of release 1.2 with the functional ECO of release 1.3, and the changed RTL, which
-# make patches into build/eco/src. The synthesized netlist is release 1.2's with the ECO's edits,
-# the netlist that the layout carries. A fresh synthesis of the changed RTL restructures the
-# multipliers, and the equivalence check left 50 of their registers undecided against it.
 [files]
-synth = "build/compositor/eco/patched.v"
+synth = "build/compositor/1_synth.v"
 def = "build/compositor/final.def"
 gds = "build/compositor/final.gds"
 
@@ -57,8 +53,8 @@ reason = "the scan chains are stitched by location after global placement"
 # The partition's own bench drives the ports as the top does and in the ways that the top never does.
 [[extra_bench]]
 top = "compositor_tb"
-files = ["build/eco/src/model/render_model_pkg.sv", "build/eco/src/tb/compositor_tb.sv"]
-inc = ["build/eco/src/tb"]
+files = ["model/render_model_pkg.sv", "tb/compositor_tb.sv"]
+inc = ["tb"]
 plusargs = [
   "+test=steady",
   "+test=views",

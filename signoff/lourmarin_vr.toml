@@ -1,5 +1,5 @@
 include = "signoff/lourmarin_vr.limits.toml"
-design = "build/eco/src/design.json"
+design = "design.json"
 
 # The IR analysis of the grid before the hot-spot repair reads the final layout without the
 # repair's shapes: -D layout=final_before_repair.

@@ -1,6 +1,7 @@
   // PLANE TIME
   localparam int PLANE_CYCLES_ALL_LIVE = 2116;                       // within the view limit, no ray stopped
   localparam int PLANE_CYCLES_BOUND = PLANE_CYCLES_ALL_LIVE + 32 * 7;   // within the view limit, seven more jumps a column
+  localparam int PLANE_CYCLES_LIMIT = 2500;
 
   // A run may lower the bound with +plane_cycles_bound=N to see its check fail, but never raise it.
   function automatic int plane_cycles_bound();

@@ -429,6 +429,9 @@ module compositor_tb;
         report_error("drain response without a read");
       end else begin
         expected = drain_expected.pop_front();
+        if ($isunknown(drain_resp_data)) begin
+          report_error($sformatf("ray %0d of strip %0d drained %h, with unknown bits", expected.ray, model.strip, drain_resp_data));
+        end
         check(expected.due == 64'(cycle),
               $sformatf("drain response for ray %0d at cycle %0d, expected at %0d", expected.ray, cycle, expected.due));
         if (expected.known) begin

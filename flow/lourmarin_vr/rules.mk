@@ -2,12 +2,9 @@ include tools/top.mk
 
 # PARTITION VIEWS
 # The partition's abstract and one timing view a corner, written from its constraints without the
-# driving cells. The views of the final partition are signed off and handed off. The top's layout
-# stays that of release 1.2, so its flow reads the views of the partition before the functional
-# ECO (7_eco).
+# driving cells. The views of the final partition are signed off and handed off.
 view_corners  := slow typ fast
 view_dir      := build/compositor_views
-base_view_dir := build/compositor_base_views
 
 build/%/compositor.sdc: constraints/compositor.sdc
 	mkdir -p $(@D)/logs
@@ -17,16 +14,51 @@ $(view_dir)/compositor_%.lib: build/compositor/final.odb $(view_dir)/compositor.
 	BUILD_DIR=build/compositor VIEW_LAYOUT=final VIEW_DIR=$(@D) VIEW_CORNER=$* $(PNR_RUN) flow/compositor/views.tcl \
 	    > $(@D)/logs/views_$*.log 2>&1 || (tail -20 $(@D)/logs/views_$*.log; false)
 
-$(base_view_dir)/compositor_%.lib: build/compositor/7_eco.odb $(base_view_dir)/compositor.sdc flow/compositor/views.tcl $(flow_lib)
-	BUILD_DIR=build/compositor VIEW_LAYOUT=7_eco VIEW_DIR=$(@D) VIEW_CORNER=$* $(PNR_RUN) flow/compositor/views.tcl \
-	    > $(@D)/logs/views_$*.log 2>&1 || (tail -20 $(@D)/logs/views_$*.log; false)
-
 $(view_dir)/compositor.lef: $(view_dir)/compositor_slow.lib ;
-$(base_view_dir)/compositor.lef: $(base_view_dir)/compositor_slow.lib ;
+
+# FROZEN PARTITION VIEWS
+# The top keeps the layout of release 1.2, which was placed and routed against the views of
+# release 1.2's partition. Release 1.3's commit still builds that partition from its own RTL and
+# scripts, so its tree is extracted and its own make writes the views in a build folder inside
+# the tree, with the thread counts that the commit pins.
+frozen_commit := 848145d4bd9d5b9a668f7fc4a8c9cbd45ebbe6c9
+frozen_dir    := build/release_1_3
+frozen_tree   := $(frozen_dir)/tree
+base_view_dir := $(frozen_tree)/build/compositor_base_views
+
+$(frozen_tree)/Makefile:
+	rm -rf $(frozen_tree)
+	mkdir -p $(frozen_tree)/build
+	git archive $(frozen_commit) | tar -x -C $(frozen_tree)
+
+# The commit's make must see none of this make's variables, or a THREADS given here would
+# override the count that it pins for the partition.
+$(base_view_dir)/compositor_slow.lib: $(frozen_tree)/Makefile
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL -u THREADS $(MAKE) -C $(frozen_tree) base-views-compositor \
+	    > $(frozen_dir)/make.log 2>&1 || (tail -30 $(frozen_dir)/make.log; false)
+	grep -h "^final: " $(frozen_tree)/build/compositor/logs/7_eco.log
+
+$(base_view_dir)/compositor.lef $(base_view_dir)/compositor_typ.lib $(base_view_dir)/compositor_fast.lib: $(base_view_dir)/compositor_slow.lib ;
 
 .PHONY: views-compositor base-views-compositor
 views-compositor: $(view_dir)/compositor.lef $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib) ;
 base-views-compositor: $(base_view_dir)/compositor.lef $(foreach corner,$(view_corners),$(base_view_dir)/compositor_$(corner).lib) ;
+
+# FROZEN LAYOUTS
+# The frozen partition and the top must be release 1.2's layouts, byte for byte in the DEF. A copy
+# of the partition's DEF with one cell moved must be refused.
+release_digests := flow/lourmarin_vr/release_1_2.sha256
+
+.PHONY: check-release-base check-release-base-fault
+check-release-base: $(base_view_dir)/compositor_slow.lib build/lourmarin_vr/final.odb
+	sha256sum --check $(release_digests)
+
+check-release-base-fault: $(base_view_dir)/compositor_slow.lib
+	mkdir -p $(frozen_dir)/fault
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(frozen_tree)/build/compositor/7_eco.def > $(frozen_dir)/fault/7_eco.def
+	sed 's|$(frozen_tree)/build/compositor/7_eco.def|$(frozen_dir)/fault/7_eco.def|' $(release_digests) | head -1 \
+	    > $(frozen_dir)/fault/release_1_2.sha256
+	tests/expect_failure.sh "7_eco.def: FAILED" sha256sum --check $(frozen_dir)/fault/release_1_2.sha256
 
 # TOP SYNTHESIS
 # The partitions are black boxes, timed by their slow view.
@@ -102,7 +134,7 @@ build/lourmarin_vr/final_before_repair.def: build/lourmarin_vr/final.odb flow/lo
 # Sign-off's IR analysis of the final layout without the repair and the ECO, and without the ECO
 # alone, and their maps. The partition has neither, so its maps are the same in every set.
 .PHONY: ir-before
-ir-before: build/lourmarin_vr/final_before_repair.def build/lourmarin_vr/final_before_eco.def build/lourmarin_vr/final.gds eco-sources
+ir-before: build/lourmarin_vr/final_before_repair.def build/lourmarin_vr/final_before_eco.def build/lourmarin_vr/final.gds
 	signoff run signoff/lourmarin_vr.toml -D layout=final_before_repair --only ir -j 6 --out build/signoff_top_before
 	$(MAKE) --no-print-directory ir-maps IR_NAME=before IR_TOP_SIGNOFF=build/signoff_top_before
 	signoff run signoff/lourmarin_vr.toml -D layout=final_before_eco --only ir -j 6 --out build/signoff_top_before_eco
@@ -147,14 +179,14 @@ build/%/3_place.png: export PICTURE_SUPPLIES = hide
 
 # SIGN-OFF
 .PHONY: signoff-lourmarin_vr signoff
-signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v eco-sources
+signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
 	signoff run signoff/lourmarin_vr_eco.toml -j 6 --out build/signoff_top $(SIGNOFF_ARGS)
 
 # Every level is rebuilt to its GDS and signed off, the partition first, then its views and the
 # top, and the project's own checks follow. A step that fails is reported and the later steps
 # still run, so that one run shows every failure; the rule fails at the end if any step failed.
-signoff_steps := gds-compositor check-release-base equiv-compositor-eco check-eco-changes signoff-compositor views-compositor \
-    gds-lourmarin_vr signoff-lourmarin_vr \
+signoff_steps := gds-compositor equiv-final-compositor signoff-compositor views-compositor \
+    gds-lourmarin_vr check-release-base signoff-lourmarin_vr \
     check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths \
     check-base-layers check-fetch-model check-bench-four-state check-bench-drift
 

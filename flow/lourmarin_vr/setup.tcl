@@ -14,7 +14,7 @@ set_thread_count $::env(THREADS)
 # PARTITIONS
 # The hardened partition is read as its abstract and its timing view at each loaded corner.
 set partition       compositor
-set partition_views build/compositor_base_views
+set partition_views build/release_1_3/tree/build/compositor_base_views
 
 proc partition_read {} {
     global partition partition_views corners
