@@ -1,7 +1,7 @@
 #!/bin/bash
 # Proves the netlist through global placement, scan stitched, equal to the RTL.
 # Usage: tools/equiv.sh BLOCK BUILD_DIR [NETLIST]
-# EQUIV_JSON names another design file (the ECO's sources), EQUIV_WORK another working folder.
+# EQUIV_WORK names another working folder.
 set -euo pipefail
 
 block=$1
@@ -9,7 +9,6 @@ build=$(realpath "$2")
 netlist=$(realpath "${3:-$build/3_1_global.v}")
 json=designs/$block.json
 [ "$block" = lourmarin_vr ] && json=design.json
-json=${EQUIV_JSON:-$json}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 work=$(realpath -m "${EQUIV_WORK:-$build/equiv}")
 

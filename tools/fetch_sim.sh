@@ -1,7 +1,7 @@
 #!/bin/bash
 # Slab fetch stall counts of the RTL over the model's stop patterns.
 # Usage: tools/fetch_sim.sh PATTERNS OUT_DIR [PLUSARGS...]
-# RTL_DIR names the folder of the RTL (the ECO's patched copy), rtl by default.
+# RTL_DIR names the folder of the RTL, rtl by default.
 set -euo pipefail
 
 patterns=$1
