@@ -331,6 +331,8 @@ Each slab port keeps a window of two words of one line.
 When the window base moves up by one word, one request is issued.
 A window that is neither the last one nor one word past it (a new column, a new line, the first ray of a plane, or a window that moved back or two or more words on) is a jump and needs two requests on the port, one for each of its words that lies in the line.
 The decide stage puts both into the port's request queue in one cycle, and the queue issues one request a cycle, so the second word of a jump leaves one cycle after its step's decide stage.
+The queue has twelve entries, so that with the four-entry response buffer it holds both words of all eight steps from the decide to the consume stage.
+Beyond the view limit, where every step can jump, a full queue then still lets the step in the consume stage take its words and advance.
 Slab responses wait in a buffer per port until their step reaches the consume stage.
 The decide stage is stage 3 and the consume stage stage 10, and a word that arrives in the consume cycle itself is taken straight from the port's input register (the response bypass).
 A word may therefore arrive two cycles later than a read that leaves in the decide cycle and wins its bank at once, and still cause no wait.
@@ -373,7 +375,7 @@ The bound rests on four facts, each of which holds while the partitions step in 
 3. A read waits at most one cycle for its bank. Adjacent strips are 16 lines apart in any column, and a port reads one line of the pair, so on-time requests of the four partitions never meet on a bank. A word that leaves one cycle late belongs to the step before, and at a column change that step is in the previous column, where the partition is 15.5 lines from its lower neighbour's new column. Its row-63 word (line 16g + 14 or 16g + 15) can then meet the neighbour's row-0 word (line 16g or 16g + 1) on one bank. Only these two ports can meet, only in that cycle, and round-robin grants the other one a cycle later. Behind it, the same port's next requests are at most one cycle late in the top's queue, and neither port meets another again, since both then read lines of their new columns. Reads win over stream writes.
 4. So a word arrives at most two cycles after a read that leaves in its decide cycle and wins at once, one cycle for the port and one for the bank, and the two cycles of slack between the decide and the consume stage take it. No step waits.
 
-Words are reserved in the response buffer from issue to consume, which covers the steps in stages 3 to 10. Eight consecutive rows of a column span 14 samples, so their windows touch at most four words, and the column change keeps that count (row 63's words lie at the end of the line and row 0's at its start, so rows 56 to 63 and rows 0 to 7 each touch at most four and any eight consecutive steps at most four). The four entries and the four credits, each away four cycles or five after a lost arbitration, then never hold a request back, and the ten-entry queue holds at most three requests, so it never stalls the decide stage.
+Words are reserved in the response buffer from issue to consume, which covers the steps in stages 3 to 10. Eight consecutive rows of a column span 14 samples, so their windows touch at most four words, and the column change keeps that count (row 63's words lie at the end of the line and row 0's at its start, so rows 56 to 63 and rows 0 to 7 each touch at most four and any eight consecutive steps at most four). The four entries and the four credits, each away four cycles or five after a lost arbitration, then never hold a request back, and the request queue holds at most three requests, so it never stalls the decide stage.
 
 By 2 to 4 no step waits or stalls, so by 1 the partitions stay in lockstep for the whole plane, and each plane takes its steps plus the fill, the parity wait and the handshake.
 Every read returns four cycles after it leaves the partition, or five when it meets a late word of the partition above or below it at a column change, within the five cycles of the interface.

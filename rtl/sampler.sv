@@ -98,9 +98,10 @@ module sampler #(
     end
   end
 
-  assign decide_valid = valid[4] && !stopped[4];
-  assign decide_line  = pair_line[4];
-  assign decide_word  = window_word[4];
+  // The fetch decides a stage before the pair and window are registered, to gain a cycle for the slab read.
+  assign decide_valid = valid[3] && !stopped[3];
+  assign decide_line  = line_sum[12:5];
+  assign decide_word  = index_min[8:3];
 
   // OFFSETS AND LINE WEIGHTS
   logic [9:0]  offset_full [SAMPLES];

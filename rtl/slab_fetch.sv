@@ -7,7 +7,7 @@ module slab_fetch (
   input  logic        advance,
 
   // DECIDE STAGE
-  input  logic        decide_valid,     // step in stage 4 that samples the plane
+  input  logic        decide_valid,     // step in stage 3 that samples the plane
   input  logic [7:0]  decide_line,      // first line of the pair, signed
   input  logic [5:0]  decide_word,      // window base word, signed
   output logic        decide_stall,
@@ -32,13 +32,13 @@ module slab_fetch (
   input  logic [63:0] slab_odd_resp_data
 );
 
-  // The queue and the buffer together hold the requests of every step from
-  // the decide stage to the consume stage (six steps of two words, and the
-  // first word of a jump), so a full queue always drains and never deadlocks
-  // the frozen pipeline.
-  localparam int QUEUE_DEPTH  = 10;
+  // The queue and the buffer together hold both words of every step from the
+  // decide stage to the consume stage (eight steps), so the step in the consume
+  // stage, which owns the oldest words, always gets them and a full queue never
+  // deadlocks the frozen pipeline.
+  localparam int QUEUE_DEPTH  = 12;
   localparam int BUFFER_DEPTH = 4;
-  localparam int FIRST_OP     = 5;
+  localparam int FIRST_OP     = 4;
   localparam int CONSUME      = 10;
 
   logic [6:0]  word_next;
@@ -95,10 +95,12 @@ module slab_fetch (
     logic        need_high;
     logic        pending_low;
     logic        pending_high;
+    logic [1:0]  push_count;
+    logic        push_room;
     logic        push;
-    logic [8:0]  push_addr;
-    logic        low_done;
-    logic        high_done;
+    logic [8:0]  push_first;
+    logic [8:0]  push_second;
+    logic        pushed;
 
     logic        tag_valid;
     logic [5:0]  tag_line;
@@ -110,7 +112,9 @@ module slab_fetch (
     logic [3:0]  queue_tail;
     logic        queue_nonempty;
     logic        issue;
-    logic        enqueue;
+    logic        direct;
+    logic        enqueue_first;
+    logic        enqueue_second;
     logic        dequeue;
     logic [8:0]  issue_addr;
     logic [2:0]  credits;
@@ -127,6 +131,7 @@ module slab_fetch (
     logic [2:0]  buffer_count;
     logic [1:0]  pops;
     logic [1:0]  pops_taken;
+    logic [2:0]  words_ready;
     logic [63:0] first_word;
     logic [63:0] second_word;
     logic [63:0] next_low;
@@ -160,26 +165,25 @@ module slab_fetch (
     assign shift         = same_line && (tag_word_next == {decide_word[5], decide_word});
     assign need_low      = need && !hold && !shift && low_in_plane;
     assign need_high     = need && !hold && high_in_plane;
-    assign pending_low   = need_low && !low_done;
-    assign pending_high  = need_high && !high_done;
-    assign push          = (pending_low || pending_high) && (queue_count != 4'(QUEUE_DEPTH));
-    assign push_addr     = {line[5:1], pending_low ? decide_word[3:0] : word_next[3:0]};
-    assign port_ready[port] = !(pending_low || pending_high)
-                            || (push && !(pending_low && pending_high));
+    assign pending_low   = need_low && !pushed;
+    assign pending_high  = need_high && !pushed;
 
+    // Both words of a jump go into the queue in one cycle or not at all.
+    assign push_count    = 2'(pending_low) + 2'(pending_high);
+    assign push_room     = ({1'b0, queue_count} + 5'(push_count)) <= 5'(QUEUE_DEPTH);
+    assign push          = (push_count != 2'd0) && push_room;
+    assign push_first    = {line[5:1], pending_low ? decide_word[3:0] : word_next[3:0]};
+    assign push_second   = {line[5:1], word_next[3:0]};
+    assign port_ready[port] = (push_count == 2'd0) || push_room;
+
+    // A step held by a stall has pushed its requests once already.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        low_done  <= 1'b0;
-        high_done <= 1'b0;
+        pushed <= 1'b0;
       end else if (advance) begin
-        low_done  <= 1'b0;
-        high_done <= 1'b0;
+        pushed <= 1'b0;
       end else if (push) begin
-        if (pending_low) begin
-          low_done <= 1'b1;
-        end else begin
-          high_done <= 1'b1;
-        end
+        pushed <= 1'b1;
       end
     end
 
@@ -204,15 +208,19 @@ module slab_fetch (
     assign queue_nonempty = (queue_count != 4'd0);
     assign issue          = (queue_nonempty || push) && (credits != 3'd0)
                           && (reserved != 3'(BUFFER_DEPTH));
-    assign issue_addr     = queue_nonempty ? queue[0] : push_addr;
-    assign enqueue        = push && (queue_nonempty || !issue);
+    assign issue_addr     = queue_nonempty ? queue[0] : push_first;
+    assign direct         = push && !queue_nonempty && issue;
+    assign enqueue_first  = push && !direct;
+    assign enqueue_second = push && pending_low && pending_high;
     assign dequeue        = queue_nonempty && issue;
     assign queue_tail     = dequeue ? (queue_count - 4'd1) : queue_count;
 
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (enqueue && (queue_tail == 4'(entry))) begin
-          queue[entry] <= push_addr;
+        if (enqueue_first && (queue_tail == 4'(entry))) begin
+          queue[entry] <= push_first;
+        end else if (enqueue_second && ((queue_tail + 4'(enqueue_first)) == 4'(entry))) begin
+          queue[entry] <= push_second;
         end else if (dequeue && (entry < QUEUE_DEPTH - 1)) begin
           queue[entry] <= queue[(entry < QUEUE_DEPTH - 1) ? entry + 1 : entry];
         end
@@ -223,7 +231,7 @@ module slab_fetch (
       if (!rst_n) begin
         queue_count <= 4'd0;
       end else begin
-        queue_count <= queue_count + 4'(enqueue) - 4'(dequeue);
+        queue_count <= queue_count + 4'(enqueue_first) + 4'(enqueue_second) - 4'(dequeue);
       end
     end
 
@@ -268,11 +276,15 @@ module slab_fetch (
     end
 
     // RESPONSE BUFFER
+    // A word that arrives in the consume cycle is taken from the input
+    // register, and is also written to the buffer, which the read pointer
+    // then passes.
     assign pops        = 2'(op_low[CONSUME]) + 2'(op_high[CONSUME]);
     assign pops_taken  = advance ? pops : 2'd0;
-    assign first_word  = buffer[buffer_read];
-    assign second_word = buffer[buffer_read + 2'd1];
-    assign port_consume[port] = ({1'b0, pops} <= buffer_count);
+    assign words_ready = buffer_count + 3'(resp_valid_in);
+    assign first_word  = (buffer_count != 3'd0) ? buffer[buffer_read] : resp_data_in;
+    assign second_word = (buffer_count > 3'd1) ? buffer[buffer_read + 2'd1] : resp_data_in;
+    assign port_consume[port] = ({1'b0, pops} <= words_ready);
 
     always_ff @(posedge clk) begin
       if (resp_valid_in) begin

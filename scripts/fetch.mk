@@ -1,6 +1,6 @@
 # SLAB FETCH CYCLE MODEL
 # The model over random, hill-climbed and one-in-N stop patterns, then the RTL of the fetch over
-# some of the same patterns at the four-cycle return and with every read a cycle late.
+# some of the same patterns at the four-cycle return and with every read one and two cycles late.
 
 FETCH_DIR ?= build/fetch_model
 
@@ -13,18 +13,20 @@ check-fetch-model:
 	tools/fetch_sim.sh $(FETCH_DIR)/patterns.txt $(FETCH_DIR)/rtl_late +grant_delay=1
 	python3 scripts/fetch_model.py --patterns $(FETCH_DIR)/patterns.txt --compare $(FETCH_DIR)/rtl_late/rtl_counts.txt \
 	    --grant-delay 1
+	tools/fetch_sim.sh $(FETCH_DIR)/patterns.txt $(FETCH_DIR)/rtl_later +grant_delay=2
+	python3 scripts/fetch_model.py --patterns $(FETCH_DIR)/patterns.txt --compare $(FETCH_DIR)/rtl_later/rtl_counts.txt \
+	    --grant-delay 2
 
 # MODEL AND COMPARISON ON FAULTY INPUTS
-# A response buffer one entry short must hold requests back, and its counts must differ from the
-# RTL's. A bound of seven must be broken by one live ray in eight rows. A pattern file and the
-# RTL's counts cut short must be refused. A credit less is no fault, because three credits
-# already carry every pattern.
+# Every read two cycles late must make steps wait, beyond the fetch's two cycles of slack. A
+# response buffer one entry short must hold requests back, and its counts must differ from the
+# RTL's. A pattern file and the RTL's counts cut short must be refused.
 check-fetch-model-fault:
 	@test -s $(FETCH_DIR)/rtl/rtl_counts.txt || { echo "fetch model: no RTL counts, run check-fetch-model first"; false; }
+	tests/expect_failure.sh "waits, first in" \
+	    python3 scripts/fetch_model.py --jobs $(THREADS) --grant-delay 2 --random 4 --climbs 1 --rounds 2 --bases 0
 	tests/expect_failure.sh "holds back" \
 	    python3 scripts/fetch_model.py --jobs $(THREADS) --buffer 3 --random 40 --climbs 1 --rounds 4 --bases 0
-	tests/expect_failure.sh "one in 8 has 8 stalls a column" \
-	    python3 scripts/fetch_model.py --jobs $(THREADS) --bound 7 --random 4 --climbs 1 --rounds 2 --bases 0
 	tests/expect_failure.sh "differ from the RTL" \
 	    python3 scripts/fetch_model.py --patterns $(FETCH_DIR)/patterns.txt --compare $(FETCH_DIR)/rtl/rtl_counts.txt --buffer 3
 	head -n 70 $(FETCH_DIR)/patterns.txt > $(FETCH_DIR)/patterns_short.txt

@@ -11,9 +11,9 @@ COLUMNS = 32
 ROWS = 64
 RAYS = COLUMNS * ROWS
 
-# Stages of the step pipeline seen by slab_fetch: the decide stage is 4, the operations
-# travel through stages 5 to 10, and stage 10 takes its words when the pipeline advances.
-OP_STAGES = 6
+# Stages of the step pipeline seen by slab_fetch: the decide stage is 3, the operations
+# travel through stages 4 to 10, and stage 10 takes its words when the pipeline advances.
+OP_STAGES = 7
 
 # Normal view in the position formats: half a line a column, two samples a row.
 COL_LINE = 8
@@ -59,7 +59,7 @@ def decide_table(view, samples):
 
 # PLANE SIMULATION
 class Settings:
-    def __init__(self, credits=4, buffer=4, queue=10, grant_delay=0):
+    def __init__(self, credits=4, buffer=4, queue=12, grant_delay=0):
         self.credits = credits
         self.buffer = buffer
         self.queue = queue
@@ -90,8 +90,7 @@ def simulate(table, stopped, settings, lead=4):
     tag_valid = [False, False]
     tag_line = [0, 0]
     tag_word = [0, 0]
-    low_done = [False, False]
-    high_done = [False, False]
+    pushed = [False, False]
     queue = [deque(), deque()]
     request_valid = [False, False]
     request_addr = [0, 0]
@@ -141,20 +140,24 @@ def simulate(table, stopped, settings, lead=4):
             shift = same_line and tag_word[port] + 1 == word
             need_low = need and not hold and not shift and low_in_plane
             need_high = need and not hold and high_in_plane
-            pending_low = need_low and not low_done[port]
-            pending_high = need_high and not high_done[port]
-            push = (pending_low or pending_high) and len(queue[port]) != settings.queue
-            push_addr = port_address(line, word if pending_low else word + 1)
-            if (pending_low or pending_high) and not (push and not (pending_low and pending_high)):
+            pending_low = need_low and not pushed[port]
+            pending_high = need_high and not pushed[port]
+
+            # Both words of a jump go into the queue in one cycle or not at all.
+            push_list = [port_address(line, offset) for offset, pending in
+                         ((word, pending_low), (word + 1, pending_high)) if pending]
+            push = bool(push_list) and len(queue[port]) + len(push_list) <= settings.queue
+            if push_list and not push:
                 ready = False
             operation = None
             if need and not hold:
                 low_address = port_address(line, word) if need_low else None
                 high_address = port_address(line, word + 1) if need_high else None
                 operation = (need_low, need_high, low_address, high_address)
-            port_state.append((line, need, pending_low, pending_high, push, push_addr, operation))
+            port_state.append((line, need, pending_low, pending_high, push, push_list, operation))
 
         # CONSUME
+        # A word in the input register can be taken in the cycle it arrives.
         consume_ready = True
         pops = [0, 0]
         if consume_op is not None:
@@ -162,7 +165,7 @@ def simulate(table, stopped, settings, lead=4):
                 operation = consume_op[1][port]
                 if operation is not None:
                     pops[port] = int(operation[0]) + int(operation[1])
-                    if pops[port] > len(buffer[port]):
+                    if pops[port] > len(buffer[port]) + int(resp_in[port] is not None):
                         consume_ready = False
 
         advance = ready and consume_ready
@@ -178,11 +181,11 @@ def simulate(table, stopped, settings, lead=4):
         issue = [False, False]
         issue_addr = [0, 0]
         for port in (0, 1):
-            _, _, pending_low, pending_high, push, push_addr, _ = port_state[port]
+            _, _, pending_low, pending_high, push, push_list, _ = port_state[port]
             nonempty = len(queue[port]) != 0
             wanted = nonempty or push
             issue[port] = wanted and credits[port] != 0 and reserved[port] != settings.buffer
-            issue_addr[port] = queue[port][0] if nonempty else push_addr
+            issue_addr[port] = queue[port][0] if nonempty else (push_list[0] if push_list else 0)
             if (wanted and not issue[port]) or ((pending_low or pending_high) and not push):
                 result.held[decide_column] += 1
 
@@ -205,16 +208,12 @@ def simulate(table, stopped, settings, lead=4):
 
         # PARTITION REGISTERS
         for port in (0, 1):
-            line, need, pending_low, _, push, push_addr, _ = port_state[port]
+            line, need, _, _, push, push_list, _ = port_state[port]
 
             if advance:
-                low_done[port] = False
-                high_done[port] = False
+                pushed[port] = False
             elif push:
-                if pending_low:
-                    low_done[port] = True
-                else:
-                    high_done[port] = True
+                pushed[port] = True
 
             if advance and need:
                 tag_valid[port] = True
@@ -224,8 +223,8 @@ def simulate(table, stopped, settings, lead=4):
             nonempty = len(queue[port]) != 0
             if nonempty and issue[port]:
                 queue[port].popleft()
-            if push and (nonempty or not issue[port]):
-                queue[port].append(push_addr)
+            if push:
+                queue[port].extend(push_list if (nonempty or not issue[port]) else push_list[1:])
 
             request_valid[port] = issue[port]
             if issue[port]:
@@ -237,6 +236,10 @@ def simulate(table, stopped, settings, lead=4):
             if credits[port] < 0 or credits[port] > settings.credits:
                 errors.append(f"cycle {cycle}: port {port} has {credits[port]} credits")
 
+            if resp_in[port] is not None:
+                buffer[port].append(resp_in[port])
+                if len(buffer[port]) > settings.buffer:
+                    errors.append(f"cycle {cycle}: port {port} response buffer overrun")
             if advance and consume_op is not None and consume_op[1][port] is not None:
                 for expected in consume_op[1][port][2:]:
                     if expected is not None:
@@ -244,10 +247,6 @@ def simulate(table, stopped, settings, lead=4):
                         if word_address != expected:
                             errors.append(f"cycle {cycle}: port {port} ray {consume_op[0]} took word "
                                           f"{word_address:03x}, expected {expected:03x}")
-            if resp_in[port] is not None:
-                buffer[port].append(resp_in[port])
-                if len(buffer[port]) > settings.buffer:
-                    errors.append(f"cycle {cycle}: port {port} response buffer overrun")
             resp_in[port] = pin_resp[port]
             credit_in[port] = pin_credit[port]
 
@@ -443,11 +442,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--credits", type=int, default=4, help="credits a port, also the top's queue")
     parser.add_argument("--buffer", type=int, default=4, help="response buffer entries a port")
-    parser.add_argument("--queue", type=int, default=10, help="partition request queue entries a port")
+    parser.add_argument("--queue", type=int, default=12, help="partition request queue entries a port")
     parser.add_argument("--grant-delay", type=int, default=0,
                         help="cycles a read waits in the top beyond the first (0 is the four-cycle return)")
     parser.add_argument("--samples", type=int, default=2, choices=(1, 2, 3))
-    parser.add_argument("--bound", type=int, default=8, help="most stalls allowed in a column")
+    parser.add_argument("--bound", type=int, default=0, help="most stalls allowed in a column")
     parser.add_argument("--random", type=int, default=240, help="random planes")
     parser.add_argument("--climbs", type=int, default=4, help="hill climbs")
     parser.add_argument("--rounds", type=int, default=120, help="rounds of each hill climb")
