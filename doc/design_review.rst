@@ -175,9 +175,9 @@ Each row is a failing test or a finding after RTL freeze, with the change it led
        A gate-level simulation of the pixel stream by the chip team would see the same.
      - minor
      - Fixed in release 1.3.
-       The core reset clears the 256 window registers of ``slab_fetch`` (specification, "Window reset of release 1.3").
+       The core reset clears the 256 window registers of ``slab_fetch`` (specification, "Window reset").
        Nothing changes at the ports in a two-state simulation, and every drained colour is known after reset in a four-state one.
-       The change went into release 1.2's routed partition as a functional ECO (run record "Functional ECO of release 1.3").
+       The change went into release 1.2's routed partition as a functional ECO (run record "Functional ECO of release 1.3"), and from release 2.0 it is part of the RTL.
      - ``make check-bench-four-state`` (every run of both benches, each drained pixel and ray checked for unknown bits), ``+test=config``, ``+test=reset_sweep``
    * - R2
      - Partitions out of step lose slab reads.
@@ -186,14 +186,80 @@ Each row is a failing test or a finding after RTL freeze, with the change it led
        The fetch has no spare cycle at the four-cycle return, so a read granted one cycle late costs a wait.
        Run drift-1 counted 146 conflict cycles, 173 lost reads and up to 19 waits in a plane, and a plane of 2,348 cycles against the plan's bound of 2,340.
      - moderate
-     - Open.
-       The 2,500-cycle limit holds with 152 cycles to spare.
-       A fix changes the architecture and must be read as the plan was before it is written, so it is not part of release 1.3.
-       One candidate, a bypass from each port's response register to the consume stage, which gives the fetch one cycle of slack, was read that way by a reading independent of the plan, the RTL and the candidate, with trial runs on a scratch copy.
-       It holds for one late grant, and a trial drift run with it took 2,330 cycles at most, with the waits down from 146 to 9.
-       The reading found that two requests of a jump meeting on one bank are served alternately, so a word can still be two cycles late (10 reads in the trial), and back-to-back jumps up to four.
-       The bound would then hold by measurement only, the new path into ``advance`` is untimed, and the change touches about 410 registers, two clock-gate enables and the ray banks' pins, several hundred cells where release 1.3's ECO has 36, which suits a new layout of the partition better than a functional ECO.
-       Before it is written, the throughput argument needs the meeting geometry (at most two partitions on a bank), the lateness under round-robin with head-of-line queues, the slack per word, a term for waits or a second cycle of slack, a model of the top's arbitration, and a timing statement for ``advance``.
-       An arbitration in the top that favours the partition behind is the other candidate, and it would need an ECO of the top.
-       The bound stands as the plan's, and the drift run stays in as a listed miss.
-     - ``make check-bench-drift`` (the drift run, which must fail on the bound alone and stay within the limit)
+     - Fixed in release 2.0 (specification, "Throughput", subsection "Partitions in step").
+       The decide stage moves one stage earlier, the consume stage can take a word from the port's input register in the cycle it arrives, and a jump pushes both its requests in one cycle.
+       A jump then no longer stalls, the fetch has two cycles of slack, and within the view limit no partition stalls or waits, so the four stay in step.
+       The change was read before its RTL was written (next section).
+       Release 1.3's trial of a bypass alone is superseded.
+     - ``+test=drift`` (plane bound of 2,084 cycles and the five-cycle read asserted), ``make check-read-path-model``, ``make check-fetch-model``
+
+Reading of the slab fetch change
+--------------------------------
+
+The change of release 2.0 (R2) was read before its RTL was written, by three readers who had no part in it and got only the requirements, the plan with the change, and a page stating the change and its claims.
+One worked ordinary operation, one limits, errors and mode changes, and one budgets and timing, each through concrete cases and small cycle models of their own.
+The change as read had the decide stage in stage 4, one cycle of slack from the bypass, and a ten-entry queue.
+Rows S1 to S7 are their findings, S8 a fault found by the first bench run of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A late jump word meets the neighbouring partition on one bank.
+       The second word of a jump leaves a cycle late, and in row 63 that cycle is the next column's row 0, where the partition below has moved half a line up.
+       Example: partition 1's column with rows 56 to 62 stopped jumps in row 63 to words 14 and 15 of line 30 while partition 0's next column fetches word 0 of line 16, both on bank 2.
+       If partition 1 loses, its word is two cycles late and it waits, drops out of step, and meets its neighbours again.
+       Found by two readers.
+     - serious
+     - The decide stage moves to stage 3, so the fetch has two cycles of slack, one for the port and one for the bank.
+       The specification states the meeting geometry (only these two ports, only in that cycle, one cycle at most), and that such a read returns in five cycles.
+     - ``make check-read-path-model`` (search with stop patterns per column), ``+test=drift``, the five-cycle read assertion of both benches
+   * - S2
+     - A jump in row 63 followed by a two-word jump in the next column's row 0, or five words in rows 63, 0 and 1, would make a step wait or a request be held back.
+     - none
+     - No fault, because within the limit both cannot have two words in the line: row 63's window base is 15 or 16 words past row 0's, so a two-word jump in row 63 leaves row 0's low word before the line.
+       The specification now states this edge argument and counts words over eight steps.
+     - ``make check-fetch-model``, ``make check-read-path-model``
+   * - S3
+     - Without the registers that tracked a half-pushed jump, a stalled step would push its requests again, and the new paths into ``advance`` and the window registers had no budget.
+       The valid bit's path runs from the north edge to the ray banks' enables behind hold delay cells and to the step clock's gate.
+     - moderate
+     - One register a port records that a stalled step has pushed, which keeps ``advance`` off the queue.
+       The specification gives the budgets of the new paths, and they are timed with no exception.
+     - partition sign-off timing in every mode and corner, ``+test=slab_slow`` and the other partition bench runs with slow and random responses
+   * - S4
+     - The slot parity never realigns, so after an odd number of waits one partition would take the parity wait at every later plane start.
+     - none
+     - No fault, because the parity toggles only on an advance, and every plane has the same number of advances in every partition (its rays, the bubbles for the parity and the fill), whatever stalls or waits it had.
+     - reasoning only, ``+test=views`` (views beyond the limit, then others)
+   * - S5
+     - A window loaded in one plane could be reused in the next without a fetch when the first ray of the plane is stopped, and a window that moves back was not named as a jump.
+     - minor
+     - No fault in the design, which clears each port's tag at the plane start and treats any window other than the last one or the next word as a jump.
+       The specification now says so.
+     - ``+test=views``, ``+test=steady`` of the partition bench
+   * - S6
+     - A full-rate line can meet six reads on its bank, not five, so the write queue holds two and a half lines of backlog, and the volume gap was derived from release 1.3's planes.
+     - minor
+     - Text corrected, with no change in the design.
+     - ``+test=virus`` (full-rate stream at the limit), ``FIGURE volume_gap_cycles`` in every unthrottled run
+   * - S7
+     - A sample position that wraps at 128 lines makes the mean line of a ray's samples fall at line -1, so a ray far beyond the plane's last line samples line 0 (for example a start line of 62.6 with a line advance of +9 at the last column of partition 3 in plane 3).
+       The reference model follows the same rule, so the benches agree with the RTL.
+     - moderate
+     - Open, and older than the change.
+       A fix changes the image that the specification and the reference model define (a step whose line wraps would count as outside the plane), so it is left for a later release and listed.
+     - none yet
+   * - S8
+     - With the decide stage a stage earlier and two pushes a cycle, the steps between decide and consume can hold 16 words, and a ten-entry queue with the four-entry buffer holds 14.
+       Beyond the view limit, where every step jumps, the first bench run of the RTL deadlocked in ``+test=views``: the queue was full, the buffer full of the consume step's words, and the decide stage stalled the pipeline.
+     - serious
+     - The queue has twelve entries.
+     - ``+test=views`` of both benches
+
