@@ -66,6 +66,7 @@
     "top": "lourmarin_vr_tb",
     "files": [
       "model/render_model_pkg.sv",
+      "tb/compositor_ports_pkg.sv",
       "tb/lourmarin_vr_tb.sv"
     ],
     "inc": [

@@ -44,6 +44,7 @@
       "rtl/pixel_drain.sv",
       "rtl/lourmarin_vr.sv",
       "model/render_model_pkg.sv",
+      "tb/compositor_ports_pkg.sv",
       "tb/lourmarin_vr_tb.sv"
     ],
     "inc": [
@@ -56,14 +57,14 @@
       "+test=virus",
       "+test=views",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=plane_gaps",
       "+test=registers",
       "+test=framing",
       "+test=tap",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=drift"
     ],
     "instance": "dut.u_compositor_0"
   },

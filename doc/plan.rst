@@ -890,7 +890,7 @@ The self-checking testbench compares every image with the reference model, bit f
    * - ``+test=test_mode``
      - power-up and capture in test mode, the reset synchronizers bypassed, the clock muxes on the test clock, and the return to functional mode
    * - ``+test=drift``
-     - one strip at one live ray in eight rows and three with none stopped, at the 30-degree limit both ways with the next plane streaming in, and the partition bench's sparse plane; probes count bank conflicts, lost reads and each partition's waits. It runs in ``make check-bench-drift`` and not in sign-off, because its probes name signals inside the design
+     - one strip at one live ray in eight rows and three with none stopped, at the 30-degree limit both ways with the next plane streaming in, and the partition bench's sparse plane. It is one of the partition's sign-off runs, in place of the second backpressure seed, which the top's runs keep. ``make check-bench-drift-counts`` adds probes inside the design, which count bank conflicts, lost reads, waits and the drift between partitions and decide nothing
 
 .. list-table::
    :header-rows: 1
@@ -907,10 +907,22 @@ The self-checking testbench compares every image with the reference model, bit f
    * - ``FIGURE virus_start_ns``, ``FIGURE virus_end_ns``
      - ``+test=virus``
      - the steady stepping window for power and IR drop
+   * - ``FIGURE slab_read_cycles N``
+     - every run with the port checks
+     - longest slab read within the view limit, from the edge that launches the request from the partition to the edge at which the partition's input register takes the word, at most 5
+   * - ``FIGURE partition_plane_cycles N``
+     - every run with the port checks
+     - longest plane within the view limit from ``ctl_plane_start`` to ``ctl_plane_done`` of any partition, at most the plane bound
 
 The assertion in ``ray_state`` on a read and a write to one ray bank in a cycle is active in every run.
+
+The port checks are bound into every ``compositor`` and see only its ports, so they work on the RTL and on a netlist of the partition.
+On every slab request of each port they expect the response within five cycles, in request order, and they hold each partition's plane from start to done to the plane bound.
+Both limits apply to the volumes whose view is within the limit, taken at the volume's first word, and ``+slab_read_limit=N`` and ``+plane_cycles_bound=N`` can lower them.
+Sign-off counts a bind as reaching inside the design, so its bench runs leave the checks out and check the plane bound at the top's ports alone.
+``make check-bench-four-state`` and ``make check-bench-drift`` compile them in and pass ``+port_checks``, with which a run fails when no check is bound.
 
 The partition also has a testbench of its own, which stands in for the slab, crossbar, plane control, view setup and pixel drain around one ``compositor`` and compares every drained ray with the model.
 Its ten runs drive the ports as the top does and in ways that the top never does: the slowest and random slab responses and credits, views and configuration at their extremes, short volumes, resets in traffic, the memory test, and drain reads while plane 0 stalls.
 It counts for the partition's coverage and mutants, and its runs are listed in the mutant record.
-Our own scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and every run of both benches in the four-state simulator, where each drained pixel and ray must be free of unknown bits.
+Our own scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and every run of both benches in the four-state simulator, where each drained pixel and ray must be free of unknown bits and the top's runs carry the port checks.

@@ -38,9 +38,12 @@ def benches(config_path):
 
 # RUN LIST
 # One line a run: name, bench top, source list, include folders and plusargs. A run that two
-# configurations share, with the same sources, is listed once.
+# configurations share, with the same sources, is listed once. With --port-checks, every run whose
+# bench reads the package of the compositors' port checks also gets the file that binds them in,
+# which sign-off's own runs leave out.
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--port-checks")
     parser.add_argument("out")
     parser.add_argument("configs", nargs="+")
     args = parser.parse_args()
@@ -54,6 +57,9 @@ def main():
                 continue
             seen.add(key)
             name = top + "." + ",".join(arg.lstrip("+") for arg in plusargs if not arg.startswith("+period_ns="))
+            if args.port_checks and any(os.path.basename(file) == "compositor_ports_pkg.sv" for file in files):
+                files = files + [args.port_checks]
+                plusargs = plusargs + ["+port_checks"]
             run_dir = os.path.join(args.out, name)
             os.makedirs(run_dir, exist_ok=True)
             sources = os.path.join(run_dir, "sources.f")

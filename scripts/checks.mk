@@ -67,15 +67,17 @@ check-xcheck-netlist:
 # FOUR-STATE BENCH RUNS
 # Every run of the benches that sign-off runs for the top and the partition, extra benches
 # included, in the four-state simulator. Sign-off's two-state build reads an unknown bit as 0,
-# so only these runs see an unknown drained pixel or ray.
-BENCH_CONFIGS ?= signoff/lourmarin_vr_eco.toml signoff/compositor.toml
+# so only these runs see an unknown drained pixel or ray. The top's runs also time every slab read
+# and plane at the compositors' ports, which sign-off's runs cannot (implementation plan, section Verification).
+BENCH_CONFIGS ?= signoff/lourmarin_vr.toml signoff/compositor.toml
 BENCH_DIR     ?= $(CHECK_DIR)/bench
+PORT_CHECKS   := tb/compositor_ports_check.sv
 
 .PHONY: check-bench-four-state
 check-bench-four-state:
 	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
-	python3 scripts/bench_runs.py $(BENCH_DIR) $(BENCH_CONFIGS) > $(BENCH_DIR)/runs.txt
+	python3 scripts/bench_runs.py --port-checks $(PORT_CHECKS) $(BENCH_DIR) $(BENCH_CONFIGS) > $(BENCH_DIR)/runs.txt
 	@total=0; failed=""; \
 	while read -r run top sources includes plusargs; do \
 	    total=$$((total + 1)); \
@@ -87,32 +89,34 @@ check-bench-four-state:
 	        grep -E "^(ERROR|BENCH|bench:)" $(BENCH_DIR)/$$run/summary.txt | head -8; \
 	        failed="$$failed $$run"; \
 	    fi; \
+	    grep -E "^FIGURE (plane_cycles|slab_read_cycles|partition_plane_cycles) " $(BENCH_DIR)/$$run/summary.txt | sed "s/^/    /"; \
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "four-state bench: $$((total - $$(echo $$failed | wc -w))) of $$total runs passed"; \
 	[ "$$total" -gt 0 ] && [ -z "$$failed" ]
 
 # PARTITIONS OUT OF STEP
-# The drift run of the top's bench counts bank conflicts, lost reads and fetch waits through probes
-# bound into the bench, so it stays out of sign-off's benches, which also run on netlists. It
-# misses the plan's bound of 2,340 cycles (2,348 in run drift-1) and is kept as a listed miss:
-# the check passes while the run fails on that bound alone and every plane stays within the
-# 2,500-cycle limit, and fails on any other error or once the bound holds.
-DRIFT_DIR      := $(CHECK_DIR)/bench_drift
-drift_sources   = $(call json_list,lourmarin_vr,files) model/render_model_pkg.sv \
-	tb/lourmarin_vr_tb.sv tb/lourmarin_vr_probes.sv
+# The drift run of the top's bench with the port checks bound in: one strip at one live ray in eight
+# rows at the view limit, where every plane must stay within the plan's bound and every slab read
+# within the five cycles. The counts target adds probes inside the design, which count bank
+# conflicts, lost arbitrations, waits and the drift between partitions, and decide nothing.
+DRIFT_DIR     := $(CHECK_DIR)/bench_drift
+drift_sources  = $(call json_list,lourmarin_vr,files) model/render_model_pkg.sv tb/compositor_ports_pkg.sv \
+	tb/lourmarin_vr_tb.sv $(PORT_CHECKS)
 
-.PHONY: check-bench-drift
+.PHONY: check-bench-drift check-bench-drift-counts
 check-bench-drift:
 	rm -rf $(DRIFT_DIR)
 	mkdir -p $(DRIFT_DIR)
 	printf '%s\n' $(drift_sources) > $(DRIFT_DIR)/sources.f
-	BENCH_INCLUDES=tb tools/bench.sh $(DRIFT_DIR)/sources.f lourmarin_vr_tb $(DRIFT_DIR)/run +test=drift \
-	    > $(DRIFT_DIR)/summary.txt 2>&1 || true
-	grep -E "^(ERROR|FIGURE|BENCH|bench:)" $(DRIFT_DIR)/summary.txt
-	@grep -q "^BENCH FAIL" $(DRIFT_DIR)/summary.txt || { echo "drift: the run no longer fails; the listed miss must go"; false; }
-	@! grep "^ERROR" $(DRIFT_DIR)/summary.txt | grep -v "over the bound of 2340$$" || { echo "drift: an error other than the plan's bound"; false; }
-	@grep -q "^FIGURE drift_plane_cycles" $(DRIFT_DIR)/summary.txt || { echo "drift: no plane time reported"; false; }
-	@echo "drift: listed miss as expected, every plane within the limit of 2500 cycles"
+	tools/bench.sh $(DRIFT_DIR)/sources.f lourmarin_vr_tb $(DRIFT_DIR)/run +test=drift +port_checks +period_ns=10
+
+check-bench-drift-counts:
+	rm -rf $(DRIFT_DIR)_counts
+	mkdir -p $(DRIFT_DIR)_counts
+	printf '%s\n' $(drift_sources) tb/lourmarin_vr_probes.sv > $(DRIFT_DIR)_counts/sources.f
+	tools/bench.sh $(DRIFT_DIR)_counts/sources.f lourmarin_vr_tb $(DRIFT_DIR)_counts/run +test=drift +port_checks +period_ns=10
+	grep -E "^drift plane " $(DRIFT_DIR)_counts/run/sim.log
+	@grep -q "^FIGURE lost_reads " $(DRIFT_DIR)_counts/run/sim.log || { echo "drift counts: the probes counted nothing"; false; }
 
 # FLAT TIMING
 flat_inputs = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
@@ -176,7 +180,7 @@ check-flat-timing-fault:
 	    tools/flat_timing.sh $(CHECK_DIR)/flat_fault/port_shortcut
 
 # The partition bench with the plane bound at 2,048 cycles, which no plane meets, the drift run
-# with its bound and then its limit under the plane times that it measures, and both benches on a
+# with its bound, its limit and its slab read limit under what it measures, and both benches on a
 # copy of the slab fetch whose window registers have no reset, so that colours behind a zero
 # weight drain unknown.
 BENCH_FAULT_DIR := $(CHECK_DIR)/bench_fault
@@ -188,25 +192,27 @@ check-bench-fault:
 	python3 scripts/bench_runs.py $(BENCH_FAULT_DIR) $(BENCH_CONFIGS) > $(BENCH_FAULT_DIR)/runs.txt
 	printf '%s\n' $(drift_sources) > $(BENCH_FAULT_DIR)/drift.f
 	$(expect_failure) "cycles, over the bound of 2048" \
-	    env BENCH_INCLUDES=tb \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/compositor_tb.test=steady/sources.f compositor_tb $(BENCH_FAULT_DIR)/steady \
 	    +test=steady +plane_cycles_bound=2048
-	$(expect_failure) "from start to done, over the bound of 2200" \
-	    env BENCH_INCLUDES=tb \
+	$(expect_failure) "from start to done, over the bound of 2048" \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/drift.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/drift_bound \
-	    +test=drift +plane_cycles_bound=2200
-	sed 's/PLANE_CYCLES_LIMIT = 2500;/PLANE_CYCLES_LIMIT = 2300;/' tb/bench_checks.svh > $(BENCH_FAULT_DIR)/limit/bench_checks.svh
-	grep -q "PLANE_CYCLES_LIMIT = 2300;" $(BENCH_FAULT_DIR)/limit/bench_checks.svh
-	$(expect_failure) "from start to done, over the limit of 2300" \
+	    +test=drift +port_checks +plane_cycles_bound=2048
+	$(expect_failure) "slab read returned in 4 cycles, over the limit of 3" \
+	    tools/bench.sh $(BENCH_FAULT_DIR)/drift.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/drift_read \
+	    +test=drift +port_checks +slab_read_limit=3
+	sed 's/PLANE_CYCLES_LIMIT = 2500;/PLANE_CYCLES_LIMIT = 2000;/' tb/bench_checks.svh > $(BENCH_FAULT_DIR)/limit/bench_checks.svh
+	grep -q "PLANE_CYCLES_LIMIT = 2000;" $(BENCH_FAULT_DIR)/limit/bench_checks.svh
+	$(expect_failure) "over the limit of 2000" \
 	    env BENCH_INCLUDES=$(BENCH_FAULT_DIR)/limit,tb \
-	    tools/bench.sh $(BENCH_FAULT_DIR)/drift.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/drift_limit +test=drift
+	    tools/bench.sh $(BENCH_FAULT_DIR)/drift.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/drift_limit +test=drift +port_checks
+	$(expect_failure) "no check bound into the compositors" \
+	    tools/bench.sh $(BENCH_FAULT_DIR)/lourmarin_vr_tb.test=drift/sources.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/drift_unbound \
+	    +test=drift +port_checks
 	tests/cases/window_no_reset.py $(BENCH_FAULT_DIR)/compositor_tb.test=config/sources.f $(BENCH_FAULT_DIR)/window
 	$(expect_failure) "with unknown bits" \
-	    env BENCH_INCLUDES=tb \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/window/sources.f compositor_tb $(BENCH_FAULT_DIR)/window/config +test=config
 	tests/cases/window_no_reset.py $(BENCH_FAULT_DIR)/lourmarin_vr_tb.test=reset_sweep/sources.f $(BENCH_FAULT_DIR)/window_top
 	$(expect_failure) "with unknown bits" \
-	    env BENCH_INCLUDES=tb \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/window_top/sources.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/window_top/reset_sweep +test=reset_sweep
 
 # The partition's equivalence check on the netlist of release 1.2, whose slab fetch leaves the

@@ -43,7 +43,7 @@ $(WSA_DIR)/netlist/compositor.v: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "wsa: partition netlist from $(WSA_PARTITION_NETLIST)"; fi
 
 # ACTIVITY
-$(WSA_DIR)/%/activity.saif: $(wsa_netlists) model/render_model_pkg.sv tb/lourmarin_vr_tb.sv tb/bench_checks.svh \
+$(WSA_DIR)/%/activity.saif: $(wsa_netlists) model/render_model_pkg.sv tb/compositor_ports_pkg.sv tb/lourmarin_vr_tb.sv tb/bench_checks.svh \
     scripts/wsa_window.sv tools/activity.sh
 	tools/activity.sh $* "$(wsa_plusargs_$*)" $(@D) $(WSA_DIR)/netlist/lourmarin_vr.v $(WSA_DIR)/netlist/compositor.v
 

@@ -1,6 +1,5 @@
   // PLANE TIME
-  localparam int PLANE_CYCLES_ALL_LIVE = 2116;                       // within the view limit, no ray stopped
-  localparam int PLANE_CYCLES_BOUND = PLANE_CYCLES_ALL_LIVE + 32 * 7;   // within the view limit, seven more jumps a column
+  localparam int PLANE_CYCLES_BOUND = 2084;                    // within the view limit, any stop pattern
   localparam int PLANE_CYCLES_LIMIT = 2500;
 
   // A run may lower the bound with +plane_cycles_bound=N to see its check fail, but never raise it.
@@ -10,6 +9,18 @@
       return bound;
     end
     return PLANE_CYCLES_BOUND;
+  endfunction
+
+  // SLAB READ TIME
+  localparam int SLAB_READ_CYCLES_LIMIT = 5;
+
+  // Lowered with +slab_read_limit=N in the same way.
+  function automatic int slab_read_limit();
+    int limit;
+    if ($value$plusargs("slab_read_limit=%d", limit) && limit > 0 && limit < SLAB_READ_CYCLES_LIMIT) begin
+      return limit;
+    end
+    return SLAB_READ_CYCLES_LIMIT;
   endfunction
 
   // ERRORS

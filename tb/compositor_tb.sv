@@ -530,7 +530,6 @@ module compositor_tb;
 
   // PLANE SEQUENCE
   int plane_cycles_longest = 0;
-  int all_live_cycles_longest = 0;
   bit plane_budget_check = 1'b0;
   int plane_stopped_rays = 0;
   int plane_gap_longest = 0;                   // cycles from a plane done to the next start
@@ -564,12 +563,6 @@ module compositor_tb;
       check(cycles <= bound, $sformatf("plane with %0d rays stopped took %0d cycles, over the bound of %0d", plane_stopped_rays, cycles, bound));
       if (cycles > plane_cycles_longest) begin
         plane_cycles_longest = cycles;
-      end
-      if (plane_stopped_rays == 0) begin
-        check(cycles <= PLANE_CYCLES_ALL_LIVE, $sformatf("plane with no ray stopped took %0d cycles", cycles));
-        if (cycles > all_live_cycles_longest) begin
-          all_live_cycles_longest = cycles;
-        end
       end
     end
   endtask
@@ -1100,8 +1093,7 @@ module compositor_tb;
     step(20);
     check(drain_expected.size() == 0, "drain responses outstanding at the end");
     check(!plane_running, "plane still running at the end");
-    $display("test %s: %0d rays checked, longest plane within the view limit %0d cycles, %0d with no ray stopped",
-             test_name, drain_checked, plane_cycles_longest, all_live_cycles_longest);
+    $display("test %s: %0d rays checked, longest plane within the view limit %0d cycles", test_name, drain_checked, plane_cycles_longest);
     print_verdict();
     $finish;
   end

@@ -303,6 +303,52 @@ module lourmarin_vr_tb;
     return plane_word(volume_planes[plane], word % PLANE_WORDS);
   endfunction
 
+  // PARTITION PORT CHECKS
+  // tb/compositor_ports_check.sv binds a check of slab read and plane times into every compositor.
+  // Sign-off counts a bind as reaching inside the design, so only the project's own runs compile it
+  // in, and they pass +port_checks so that a run without it fails. A volume's reads and planes all
+  // fall between its first word and the next volume's, so the limits follow the view at each
+  // volume's first word.
+  int checked_volumes = 0;
+
+  function automatic bit view_within_limit(view_t view);
+    return view.col_line == 12'd8 && view.col_sample == 12'd0 && view.row_line == 12'd0 && view.row_sample == 12'd16
+        && $signed(view.origin_line) >= 0 && $signed(view.origin_line) < 16 * PLANE_LINES
+        && $signed(view.origin_sample) >= 0 && $signed(view.origin_sample) < 8 * LINE_SAMPLES
+        && $signed(view.adv_line) >= -9 && $signed(view.adv_line) <= 9
+        && $signed(view.adv_sample) >= -9 && $signed(view.adv_sample) <= 9;
+  endfunction
+
+  function automatic void arm_port_checks(view_t view);
+    compositor_ports_pkg::volume_longest_plane = 0;
+    if (view_within_limit(view)) begin
+      compositor_ports_pkg::read_limit = slab_read_limit();
+      compositor_ports_pkg::plane_bound = plane_cycles_bound();
+      checked_volumes++;
+    end else begin
+      compositor_ports_pkg::read_limit = 0;
+      compositor_ports_pkg::plane_bound = 0;
+    end
+  endfunction
+
+  function automatic void print_port_figures();
+    if ($test$plusargs("port_checks")) begin
+      check(compositor_ports_pkg::attached, "no check bound into the compositors, +port_checks needs tb/compositor_ports_check.sv");
+    end
+    if (compositor_ports_pkg::reads_checked > 0) begin
+      $display("FIGURE slab_read_cycles %0d", compositor_ports_pkg::longest_read);
+    end
+    if (compositor_ports_pkg::longest_unchecked_read > 0) begin
+      $display("slab reads beyond the view limit: longest %0d cycles", compositor_ports_pkg::longest_unchecked_read);
+    end
+    if (compositor_ports_pkg::planes_checked > 0) begin
+      $display("FIGURE partition_plane_cycles %0d", compositor_ports_pkg::longest_plane);
+    end
+    check(!compositor_ports_pkg::attached || checked_volumes == 0 || compositor_ports_pkg::planes_checked > 0,
+          $sformatf("no partition plane seen at the ports in %0d volumes within the view limit", checked_volumes));
+    error_count += compositor_ports_pkg::error_count;
+  endfunction
+
   // PLANE STREAM
   bit stream_abort = 1'b0;
   int plane_throttle_percent = 0;
@@ -384,6 +430,7 @@ module lourmarin_vr_tb;
           end
           active_view = committed_view;
           active_volume_planes = effective_planes(register_volume_planes);
+          arm_port_checks(active_view);
           volume_first_cycle = word_cycle;
           volumes_started++;
         end
@@ -1932,9 +1979,9 @@ module lourmarin_vr_tb;
   endtask
 
   // RTL PROBES
-  // The drift run counts events inside the design through tb/lourmarin_vr_probes.sv, which binds
-  // itself into this bench and calls probe_cycle in the middle of every core cycle. The bench names
-  // no signal inside the design, because sign-off also runs it on netlists.
+  // With tb/lourmarin_vr_probes.sv compiled in, the drift run also counts events inside the design,
+  // through probe_cycle in the middle of every core cycle. The counts decide nothing, and the bench
+  // itself names no signal inside the design, because sign-off also runs it on netlists.
   bit probes_attached = 1'b0;
   bit probe_counting = 1'b0;
   bit probe_plane_open = 1'b0;
@@ -1951,7 +1998,6 @@ module lourmarin_vr_tb;
   int plane_stalls [4] = '{0, 0, 0, 0};
   int fetch_waits [4] = '{0, 0, 0, 0};
   longint largest_drift = 0;
-  longint volume_longest_plane = 0;
 
   function automatic void probe_cycle(logic [7:0][3:0] bank_request, logic [7:0][3:0] bank_grant, logic [3:0] running,
                                       logic [3:0] advance, logic [3:0] consume_stall, logic plane_start, logic [3:0] plane_done);
@@ -2025,14 +2071,10 @@ module lourmarin_vr_tb;
     longint cycles [4];
     longint earliest;
     longint latest;
-    int bound;
-    bound = plane_cycles_bound();
     earliest = probe_done_cycle[0];
     latest = probe_done_cycle[0];
     for (int partition = 0; partition < 4; partition++) begin
       cycles[partition] = probe_done_cycle[partition] - probe_start_cycle;
-      check(cycles[partition] <= bound, $sformatf("plane %0d of partition %0d took %0d cycles from start to done, over the bound of %0d", probe_planes, partition, cycles[partition], bound));
-      check(cycles[partition] <= PLANE_CYCLES_LIMIT, $sformatf("plane %0d of partition %0d took %0d cycles from start to done, over the limit of %0d", probe_planes, partition, cycles[partition], PLANE_CYCLES_LIMIT));
       earliest = (probe_done_cycle[partition] < earliest) ? probe_done_cycle[partition] : earliest;
       latest = (probe_done_cycle[partition] > latest) ? probe_done_cycle[partition] : latest;
     end
@@ -2041,9 +2083,6 @@ module lourmarin_vr_tb;
              plane_waits[0], plane_waits[1], plane_waits[2], plane_waits[3], plane_conflict_cycles, plane_lost_reads);
     if (latest - earliest > largest_drift) begin
       largest_drift = latest - earliest;
-    end
-    if (latest - probe_start_cycle > volume_longest_plane) begin
-      volume_longest_plane = latest - probe_start_cycle;
     end
     for (int partition = 0; partition < 4; partition++) begin
       fetch_waits[partition] += plane_waits[partition];
@@ -2126,7 +2165,6 @@ module lourmarin_vr_tb;
     step_plane(pattern_rays, volume_planes[0], view);
     stop_pattern_expect(pattern_rays, view, sparse_strips, "after plane 0");
     configure(view, plane_count);
-    volume_longest_plane = 0;
     render_checked_volume(plane_count);
     if (pattern_held) begin
       stop_pattern_expect(model_rays, view, sparse_strips, "after the last plane");
@@ -2136,16 +2174,15 @@ module lourmarin_vr_tb;
   task automatic test_drift();
     view_t view;
     int sparse_plane_cycles;
-    longint drift_plane_cycles;
+    int drift_plane_cycles;
     int strips [4] = '{2, 1, 1, 2};
     int adv_line [4] = '{9, -9, 9, -9};
     int adv_sample [4] = '{9, -9, -9, 9};
     int planes [4] = '{8, 4, 4, 4};
     int plane_count;
 
-    check(probes_attached, "no RTL probes, the drift run needs tb/lourmarin_vr_probes.sv");
     measure_planes = 1'b1;
-    probe_counting = 1'b1;
+    probe_counting = probes_attached;
 
     // the partition bench's sparse plane in every strip
     view = random_view_settings(position_view(0, 0, 0, 0));
@@ -2155,7 +2192,7 @@ module lourmarin_vr_tb;
     make_random_volume(2);
     make_sparse_dark_plane(0);
     render_pattern_volume(view, 2, 4'hF, 1'b0);
-    sparse_plane_cycles = int'(volume_longest_plane);
+    sparse_plane_cycles = compositor_ports_pkg::volume_longest_plane;
 
     // One strip with one live ray in eight rows, views at the limit. With both advances at +9 the
     // strip below the sparse one reaches its banks while it lags most, and the eighth plane is the
@@ -2167,21 +2204,23 @@ module lourmarin_vr_tb;
       make_drift_volume(strips[volume], planes[volume]);
       render_pattern_volume(view, planes[volume], 4'(1 << strips[volume]), 1'b1);
       plane_count += planes[volume];
-      if (volume_longest_plane > drift_plane_cycles) begin
-        drift_plane_cycles = volume_longest_plane;
+      if (compositor_ports_pkg::volume_longest_plane > drift_plane_cycles) begin
+        drift_plane_cycles = compositor_ports_pkg::volume_longest_plane;
       end
     end
     probe_counting = 1'b0;
-    check(probe_planes == plane_count, $sformatf("the probes saw %0d of %0d planes", probe_planes, plane_count));
 
     print_plane_figures();
     $display("FIGURE sparse_plane_cycles %0d", sparse_plane_cycles);
     $display("FIGURE drift_plane_cycles %0d", drift_plane_cycles);
-    $display("FIGURE drift_cycles %0d", largest_drift);
-    $display("FIGURE conflict_cycles %0d", conflict_cycles);
-    $display("FIGURE lost_reads %0d", lost_reads);
-    for (int partition = 0; partition < 4; partition++) begin
-      $display("FIGURE fetch_waits_%0d %0d", partition, fetch_waits[partition]);
+    if (probes_attached) begin
+      check(probe_planes == plane_count, $sformatf("the probes saw %0d of %0d planes", probe_planes, plane_count));
+      $display("FIGURE drift_cycles %0d", largest_drift);
+      $display("FIGURE conflict_cycles %0d", conflict_cycles);
+      $display("FIGURE lost_reads %0d", lost_reads);
+      for (int partition = 0; partition < 4; partition++) begin
+        $display("FIGURE fetch_waits_%0d %0d", partition, fetch_waits[partition]);
+      end
     end
   endtask
 
@@ -2287,6 +2326,7 @@ module lourmarin_vr_tb;
     check(!image_open, "image still open at the end");
     check(expected_checked == expected_written, $sformatf("%0d images never came", expected_written - expected_checked));
     $display("test %s: %0d images, %0d core cycles, %0.0f ns", test_name, images_received, core_cycle, $realtime);
+    print_port_figures();
     print_verdict();
     $finish;
   end
