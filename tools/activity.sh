@@ -26,6 +26,7 @@ $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
 $partition_netlist
 $top_netlist
 model/render_model_pkg.sv
+tb/compositor_ports_pkg.sv
 tb/lourmarin_vr_tb.sv
 scripts/wsa_window.sv
 FILES
