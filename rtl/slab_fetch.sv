@@ -107,7 +107,7 @@ module slab_fetch (
     logic [5:0]  tag_word;
     logic [6:0]  tag_word_next;
 
-    logic [8:0]  queue [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0][8:0] queue;
     logic [3:0]  queue_count;
     logic [3:0]  queue_tail;
     logic        queue_nonempty;
