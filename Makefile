@@ -171,6 +171,7 @@ ci:
 -include scripts/handoff.mk
 -include scripts/base_layers.mk
 -include scripts/fetch.mk
+-include scripts/read_path.mk
 -include scripts/density.mk
 
 # README PICTURE

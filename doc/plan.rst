@@ -387,7 +387,9 @@ The drift run of release 1.3 measured a drift of 251 cycles, 173 lost reads and 
 Release 2.0 removes the cause: the decide stage moves one stage earlier and the bypass takes a word in its consume cycle, so a jump needs no stall and a word two cycles late causes no wait, and nothing makes one partition slower than another within the view limit.
 
 ``make check-read-path-model`` checks the argument with a cycle model of the whole read path: the four partitions' step pipelines and fetches, the top's request queues, credits, bank arbiters and read registers, the stream writes with their write queue, and the plane handshake.
-The target fails unless the model reproduces release 1.3's drift run exactly and agrees with the RTL on the patterns it renders, and unless its search over stop patterns chosen per strip, views at and within the limit in both directions and both stream paces finds no plane over the bound, no read over five cycles and no stall or wait on release 2.0 (run record "Slab read path model").
+The model reproduced release 1.3's drift run exactly, plane by plane.
+The target fails unless the model reproduces the drift run exactly, a harness that forces stop patterns into the top's RTL gives exactly the model's counts on the search's worst patterns, and the search over stop patterns chosen per strip, views at and within the limit in both directions and both stream paces finds no plane over the bound, no read over five cycles and no stall or wait on release 2.0 (run record "Slab read path model").
+``make check-read-path-release-1-3`` compares the two in the same way on release 1.3's RTL.
 ``make check-fetch-model`` keeps the one-partition model of the fetch, now with the earlier decide stage, the bypass and the double push, and with every read a cycle late it still finds no wait.
 
 To keep the partitions busy, the beamformer must deliver a plane in 2,084 cycles, which is 1,024 / 2,084 = 0.49 words a cycle on average.

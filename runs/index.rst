@@ -485,3 +485,47 @@ The release run of 1.2, release-5, rebuilt both layouts byte for byte in the DEF
      - 0
      - 52.7% of the partition core, 61.9% of the top die; 93 min for ``make signoff``
      - :doc:`functional_eco`, :doc:`handoff`
+   * - read-path-1
+     - lourmarin_vr
+     - 5d503d3 with the harness uncommitted
+     - the read path harness on release 1.3's RTL: the drift run's 20 pattern planes equal to the run, 18 own patterns with planes up to 2,348 cycles, 113 lost reads and reads of six cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 60 s on three cores
+     - :doc:`read_path_model`
+   * - read-path-2
+     - lourmarin_vr
+     - 0cd00d4 with the harness uncommitted
+     - the same on release 2.0's slab fetch: every plane 2,073 cycles, no stall, wait, conflict or lost read, every read four cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 69 s on three cores
+     - :doc:`read_path_model`
+   * - read-path-model-1
+     - lourmarin_vr
+     - 0cd00d4 with the model uncommitted
+     - the read path model's search with two-plane volumes: release 1.3 planes up to 2,350 cycles and reads of seven, release 2.0 every plane 2,073 cycles, reads of at most five, no stall or wait; the worst patterns of both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6.5 min a release on three threads
+     - :doc:`read_path_model`
+   * - read-path-model-2
+     - lourmarin_vr
+     - fa834b3 with the merged model and harness uncommitted
+     - ``make check-read-path-model``, ``check-read-path-release-1-3`` and ``check-read-path-fault``: the RTL equal to the model on all eight worst patterns of each release (2.0 read at most five cycles and plane 2,073, 1.3 read of seven and plane 2,350), the search on 2.0 with three-plane volumes within 2,084 cycles and five-cycle reads, every faulty input failing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 min 26 s for ``check-read-path-model`` on four threads
+     - :doc:`read_path_model`

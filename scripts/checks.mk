@@ -38,7 +38,7 @@ checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
     check-fault-ir check-fault-paths check-fault-handoff check-fault-base-layers check-fetch-model-fault \
     check-equiv-fault check-bench-fault check-release-base-fault \
-    check-fault-density
+    check-fault-density check-read-path-fault
 
 # SCAN SHIFT
 .PHONY: check-scan check-scan-partition check-scan-top
