@@ -7,17 +7,15 @@ The beamformer's plane stream and the pixel stream to the display pipeline use t
 The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
-The layouts of release 1.3 are those of release run release-6, which rebuilt both levels from a fresh clone of commit 848145d and ran sign-off with the release bars.
-Both levels passed (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``), so release 1.3 is signed off, and the hand-off below was built from those layouts.
-Release 1.3 is release 1.2 (release-5, commit 6407efb) with a functional ECO on the routed partition: the core reset now clears the 256 slab-window registers of ``slab_fetch`` (record Functional ECO of release 1.3).
-The ECO adds 36 buffers of a reset tree and removes 27 tie-off buffers and inverters inside the partition, and no port, pin or abstract shape changes.
-The top's layout is release 1.2's byte for byte in the DEF, so the pin positions and the wire lengths below are unchanged from release-4 and release-5.
-The figures below are release-6's unless they name another run.
+Both levels of release 2.0 passed sign-off (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``) in run record-2.0, from which the figures below come unless they name another run.
+Release 2.0 changes the partition's slab fetch (design review R2) and lays the partition out anew from the RTL, with the window reset of release 1.3 in it.
+The top's layout is release 1.2's byte for byte in the DEF, so the pin positions and the wire lengths below are unchanged from release-4.
 
 What changes at the ports:
 
-- Nothing in function. Every drained pixel is the same for any start value of the windows, so a two-state simulation, and silicon, see the same stream as with release 1.2. In a four-state gate-level simulation every drained pixel is now known after reset, where release 1.2 could drain unknown colours after a volume at stop level 0.
-- The partition's ``rst_n`` pin has 512 more recovery and removal ends behind it, reached through the port buffer's net, so the partition's timing views carry new ``rst_n`` constraints. The top's slack on ``rst_n`` into the partitions moved by at most 1 ps, and the top's figures are release 1.2's within 1 ps.
+- The slab ports keep their protocol, credits and queue sizes in the top. Within the view limit a partition no longer stalls at a window jump, so the four partitions stay in step, and every slab read returns four cycles after the request leaves the partition, or five when a late word of a neighbouring partition meets it on a bank at a column change. The interface promises five (interface specification, section Partition ports). Beyond the limit no read time is promised.
+- Every plane within the view limit takes at most 2,084 cycles from the first word accepted to the next plane's, whatever rays have stopped, where release 1.3 took up to 2,350. A beamformer that delivers a plane in 2,084 cycles (0.49 words a cycle) keeps the partitions busy.
+- Nothing else at the pins. The partition's abstract keeps its pins and obstructions, and its timing views are those of the new layout.
 
 Hand-off
 --------
@@ -411,7 +409,7 @@ Volume gap and ``plane_ready``
 ------------------------------
 
 After the last word of a volume, ``plane_ready`` stays low until the drain has read every ray, because the next volume's first plane rewrites ray state that is still to be drained.
-In release-4's sign-off benches the gap was 11,186 to 11,193 core cycles (about 112 us) with an unthrottled beamformer and pixel sink, and a plane took 2,114 to 2,142 cycles, within the plan's bound of 2,340 cycles (implementation plan, section Throughput) and the limit of 2,500.
+In record-2.0's sign-off benches the gap was at most 11,085 core cycles (about 111 us) with an unthrottled beamformer and pixel sink, and a plane took at most 2,082 cycles, within the plan's bound of 2,084 cycles (implementation plan, section Throughput) and the limit of 2,500.
 ``plane_ready`` is also low while the half to be filled is not free or the write queue is full, while a memory test runs, and during and just after a core reset.
 The beamformer must hold its word until it is accepted, and a source that sends nothing is always allowed.
 
@@ -425,5 +423,6 @@ Not checked, and estimates
 - The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. In release 1.0 ``scan_in[0]`` reached a ``reg_clk`` register in the functional mode, so its view arc was not against its budget's clock. In release-4 every scan input starts on a ``core_clk`` register, and the read-back compared all eight against their budget.
 - The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
 - The mid-south supply taps have no pin in the abstract.
-- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off. On the GDS of release-6 (``make density``) they fail only the global Activ minimum (33.34% in the partition and 32.34% at the top, against 35%) and, in the partition alone, the TopMetal2 minimum, since the top's straps cover TopMetal2. TopMetal2 covers 66.86% of the top die, against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
-- The slab fetch loses reads when the partitions fall out of step: with one strip at one live ray in eight rows and the others none stopped, the drift run measured a plane of 2,348 cycles, 8 over the plan's bound and 152 under the 2,500-cycle limit (design review, "Changes after freeze", R2). The plane time that a beamformer must feed stays within the limit, but the bound of 2,340 holds only for partitions in step.
+- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off. On the GDS of record-2.0 (``make density``) they fail only the global Activ minimum at the top (32.34% against 35%, the layout of release 1.2) and, in the partition alone, the TopMetal2 minimum, since the top's straps cover TopMetal2. The partition's decap cells bring its global Activ to 36.05% (run density-5). TopMetal2 covers 66.86% of the top die, against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
+- The five-cycle slab read is checked at the partitions' ports in the project's bench runs on the RTL (``make check-bench-four-state``, ``make check-bench-drift``) and by the read-path model's search, not in sign-off's bench runs, which refuse a check bound into the design.
+- A ray far beyond the plane's last line whose sample position wraps at 128 lines samples line 0 (design review S7). The reference model shares the rule, so no bench sees it.

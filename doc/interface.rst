@@ -464,4 +464,7 @@ All ports sit on the partition's north edge.
 
 The partition's slab requests start with four credits after reset.
 The top returns a credit when it takes a request out of its queue for a bank.
+Responses on a port come in request order.
+For a view within the limit the top returns every slab response within five cycles, counted from the edge that launches the request from the partition's port register to the edge at which the partition's input register takes the word, and four when no other partition's request meets it on the bank.
+Beyond the limit every response still comes, with no bound on its time.
 The top guarantees that ``cfg_*`` are stable from before the first plane start of a volume to the last plane done, that drain reads come only while the partition is idle, and that ``bist_start`` comes only while the partition is idle.

@@ -157,6 +157,16 @@ The mutant then takes the push one cycle early, and the requests, their order an
 Only the cycle of later requests and of ``ctl_plane_done`` moves, which the specification leaves free.
 ``+test=resets`` reaches this case six times (seen with a print in a copy of ``slab_fetch``), always with an issue in the same cycle.
 
+Release 2.0
+~~~~~~~~~~~
+
+The new slab fetch changes the partition's mutants.
+Run record-2.0 caught 27 of 30 at the partition and 20 of 20 control mutants (19 of 20 by the design's own bench), and left one mutant of the new logic alive: bit 2 of the constant in the queue's write of a jump's second word (``(queue_tail + enqueue_first) == entry``) inverted for entry 10 of the odd port, which then never takes that word.
+No run pushed two words while the queue held nine or ten requests: within the view limit the queue holds at most three, and the views beyond the limit either never filled it or always wrote the second word to entry 11.
+``+test=views`` of the top's bench now renders a further volume beyond the limit, at one and a half lines and three samples a row with every partition on the same lines, where a port pushes none, one or two words a step and its queue stays nearly full.
+In a copy with that mutant the run drained 107 wrong pixels in the two-state simulator and 113 in the four-state one, and with the real RTL it passed.
+A later sign-off of the bench and mutants caught 28 of 30 and 20 of 20, the two survivors being those explained above (``first_plane`` and the read gate's enable).
+
 Seen to fail and open
 ~~~~~~~~~~~~~~~~~~~~~
 

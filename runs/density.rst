@@ -295,3 +295,36 @@ The figures are release 1.2's but for Metal2 to Metal5, whose fill the merge dre
 
 Every other rule has release 1.2's figure to the hundredth of a percent and passes.
 The deck took 1,051 s on the top with three threads in density-2, and 1,282 s in density-3 beside the release run.
+
+Release 2.0: decaps in the partition
+------------------------------------
+
+Release 2.0 lays the partition out anew, and its global Activ had to reach the kit's 35% minimum.
+Plain fill cells carry little Activ, and the GDS merge's own Activ fill lands only where no cell stands, so it reached the margins alone (about 17,400 um2, under one point).
+The flow now places decap cells in the row gaps after global routing and before detailed routing, where they leave Metal1 clean (``flow/compositor/route.tcl``), and plain fill takes the rest.
+
+- Trial density-4 ran the change on release 1.2's partition netlist in a scratch build: 26,953 ``sg13g2_decap_8`` and 2,411 ``sg13g2_decap_4``, 44% of the gap sites, and the partition's global Activ rose from 33.34% to 35.99%. Its partition sign-off of placement, grid, routing, antenna, power, IR drop, DRC, LVS and timing passed. Without the decaps the same layout's drop was release 1.3's, with them 0.436 and 0.357 mV.
+- Run density-5 ran ``make density-compositor`` on record-2.0's partition GDS (commit fa834b3, 29,521 decap cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+     - Release 1.3
+     - density-5
+   * - AFil.g, global Activ
+     - at least 35%
+     - **33.34%, FAIL**
+     - 36.05%
+   * - AFil.g2, AFil.g3, lowest and highest Activ window
+     - at least 25%, at most 65%
+     - 32.69%, 34.53%
+     - 33.04%, 39.23%
+   * - TM2.c, global TopMetal2
+     - at least 25%
+     - **0.00%, FAIL**
+     - **0.00%, FAIL**
+
+TM2.c stays failed, since the partition leaves TopMetal2 to the top's straps, and the top keeps release 1.2's layout and its 32.34% global Activ (``signoff/pending``).
+The deck took 289 s on the partition with three threads.

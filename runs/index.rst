@@ -529,3 +529,36 @@ The release run of 1.2, release-5, rebuilt both layouts byte for byte in the DEF
      - 
      - 9 min 26 s for ``check-read-path-model`` on four threads
      - :doc:`read_path_model`
+   * - density-4
+     - compositor
+     - 5d503d3 with the decap change uncommitted
+     - the partition flow from 4_cts of release 1.2's netlist with decap cells before detailed routing, its sign-off of layout, power, IR drop, DRC, LVS and timing passing, and ``make density-compositor``: global Activ 35.99%
+     - +0.614
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 29,364 decap cells, 44% of the gap sites
+     - :doc:`density`
+   * - fetch-bring-up
+     - both
+     - 1bf46b8
+     - sign-off's bench runs at both levels on the first RTL of the new fetch: ``+test=views`` deadlocked beyond the view limit with a ten-entry queue; with twelve entries every run passed with planes of 2,082 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`fetch_change`
+   * - record-2.0-a
+     - compositor
+     - 0cd00d4
+     - ``make signoff-compositor SIGNOFF_ARGS=--record`` in the working build: every check passed but the register comparison of the final netlist with the RTL, which could not pair the queue registers that synthesis had mapped as a memory
+     - +0.614
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 
+     - :doc:`fetch_change`

@@ -1338,6 +1338,22 @@ module lourmarin_vr_tb;
     make_random_volume(2);
     send_checked_volume(2);
     target++;
+
+    // All partitions on the same lines, one and a half lines and three samples a row. A port pushes
+    // no word, one or two in a step while its request queue stays nearly full, so the second word of
+    // a jump is written to every queue entry up to the last ones.
+    view = position_view(0, 4, 40, -100);
+    view.col_line = 12'd0;
+    view.col_sample = 12'd8;
+    view.row_line = 12'd24;
+    view.row_sample = 12'd24;
+    view.ramp_low = 8'd0;
+    view.ramp_slope = 8'd1;
+    view.stop_level = 10'd1023;
+    configure(view, 2);
+    make_random_volume(2);
+    send_checked_volume(2);
+    target++;
     wait_images(target, 1_200_000.0);
     print_plane_figures();
   endtask
