@@ -6,8 +6,7 @@ Slack is at the slow corner with 5% derates and 0.3 ns setup uncertainty, read b
 Hold before the clock tree is read with ideal clocks and is not repaired yet.
 Overflow and DRC count are empty until global and detailed routing have run.
 
-``runs/signoff.csv`` holds the figures of both levels as run record-1.3 wrote them with ``--record``, after the functional ECO moved the partition's.
-The release run of 1.2, release-5, rebuilt both layouts byte for byte in the DEF and gave exactly the figures recorded before, among them the top's hold slack of 0.05452 ns.
+``runs/signoff.csv`` holds the figures of both levels as run record-2.0 wrote them with ``--record``, after release 2.0's new partition layout moved them.
 
 .. list-table::
    :header-rows: 1
@@ -562,3 +561,25 @@ The release run of 1.2, release-5, rebuilt both layouts byte for byte in the DEF
      - 0
      - 
      - :doc:`fetch_change`
+   * - record-2.0
+     - both
+     - fa834b3
+     - ``make signoff-compositor`` and ``make signoff-lourmarin_vr`` with ``SIGNOFF_ARGS=--record`` in the working build, after ``make check-release-base`` found the frozen layouts equal to release 1.2's: SIGNOFF PASS at both levels, ``runs/signoff.csv`` renewed
+     - +0.200, +1.049
+     - 0
+     - +0.103, +0.055
+     - 0, 0 edges
+     - 0
+     - 18,710 synthesized partition cells, 29,521 decap cells
+     - :doc:`layout_2_0`
+   * - density-5
+     - compositor
+     - fa834b3
+     - ``make density-compositor`` on record-2.0's partition GDS: global Activ 36.05%, every rule but TM2.c passing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - deck 289 s on three threads
+     - :doc:`density`
