@@ -39,12 +39,13 @@ set core_height [um [$core dy]]
 if {$level eq "compositor"} {
 
     # UTILIZATION
-    # Standard cells and macros over the core, fill left out
+    # Standard cells and macros over the core, fill and decap cells left out, since the decaps
+    # take row gaps that fill would otherwise take
     set cells 0.0
     set macros 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[string match sg13g2_fill* [$master getName]]} {
+        if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
             continue
         }
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
