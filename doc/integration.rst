@@ -7,7 +7,7 @@ The beamformer's plane stream and the pixel stream to the display pipeline use t
 The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
-Both levels of release 2.0 passed sign-off (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``) in run record-2.0, from which the figures below come unless they name another run.
+Both levels of release 2.0 passed sign-off with the release bars (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``) in release run release-7, and the hand-off below was built from those layouts (commit 6ee9faa). Run record-2.0 gave the same figures, and the figures below come from either unless they name another run.
 Release 2.0 changes the partition's slab fetch (design review R2) and lays the partition out anew from the RTL, with the window reset of release 1.3 in it.
 The top's layout is release 1.2's byte for byte in the DEF, so the pin positions and the wire lengths below are unchanged from release-4.
 
@@ -196,36 +196,36 @@ The derivation is in the implementation plan, section Power grid and IR drop.
    * - Figure
      - Value
      - Run
-   * - Virus power, typical corner, 37,845 to 101,168 ns of ``+test=virus``
-     - 210.9 mW, 176 mA a rail at 1.2 V
-     - release-6
+   * - Virus power, typical corner, 37,525 to 99,888 ns of ``+test=virus``
+     - 215.8 mW, 180 mA a rail at 1.2 V
+     - release-7
    * - Of which partitions and SRAMs
-     - 190.1 mW
-     - release-6
+     - 194.9 mW
+     - release-7
    * - At 1.25 times virus power
-     - 263.6 mW, 220 mA
-     - derived from release-6
+     - 269.8 mW, 225 mA
+     - derived from release-7
    * - Static drop in the top at virus power
-     - 10.41 mV (0.87%) on VDD, at a clock buffer in the crossbar strip, and 9.27 mV on VSS, limit 12.0 mV
-     - release-6
+     - 10.60 mV (0.88%) on VDD, at a clock buffer in the crossbar strip, and 9.50 mV on VSS, limit 12.0 mV
+     - release-7
    * - Static drop in a partition at virus power
-     - 0.29 mV (0.024%), limit 7.2 mV
-     - release-6
+     - 0.50 mV (0.041%), limit 7.2 mV
+     - release-7
    * - Worst partition cell through both levels, at 1.25 times virus power
-     - 12.23 mV on VDD, 11.94 mV on VSS, limit 24 mV (``make check-ir-budget``)
-     - release-6
+     - 12.77 mV on VDD, 12.30 mV on VSS, limit 24 mV (``make check-ir-budget``)
+     - release-7
    * - Sustained workload against the virus, the ranking's own analysis
      - 151.4 mW against 181.9 mW (83%), about 126 mA
      - virus ranking in release-4; release-5's ranking gave the virus 181.9 mW again
 
 Sign-off does not compute the workload's power.
-The ranking's own power analysis reads the virus 14% below sign-off's 210.9 mW, because it counts the flip-flops' state-dependent internal power differently, so its workload figure is an estimate and not sign-off's (see the record Power virus ranking).
+The ranking's own power analysis read the virus 14% below sign-off's 210.9 mW of release-6, because it counts the flip-flops' state-dependent internal power differently, so its workload figure is an estimate and not sign-off's (see the record Power virus ranking).
 
-The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release 1.1, where every other TopMetal1 pair is cut over the slab and crossbar, and the IR ECO of release 1.2 brought it to 10.41 mV.
+The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release 1.1, where every other TopMetal1 pair is cut over the slab and crossbar, and the IR ECO of release 1.2 brought it to 10.41 mV; the new partition's current raised it to 10.60 mV in release-7.
 Its worst ``VDD`` point is a leaf clock buffer at x = 1,688 um, y = 1,806 um, in the crossbar strip above partition 1.
 In release 1.1 the tiles of the lower slab banks (0, 2, 4 and 6) read 7.61 to 7.84 mV on ``VSS`` at 1.25 times virus power and counted as hot spots, because they have no neighbour with pins and exceed the 7.5 mV threshold.
 The ECO widens the TopMetal2 straps from the lower bank row to the north edge, which carry the current of the north taps at the die's corners, and the banks now read 7.00 to 7.18 mV (record IR ECO of release 1.2).
-In the maps of release-5 and release-6 six tiles of the slab channel's north row beside upper bank 5 (x = 2,480 to 2,560 um and 3,240 to 3,360 um, y = 2,400 um) count as ``VSS`` hot spots at 7.9 to 9.2 mV, 20.1 to 21.3% above their neighbours; they were 18.5 to 19.4% above them and 0.7 mV higher before the ECO. They are peaks of rails fed every 158.4 um and stay within every limit.
+In the maps of release-5 to release-7 six tiles of the slab channel's north row beside upper bank 5 (x = 2,480 to 2,560 um and 3,240 to 3,360 um, y = 2,400 um) count as ``VSS`` hot spots, at 8.05 to 9.35 mV and 20.0 to 21.3% above their neighbours in release-7; they were 18.5 to 19.4% above them and 0.7 mV higher before the ECO. They are peaks of rails fed every 158.4 um and stay within every limit.
 The hand-off holds the maps before the hot-spot repair and the IR ECO, before the IR ECO alone, and after both. The functional ECO of release 1.3 left every figure of this section as it was, and the partition's own map has no hot spot.
 
 ``virus/activity.tcl`` holds the activity of sign-off's power run for a power or IR analysis of the chip.
@@ -423,6 +423,6 @@ Not checked, and estimates
 - The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. In release 1.0 ``scan_in[0]`` reached a ``reg_clk`` register in the functional mode, so its view arc was not against its budget's clock. In release-4 every scan input starts on a ``core_clk`` register, and the read-back compared all eight against their budget.
 - The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
 - The mid-south supply taps have no pin in the abstract.
-- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off. On the GDS of record-2.0 (``make density``) they fail only the global Activ minimum at the top (32.34% against 35%, the layout of release 1.2) and, in the partition alone, the TopMetal2 minimum, since the top's straps cover TopMetal2. The partition's decap cells bring its global Activ to 36.05% (run density-5). TopMetal2 covers 66.86% of the top die, against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
+- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off. On the GDS of record-2.0, which release-7 reproduced byte for byte in the partition's DEF (``make density``), they fail only the global Activ minimum at the top (32.34% against 35%, the layout of release 1.2) and, in the partition alone, the TopMetal2 minimum, since the top's straps cover TopMetal2. The partition's decap cells bring its global Activ to 36.05% (run density-5). TopMetal2 covers 66.86% of the top die, against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
 - The five-cycle slab read is checked at the partitions' ports in the project's bench runs on the RTL (``make check-bench-four-state``, ``make check-bench-drift``) and by the read-path model's search, not in sign-off's bench runs, which refuse a check bound into the design.
 - A ray far beyond the plane's last line whose sample position wraps at 128 lines samples line 0 (design review S7). The reference model shares the rule, so no bench sees it.

@@ -298,3 +298,33 @@ The manifest lists 65 files, the same set as release 1.2's.
 The partition's files are new, and the top's DEF is release-5's; the top's GDS holds the new partition GDS, and each merge writes its time into the header.
 The read-back of the top's views, which come from the top's unchanged layout with the partition's new views, left the least room where release-5 did: hold on the ``plane_*`` inputs at the fast corner (0.054 ns) and setup on ``pix_tready`` at the slow corner (1.519 ns).
 The partition's timing views gain the ``rst_n`` constraints of the 256 window registers, and the partition's abstract is unchanged.
+
+Release 2.0
+-----------
+
+Run release-7 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit c1269c4, which took 107 minutes.
+Both levels gave ``SIGNOFF PASS`` with the release bars, both outline goals and every figure within 2% of the record, and every project check passed but one: ``check-outline`` counted the partition's 29,521 decap cells as logic and found 73.4% utilization against the 53% target.
+Commit 6ee9faa leaves decap cells out of that count, as it leaves fill out, and changes nothing else.
+The clone was moved to 6ee9faa with a clean tree, ``make check-outline`` passed on release-7's layouts (53.3%), and ``make ir-before``, ``make handoff`` and ``make check-handoff`` followed, all with exit status 0.
+A full ``make signoff`` from a fresh clone of 6ee9faa was not run; its layout inputs are those of c1269c4.
+
+.. code-block:: text
+
+   SIGNOFF PASS compositor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lourmarin_vr: 32 passed; not applicable: rebuilt, faults
+   build/release_1_3/tree/build/compositor/7_eco.def: OK
+   build/lourmarin_vr/7_eco.def: OK
+   build/lourmarin_vr/final.def: OK
+   commit 6ee9faa4ef68e9e200ceb4b85e56b8ac26896856
+   tree clean
+   caa635620bc7a7084e885b7b7e1cbfc4412d2741b15cc30aa35d393c030b9d8c  33086279 compositor/compositor.def
+   2b0ff1abfb380f49cf766055dfb2b27562f8ba9d082d19c7dbc003d4c5772f0e  47765484 compositor/compositor.gds
+   7ebefc27e4f7807397f231a588b97dfde6148d1e3986b8ea1fdd57cf76d46036  63745801 lourmarin_vr/lourmarin_vr.def
+   fa7770bc078d2f3d3c24f7da2761c1b1cc066211456ff08d523d0c9372048a1e 171216374 lourmarin_vr/lourmarin_vr.gds
+   PORT BUDGET PASS (30 groups and corners)
+
+The manifest lists 65 files, the same set as release 1.3's.
+The partition's DEF equals record-2.0's in the working build, and the top's DEF is release 1.2's.
+The IR maps after repair show the hot spots of release 1.3 and no other: the four partitions' single current points and the six ``VSS`` tiles of the slab channel beside upper bank 5, now 8.05 to 9.35 mV and 20.0 to 21.3% above their neighbours (``signoff/pending``).
+The partition has no repair stage, so its maps before and after repair are the same, with no hot spot (worst 0.62 mV on ``VDD``).
+``make check-faults`` was not run in this clone.

@@ -583,3 +583,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - deck 289 s on three threads
      - :doc:`density`
+   * - release-7
+     - both
+     - c1269c4, then 6ee9faa
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of c1269c4: SIGNOFF PASS at both levels with the release bars and the record, every project check passing but ``check-outline``, which counted the decap cells; on 6ee9faa in the same clone ``make check-outline``, ``make ir-before``, ``make handoff`` and ``make check-handoff`` passed, the release of 2.0
+     - +0.200, +1.049
+     - 0
+     - +0.103, +0.055
+     - 0, 0 edges
+     - 0
+     - 53.3% of the partition core, 61.9% of the top die; 107 min for ``make signoff``
+     - :doc:`layout_2_0`, :doc:`handoff`
