@@ -191,7 +191,8 @@ A view is within the limit when it is the normal view with ``|adv_line|`` and ``
 Views outside the limit are rendered exactly as this section says, with no throughput promise.
 A volume has ``VOLUME_PLANES`` planes, at most 96, so a view within the limit moves a ray at most 96 * 0.5625 = 54 lines and 96 * 1.125 = 108 samples in a volume.
 A ray that starts inside the plane stays below 64 + 54 = 118 lines and 128 + 108 = 236 samples, so its position never wraps.
-A start or a step that does wrap leaves the ray at least 64 lines or 128 samples away from the plane, farther than a volume can move it, so a wrap never changes the image.
+A ray that starts outside the plane can wrap: with ``origin_line`` at 62.6 lines, the last column of partition 3 starts at 126.1 lines, and in plane 3 its two samples lie at 127.8 and 128.0 lines, the second of which wraps to -128.0.
+The ray step therefore places its samples with exact sums, and a sample outside the plane adds nothing (design review S7).
 
 Ray step
 --------
@@ -206,9 +207,11 @@ In later planes it is the state that the previous plane wrote.
    if A >= stop_level: the state is written back unchanged, and nothing is fetched
    else:
      for k in 0 .. S-1:
-       l[k] = line   + ((k * adv_line   * K) >>> 6)      (mod 2^12, product exact, >>> floors)
+       l[k] = line   + ((k * adv_line   * K) >>> 6)      (exact 13-bit sum, no wrap; product exact, >>> floors)
        s[k] = sample + ((k * adv_sample * K) >>> 6)
-     mean = (l[0] + l[S-1]) >>> 1                        (13-bit signed sum of the 12-bit values)
+       inside[k] = (-16 < l[k] < 1024) and (-8 < s[k] < 1024)
+     if no k is inside: nothing is fetched, and the state advances with colour and opacity unchanged
+     mean = (l[0] + l[S-1]) >>> 1                        (exact)
      L0   = mean >>> 4                                   (line pair L0, L0+1)
      W    = (min over k of (s[k] >>> 3)) >>> 3            (window of words W and W+1)
      for k in 0 .. S-1:
@@ -217,7 +220,7 @@ In later planes it is the state that the previous plane wrote.
        a = V(L0, i0)   ; b = V(L0, i0+1)
        c = V(L0+1, i0) ; d = V(L0+1, i0+1)
        top = a*(8-ws) + b*ws ; bottom = c*(8-ws) + d*ws
-       value[k] = (top*(16-wl) + bottom*wl) >> 7          (0 to 255)
+       value[k] = inside[k] ? (top*(16-wl) + bottom*wl) >> 7 : 0     (0 to 255)
        alpha[k] = min(1023, max(0, value[k] - ramp_low) * ramp_slope)
        colour[k].ch = (value[k] * tint.ch) >> 6           (for red, green, blue; 0 to 1016)
      for k in 0 .. S-1:                                  (front to back)
@@ -230,8 +233,11 @@ In later planes it is the state that the previous plane wrote.
 
 ``V(line, index)`` is the sample of the current plane, or 0 when the line is outside 0 to 63, the index is outside 0 to 127, or the index is outside the window ``8W`` to ``8W+15``.
 The window never cuts a sample of a view within the limit, because the samples of one step span at most three indices.
-A sample of value 0 has opacity 0 whenever ``ramp_low`` is 0 or more, so samples outside the plane add nothing.
-The partition fetches no word outside the plane.
+A sample is inside the plane when its exact position lies more than one line above line 0 and less than one line below line 63, and likewise within -1 to 128 samples, which are the positions where at least one of its four neighbours is a sample of the plane.
+Between the plane's edge lines and one line beyond them a sample blends with zero, as before.
+A sample outside the plane has value 0, and a value of 0 has opacity 0 because ``ramp_low`` is unsigned, so it adds nothing, however the mean clamps it.
+With at least one sample inside, the mean lies within -43 to +106 lines, so ``L0`` fits its 8 bits.
+The partition fetches no word outside the plane, and a step with no sample inside fetches nothing.
 The stop test is made once, at the start of the step.
 A ray that reaches the stop level ends with the sample that took it there.
 
