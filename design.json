@@ -79,7 +79,7 @@
       "+test=virus",
       "+test=views",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=edges",
       "+test=plane_gaps",
       "+test=registers",
       "+test=framing",

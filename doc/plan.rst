@@ -898,7 +898,9 @@ The self-checking testbench compares every image with the reference model, bit f
    * - ``+test=test_mode``
      - power-up and capture in test mode, the reset synchronizers bypassed, the clock muxes on the test clock, and the return to functional mode
    * - ``+test=drift``
-     - one strip at one live ray in eight rows and three with none stopped, at the 30-degree limit both ways with the next plane streaming in, and the partition bench's sparse plane. It is one of the partition's sign-off runs, in place of the second backpressure seed, which the top's runs keep. ``make check-bench-drift-counts`` adds probes inside the design, which count bank conflicts, lost reads, waits and the drift between partitions and decide nothing
+     - one strip at one live ray in eight rows and three with none stopped, at the 30-degree limit both ways with the next plane streaming in, and the partition bench's sparse plane. It is one of the partition's sign-off runs, in place of the second backpressure seed, which the top keeps as an extra bench. ``make check-bench-drift-counts`` adds probes inside the design, which count bank conflicts, lost reads, waits and the drift between partitions and decide nothing
+   * - ``+test=edges``
+     - rays whose samples pass the 12-bit range of a position, on a volume lit everywhere and brightest on its edge lines and samples: the last column of partition 3 past line 127 (design review S7), its mirror in partition 0 below line -128, and rows past sample 255 and below sample -256 with their lines inside the plane. It is one of the top's sign-off runs, in place of the second backpressure seed, which still runs as an extra bench of the top for coverage and mutants
 
 .. list-table::
    :header-rows: 1
@@ -931,6 +933,7 @@ Sign-off counts a bind as reaching inside the design, so its bench runs leave th
 ``make check-bench-four-state`` and ``make check-bench-drift`` compile them in and pass ``+port_checks``, with which a run fails when no check is bound.
 
 The partition also has a testbench of its own, which stands in for the slab, crossbar, plane control, view setup and pixel drain around one ``compositor`` and compares every drained ray with the model.
-Its ten runs drive the ports as the top does and in ways that the top never does: the slowest and random slab responses and credits, views and configuration at their extremes, short volumes, resets in traffic, the memory test, and drain reads while plane 0 stalls.
+Its eleven runs drive the ports as the top does and in ways that the top never does: the slowest and random slab responses and credits, views and configuration at their extremes, short volumes, resets in traffic, the memory test, drain reads while plane 0 stalls, and samples at and beyond the plane's edges.
+Its ``+test=edges`` also counts slab requests, which must be none for rays with no sample inside the plane, among them the rays of design review S7 and rays exactly one line above line 0 or one sample before sample 0.
 It counts for the partition's coverage and mutants, and its runs are listed in the mutant record.
 Our own scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and every run of both benches in the four-state simulator, where each drained pixel and ray must be free of unknown bits and the top's runs carry the port checks.

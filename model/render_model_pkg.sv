@@ -125,6 +125,11 @@ package render_model_pkg;
     end
   endfunction
 
+  // A sample is inside when one of its four neighbours is a sample of the plane.
+  function automatic bit inside_plane(int line, int sample);
+    return line > -16 && line < 16 * PLANE_LINES && sample > -8 && sample < 8 * LINE_SAMPLES;
+  endfunction
+
   // RAY STEP
   function automatic void step_ray(ref ray_t ray, const ref plane_t plane, input view_t view);
     int line_at [SAMPLES];
@@ -150,6 +155,8 @@ package render_model_pkg;
     int upper;
     int lower;
     int weight;
+    bit in_plane [SAMPLES];
+    bit any_in_plane;
 
     if (ray.opacity >= int'(view.stop_level)) begin
       return;
@@ -159,9 +166,20 @@ package render_model_pkg;
     adv_sample = signed_position(view.adv_sample);
 
     // sample positions
+    // Exact sums: a sample beyond line 127 must not wrap round to line 0 and be read there.
+    any_in_plane = 1'b0;
     for (int k = 0; k < SAMPLES; k++) begin
-      line_at[k] = wrap_position(ray.line + ((k * adv_line * STEP_SCALE) >>> 6));
-      sample_at[k] = wrap_position(ray.sample + ((k * adv_sample * STEP_SCALE) >>> 6));
+      line_at[k] = ray.line + ((k * adv_line * STEP_SCALE) >>> 6);
+      sample_at[k] = ray.sample + ((k * adv_sample * STEP_SCALE) >>> 6);
+      in_plane[k] = inside_plane(line_at[k], sample_at[k]);
+      any_in_plane |= in_plane[k];
+    end
+
+    // no sample inside: nothing fetched, colour and opacity kept
+    if (!any_in_plane) begin
+      ray.line = wrap_position(ray.line + adv_line);
+      ray.sample = wrap_position(ray.sample + adv_sample);
+      return;
     end
 
     // line pair and word window
@@ -184,7 +202,7 @@ package render_model_pkg;
       d = plane_value(plane, pair_line + 1, index + 1, window);
       upper = a * (8 - sample_weight) + b * sample_weight;
       lower = c * (8 - sample_weight) + d * sample_weight;
-      value[k] = (upper * (16 - line_weight) + lower * line_weight) >> 7;
+      value[k] = in_plane[k] ? (upper * (16 - line_weight) + lower * line_weight) >> 7 : 0;
       alpha[k] = minimum(1023, ((value[k] > int'(view.ramp_low)) ? value[k] - int'(view.ramp_low) : 0) * int'(view.ramp_slope));
       red[k] = (value[k] * int'(view.tint_red)) >> 6;
       green[k] = (value[k] * int'(view.tint_green)) >> 6;

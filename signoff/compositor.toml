@@ -66,4 +66,5 @@ plusargs = [
   "+test=short_volumes",
   "+test=resets",
   "+test=memory_test",
+  "+test=edges",
 ]

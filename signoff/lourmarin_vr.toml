@@ -35,6 +35,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# EXTRA BENCH RUNS
+# Sign-off allows twelve runs in design.json. The run at the plane's edges took the second
+# backpressure seed's place there, and that seed still counts here for coverage and mutants.
+[[extra_bench]]
+top = "lourmarin_vr_tb"
+files = ["model/render_model_pkg.sv", "tb/compositor_ports_pkg.sv", "tb/lourmarin_vr_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=backpressure +seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, "u_compositor_*/scan_in*" = 0 }

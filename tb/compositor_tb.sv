@@ -231,6 +231,20 @@ module compositor_tb;
       end
     endfunction
 
+    // Every sample lit, and the edge lines and samples brightest, so that a sample read from the
+    // wrong edge changes the image.
+    function void make_edge_volume(int plane_count);
+      bit on_edge;
+      for (int plane = 0; plane < plane_count; plane++) begin
+        for (int line = 0; line < PLANE_LINES; line++) begin
+          for (int sample = 0; sample < LINE_SAMPLES; sample++) begin
+            on_edge = (line == 0 || line == PLANE_LINES - 1 || sample == 0 || sample == LINE_SAMPLES - 1);
+            planes[plane][line * LINE_SAMPLES + sample] = byte'(on_edge ? $urandom_range(255, 224) : $urandom_range(200, 48));
+          end
+        end
+      end
+    endfunction
+
     function void make_volume(int plane_count);
       for (int plane = 0; plane < plane_count; plane++) begin
         case ($urandom_range(5, 0))
@@ -421,6 +435,7 @@ module compositor_tb;
 
   drain_expect_t drain_expected [$];
   int drain_checked = 0;
+  int drain_mismatches = 0;
 
   function automatic void drain_cycle();
     drain_expect_t expected;
@@ -436,6 +451,7 @@ module compositor_tb;
               $sformatf("drain response for ray %0d at cycle %0d, expected at %0d", expected.ray, cycle, expected.due));
         if (expected.known) begin
           drain_checked++;
+          drain_mismatches += (drain_resp_data != expected.data);
           check(drain_resp_data == expected.data,
                 $sformatf("ray %0d of strip %0d drained %h, model %h", expected.ray, model.strip, drain_resp_data, expected.data));
         end
@@ -1034,6 +1050,114 @@ module compositor_tb;
     render_new_volume(1, limit_view());
   endtask
 
+  // TEST: PLANE EDGES
+  function automatic view_t edge_view(int origin_line, int origin_sample, int adv_line, int adv_sample);
+    view_t view;
+    view = normal_view(origin_line, origin_sample, adv_line, adv_sample);
+    view.ramp_low = 8'd0;
+    view.ramp_slope = 8'($urandom_range(3, 1));
+    view.tint_red = 8'($urandom_range(255, 64));
+    view.tint_green = 8'($urandom_range(255, 64));
+    view.tint_blue = 8'($urandom_range(255, 64));
+    view.stop_level = 10'd1023;
+    return view;
+  endfunction
+
+  // Samples of the strip's live rays whose exact position lies beyond the 12-bit range, over a
+  // volume on a copy of the rays. The count and the steps stay in separate loops, because sign-off's
+  // two-state build lost the count when a step followed it in the same loop.
+  ray_image_t edge_rays;
+  plane_t edge_plane;
+  int edge_wrapped = 0;
+
+  function automatic int wrapped_samples(view_t view, int plane_count);
+    int count;
+    int line;
+    int sample;
+    int pixel;
+    count = 0;
+    start_rays(edge_rays, view);
+    for (int plane = 0; plane < plane_count; plane++) begin
+      for (int ray = 0; ray < STRIP_RAYS; ray++) begin
+        pixel = model.pixel_of_ray(ray);
+        if (edge_rays[pixel].opacity < int'(view.stop_level)) begin
+          for (int k = 0; k < SAMPLES; k++) begin
+            line = edge_rays[pixel].line + ((k * signed_position(view.adv_line) * STEP_SCALE) >>> 6);
+            sample = edge_rays[pixel].sample + ((k * signed_position(view.adv_sample) * STEP_SCALE) >>> 6);
+            if (line < -2048 || line > 2047 || sample < -2048 || sample > 2047) begin
+              count++;
+            end
+          end
+        end
+      end
+      edge_plane = model.planes[plane];
+      step_plane(edge_rays, edge_plane, view);
+    end
+    return count;
+  endfunction
+
+  task automatic render_edge_volume(input int strip, input int plane_count, input view_t view, input string what);
+    int mismatches;
+    model.strip = strip;
+    model.make_edge_volume(plane_count);
+    edge_wrapped = wrapped_samples(view, plane_count);
+    mismatches = drain_mismatches;
+    slab_requests = 0;
+    render_volume(plane_count, view);
+    $display("edges %s: %0d samples wrap, %0d slab requests, %0d drained rays differ from the model",
+             what, edge_wrapped, slab_requests, drain_mismatches - mismatches);
+  endtask
+
+  // A volume in which no sample of the strip is inside the plane, so nothing may be fetched.
+  task automatic render_outside_volume(input int strip, input int plane_count, input view_t view, input bit wraps, input string what);
+    render_edge_volume(strip, plane_count, view, what);
+    check(!wraps || edge_wrapped > 0, $sformatf("testbench: no sample wraps %s", what));
+    check(slab_requests == 0, $sformatf("%0d slab requests %s, where no sample is inside the plane", slab_requests, what));
+  endtask
+
+  task automatic test_edges();
+    view_t view;
+    volume_drain = DRAIN_RANDOM;
+
+    // The last column of strip 3 starts at 126.1 lines, and in plane 3 its second sample passes
+    // line 127.9375. Plane 4 steps the rays again after their stored lines have wrapped.
+    render_outside_volume(3, 5, edge_view(1002, 0, 9, 0), 1'b1, "past line 127 in strip 3");
+
+    // the mirror, column 0 of strip 0 below line -128 in plane 3
+    render_outside_volume(0, 5, edge_view(-2020, 0, -9, 0), 1'b1, "below line -128 in strip 0");
+
+    // lines inside, the last rows past sample 255 and the first rows below sample -256
+    render_outside_volume(1, 3, edge_view(64, 1036, 2, 9), 1'b1, "past sample 255 in strip 1");
+    render_outside_volume(2, 3, edge_view(64, -2045, -2, -9), 1'b1, "below sample -256 in strip 2");
+
+    // exactly one line above line 0 and one sample before sample 0, outside
+    view = edge_view(-16, 0, 0, 0);
+    view.col_line = 12'd0;
+    render_outside_volume(0, 2, view, 1'b0, "on line -1");
+    view = edge_view(64, -8, 0, 0);
+    view.row_sample = 12'd0;
+    render_outside_volume(1, 2, view, 1'b0, "on sample -1");
+
+    // rows a sixteenth of a line apart and columns one sample apart, across two corners
+    view = edge_view(-20, -12, 9, 9);
+    view.col_line = 12'd0;
+    view.col_sample = 12'd8;
+    view.row_line = 12'd1;
+    view.row_sample = 12'd0;
+    render_edge_volume(0, 2, view, "across line 0 and sample 0");
+    view = edge_view(980, 60, -9, -9);
+    view.col_line = 12'd0;
+    view.col_sample = 12'd8;
+    view.row_line = 12'd1;
+    view.row_sample = 12'd0;
+    render_edge_volume(3, 2, view, "across line 63 and sample 127");
+
+    // Beyond the limit the samples of a step lie about three lines apart, and one outside the
+    // plane is clamped into the pair of the one inside.
+    render_edge_volume(0, 2, edge_view(32, 0, -100, 0), "clamped at line 0");
+    render_edge_volume(3, 2, edge_view(0, 0, 100, 0), "clamped at line 63");
+  endtask
+
   // MAIN
   bit settings_ready = 1'b0;
 
@@ -1067,6 +1191,7 @@ module compositor_tb;
       "short_volumes": watchdog_ns = 2_000_000.0;
       "resets": watchdog_ns = 3_000_000.0;
       "memory_test": watchdog_ns = 3_000_000.0;
+      "edges": watchdog_ns = 2_000_000.0;
       default: watchdog_ns = 100_000.0;
     endcase
     watchdog_ns = watchdog_ns * period / 10.0;
@@ -1087,6 +1212,7 @@ module compositor_tb;
       "short_volumes": test_short_volumes();
       "resets": test_resets();
       "memory_test": test_memory_test();
+      "edges": test_edges();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -2240,6 +2240,78 @@ module lourmarin_vr_tb;
     end
   endtask
 
+  // TEST: PLANE EDGES
+  // Every sample lit, and the edge lines and samples brightest, so that a sample read from the
+  // wrong edge changes the image.
+  function automatic void make_edge_volume(int plane_count);
+    bit on_edge;
+    for (int plane = 0; plane < plane_count; plane++) begin
+      for (int line = 0; line < PLANE_LINES; line++) begin
+        for (int sample = 0; sample < LINE_SAMPLES; sample++) begin
+          on_edge = (line == 0 || line == PLANE_LINES - 1 || sample == 0 || sample == LINE_SAMPLES - 1);
+          volume_planes[plane][line * LINE_SAMPLES + sample] = byte'(on_edge ? $urandom_range(255, 224) : $urandom_range(200, 48));
+        end
+      end
+    end
+  endfunction
+
+  // Samples of live rays whose exact position lies beyond the 12-bit range, over a volume. The count
+  // and the steps stay in separate loops, because sign-off's two-state build lost the count when a
+  // step followed it in the same loop.
+  ray_image_t edge_rays;
+
+  function automatic int wrapped_samples(view_t view, int plane_count);
+    int count;
+    int line;
+    int sample;
+    count = 0;
+    start_rays(edge_rays, view);
+    for (int plane = 0; plane < plane_count; plane++) begin
+      for (int pixel = 0; pixel < IMAGE_SIZE; pixel++) begin
+        if (edge_rays[pixel].opacity < int'(view.stop_level)) begin
+          for (int k = 0; k < SAMPLES; k++) begin
+            line = edge_rays[pixel].line + ((k * signed_position(view.adv_line) * STEP_SCALE) >>> 6);
+            sample = edge_rays[pixel].sample + ((k * signed_position(view.adv_sample) * STEP_SCALE) >>> 6);
+            if (line < -2048 || line > 2047 || sample < -2048 || sample > 2047) begin
+              count++;
+            end
+          end
+        end
+      end
+      step_plane(edge_rays, volume_planes[plane], view);
+    end
+    return count;
+  endfunction
+
+  task automatic render_edge_volume(input int origin_line, input int origin_sample, input int adv_line, input int adv_sample,
+                                    input int plane_count, input string what);
+    view_t view;
+    int wrapped;
+    view = position_view(origin_line, origin_sample, adv_line, adv_sample);
+    view.ramp_low = 8'd0;
+    view.ramp_slope = 8'($urandom_range(3, 1));
+    view.tint_red = 8'($urandom_range(255, 64));
+    view.tint_green = 8'($urandom_range(255, 64));
+    view.tint_blue = 8'($urandom_range(255, 64));
+    view.stop_level = 10'd1023;
+    make_edge_volume(plane_count);
+    wrapped = wrapped_samples(view, plane_count);
+    check(wrapped > 0, $sformatf("testbench: no sample wraps %s", what));
+    configure(view, plane_count);
+    render_checked_volume(plane_count);
+    $display("edges %s: %0d samples wrap, %0d pixels differ from the model", what, wrapped, image_mismatches);
+  endtask
+
+  // The last column of partition 3 starts at 126.1 lines, and in plane 3 its second sample passes
+  // line 127.9375. The mirror is column 0 of partition 0 below line -128. The sample wraps keep
+  // the lines inside the plane, the last rows past sample 255 and the first rows below sample -256.
+  task automatic test_edges();
+    render_edge_volume(1002, 0, 9, 0, 5, "past line 127");
+    render_edge_volume(-2020, 0, -9, 0, 5, "below line -128");
+    render_edge_volume(64, 1036, 2, 9, 3, "past sample 255");
+    render_edge_volume(64, -2045, -2, -9, 3, "below sample -256");
+  endtask
+
   // MAIN
   bit settings_ready = 1'b0;
 
@@ -2293,6 +2365,7 @@ module lourmarin_vr_tb;
       "reset_sweep": watchdog_ns = 1_000_000.0;
       "test_mode": watchdog_ns = 500_000.0;
       "drift": watchdog_ns = 1_500_000.0;
+      "edges": watchdog_ns = 1_500_000.0;
       default: watchdog_ns = 100_000.0;
     endcase
     $display("test %s, seed %0d, core period %0.2f ns, phases %0.1f %0.1f %0.1f ns", test_name, seed, core_period, core_phase, register_phase, test_phase);
@@ -2334,6 +2407,7 @@ module lourmarin_vr_tb;
       "reset_sweep": test_reset_sweep();
       "test_mode": test_test_mode();
       "drift": test_drift();
+      "edges": test_edges();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
