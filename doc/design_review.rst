@@ -253,9 +253,10 @@ Rows S1 to S7 are their findings, S8 a fault found by the first bench run of the
      - A sample position that wraps at 128 lines makes the mean line of a ray's samples fall at line -1, so a ray far beyond the plane's last line samples line 0 (for example a start line of 62.6 with a line advance of +9 at the last column of partition 3 in plane 3).
        The reference model follows the same rule, so the benches agree with the RTL.
      - moderate
-     - Open, and older than the change.
-       A fix changes the image that the specification and the reference model define (a step whose line wraps would count as outside the plane), so it is left for a later release and listed.
-     - none yet
+     - Fixed in release 2.1 as a change after freeze, with the specification first.
+       Samples are placed by exact sums, a sample outside the plane has value 0, and a step with no sample inside fetches nothing.
+       The sampler keeps the sums in 13 bits and carries one inside bit a sample, and the model changed with it.
+     - ``+test=edges`` of both benches (fails on release 2.0's RTL, run s7-2.0), ``make check-read-path-model`` (outside views and S7's own view in the search)
    * - S8
      - With the decide stage a stage earlier and two pushes a cycle, the steps between decide and consume can hold 16 words, and a ten-entry queue with the four-entry buffer holds 14.
        Beyond the view limit, where every step jumps, the first bench run of the RTL deadlocked in ``+test=views``: the queue was full, the buffer full of the consume step's words, and the decide stage stalled the pipeline.

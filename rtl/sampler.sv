@@ -51,9 +51,11 @@ module sampler #(
   logic        stopped   [3:13];
   logic [23:0] position  [3:13];
 
-  logic [11:0] line_at   [3:4][SAMPLES];
-  logic [11:0] sample_at [3:3][SAMPLES];
-  logic [8:0]  index_at  [4:4][SAMPLES];
+  logic [12:0] line_at      [3:3][SAMPLES];  // exact sums, no wrap
+  logic [12:0] sample_at    [3:3][SAMPLES];
+  logic        in_plane     [4:4][SAMPLES];  // else the sample reads zero
+  logic [11:0] line_wrapped [4:4][SAMPLES];  // exact for a sample inside
+  logic [8:0]  index_at     [4:4][SAMPLES];
   logic [2:0]  sample_fraction [4:12][SAMPLES];
   logic [7:0]  pair_line [4:4];
   logic [5:0]  window_word [4:4];
@@ -82,24 +84,43 @@ module sampler #(
   assign state_sample  = state[11:0];
   assign state_stopped = (state[33:24] >= stop_level);
 
-  // PAIR AND WINDOW
-  logic [12:0] line_sum;
-  logic [8:0]  index_min;
-
-  // The mean of the first and last sample picks the line pair.
-  assign line_sum = {line_at[3][0][11], line_at[3][0]} + {line_at[3][LAST][11], line_at[3][LAST]};
+  // SAMPLES INSIDE THE PLANE
+  // A sample is inside when -16 < line < 1024 and -8 < sample < 1024, in 1/16 line and 1/8 sample.
+  logic line_inside     [SAMPLES];
+  logic sample_inside   [SAMPLES];
+  logic position_inside [SAMPLES];
+  logic any_inside;
 
   always_comb begin
-    index_min = sample_at[3][0][11:3];
+    any_inside = 1'b0;
+    for (int k = 0; k < SAMPLES; k++) begin
+      line_inside[k]     = (line_at[3][k][12:10] == 3'b000) || ((line_at[3][k][12:4] == 9'h1FF) && (line_at[3][k][3:0] != 4'd0));
+      sample_inside[k]   = (sample_at[3][k][12:10] == 3'b000) || ((sample_at[3][k][12:3] == 10'h3FF) && (sample_at[3][k][2:0] != 3'd0));
+      position_inside[k] = line_inside[k] && sample_inside[k];
+      any_inside         = any_inside || position_inside[k];
+    end
+  end
+
+  // PAIR AND WINDOW
+  logic [12:0] line_sum;
+  logic [9:0]  index_min;
+
+  // The mean of the first and last sample picks the line pair. With a sample
+  // inside, the pair line fits eight bits and the window word six, so the sum
+  // keeps 13 bits and the word drops the top bits of the lowest index.
+  assign line_sum = line_at[3][0] + line_at[3][LAST];
+
+  always_comb begin
+    index_min = sample_at[3][0][12:3];
     for (int k = 1; k < SAMPLES; k++) begin
-      if ($signed(sample_at[3][k][11:3]) < $signed(index_min)) begin
-        index_min = sample_at[3][k][11:3];
+      if ($signed(sample_at[3][k][12:3]) < $signed(index_min)) begin
+        index_min = sample_at[3][k][12:3];
       end
     end
   end
 
   // The fetch decides a stage before the pair and window are registered, to gain a cycle for the slab read.
-  assign decide_valid = valid[3] && !stopped[3];
+  assign decide_valid = valid[3] && !stopped[3] && any_inside;
   assign decide_line  = line_sum[12:5];
   assign decide_word  = index_min[8:3];
 
@@ -111,7 +132,7 @@ module sampler #(
   always_comb begin
     for (int k = 0; k < SAMPLES; k++) begin
       offset_full[k]     = {index_at[4][k][8], index_at[4][k]} - {window_word[4][5], window_word[4], 3'd0};
-      line_difference[k] = {line_at[4][k][11], line_at[4][k]} - {pair_line[4][7], pair_line[4], 4'd0};
+      line_difference[k] = {line_wrapped[4][k][11], line_wrapped[4][k]} - {pair_line[4][7], pair_line[4], 4'd0};
       if (line_difference[k][12]) begin
         weight[k] = 5'd0;
       end else if (line_difference[k] > 13'd16) begin
@@ -151,14 +172,15 @@ module sampler #(
     stopped[3]  <= state_stopped;
     position[3] <= state_stopped ? state[23:0] : {state_line + adv_line, state_sample + adv_sample};
     for (int k = 0; k < SAMPLES; k++) begin
-      line_at[3][k]   <= state_line + line_offsets[12*k +: 12];
-      sample_at[3][k] <= state_sample + sample_offsets[12*k +: 12];
+      line_at[3][k]   <= {state_line[11], state_line} + {line_offsets[12*k+11], line_offsets[12*k +: 12]};
+      sample_at[3][k] <= {state_sample[11], state_sample} + {sample_offsets[12*k+11], sample_offsets[12*k +: 12]};
     end
 
     pair_line[4]   <= line_sum[12:5];
     window_word[4] <= index_min[8:3];
     for (int k = 0; k < SAMPLES; k++) begin
-      line_at[4][k]         <= line_at[3][k];
+      in_plane[4][k]        <= position_inside[k];
+      line_wrapped[4][k]    <= line_at[3][k][11:0];
       index_at[4][k]        <= sample_at[3][k][11:3];
       sample_fraction[4][k] <= sample_at[3][k][2:0];
     end
@@ -168,8 +190,8 @@ module sampler #(
     top_odd[5]      <= pair_line[4][0];
     for (int k = 0; k < SAMPLES; k++) begin
       offset[5][k]          <= offset_full[k][3:0];
-      left_inside[5][k]     <= (offset_full[k] <= 10'd15);
-      right_inside[5][k]    <= (offset_full[k] <= 10'd14);
+      left_inside[5][k]     <= in_plane[4][k] && (offset_full[k] <= 10'd15);
+      right_inside[5][k]    <= in_plane[4][k] && (offset_full[k] <= 10'd14);
       line_weight[5][k]     <= weight[k];
       sample_fraction[5][k] <= sample_fraction[4][k];
     end

@@ -7,7 +7,7 @@ module slab_fetch (
   input  logic        advance,
 
   // DECIDE STAGE
-  input  logic        decide_valid,     // step in stage 3 that samples the plane
+  input  logic        decide_valid,     // step in stage 3 with a sample inside the plane
   input  logic [7:0]  decide_line,      // first line of the pair, signed
   input  logic [5:0]  decide_word,      // window base word, signed
   output logic        decide_stall,

@@ -131,6 +131,14 @@ By hand, two copies of ``slab_fetch.sv`` were also run, one with a three-entry r
 - the testbench on a pattern file cut inside its second pattern (``cannot parse pattern 1``). Before the testbench checked every line of a pattern, it ran that pattern on the previous pattern's stop bits and passed;
 - the comparison with the RTL's counts cut after 100 lines (``no result for pattern``).
 
+Samples outside the plane
+-------------------------
+
+From release 2.1 the model places each ray's samples by exact sums, as the sampler does, and a step with no sample inside the plane fetches nothing (design review S7).
+The patterns whose columns start at word -1 put rows at -8 to -1 samples, which fetched word 0 before and now fetch nothing.
+``make check-fetch-model`` on the RTL of release 2.1 passed with no stall, wait or held request in any family, and the RTL agreed on all 43 patterns.
+The model with the old rule, run against that RTL, differed in 89 columns at the grant delay of two cycles.
+
 Not modelled or not checked
 ---------------------------
 

@@ -47,13 +47,14 @@ def decide_table(view, samples):
         column, row = divmod(ray, ROWS)
         line = wrap(start_line + column * COL_LINE + row * ROW_LINE, 12)
         sample = wrap(start_sample + column * COL_SAMPLE + row * ROW_SAMPLE, 12)
-        line_at = [wrap(line + offset, 12) for offset in line_offsets]
-        sample_at = [wrap(sample + offset, 12) for offset in sample_offsets]
-        line_sum = to_signed(line_at[0], 12) + to_signed(line_at[last], 12)
-        pair = line_sum >> 5
-        index_min = min(to_signed(value >> 3, 9) for value in sample_at)
-        word = index_min >> 3
-        table.append((pair, word))
+        line_at = [to_signed(line, 12) + to_signed(offset, 12) for offset in line_offsets]
+        sample_at = [to_signed(sample, 12) + to_signed(offset, 12) for offset in sample_offsets]
+        inside = any(-16 < l < 1024 and -8 < s < 1024 for l, s in zip(line_at, sample_at))
+        line_sum = line_at[0] + line_at[last]
+        pair = to_signed(line_sum >> 5, 8)
+        index_min = min(value >> 3 for value in sample_at)
+        word = to_signed(index_min >> 3, 6)
+        table.append((pair, word, inside))
     return table
 
 
@@ -117,9 +118,9 @@ def simulate(table, stopped, settings, lead=4):
             break
 
         ray = slots[position]
-        decide_valid = ray is not None and not stopped[ray]
+        decide_valid = ray is not None and not stopped[ray] and table[ray][2]
         if ray is not None:
-            pair, word = table[ray]
+            pair, word = table[ray][:2]
             decide_column = ray // ROWS
         else:
             pair, word = 0, 0
