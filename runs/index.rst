@@ -528,6 +528,17 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - 9 min 26 s for ``check-read-path-model`` on four threads
      - :doc:`read_path_model`
+   * - read-path-model-3
+     - lourmarin_vr
+     - e861be6 with the sampler change of release 2.1 and the model change uncommitted
+     - ``make check-read-path-model``, ``check-read-path-release-1-3``, ``check-read-path-release-2-0`` and ``check-read-path-fault`` with steps outside the plane fetching nothing: the search on 2.1 with the outside and S7 families, 2,707 volumes within 2,084 cycles, every plane 2,073 cycles, every read four, no stall or wait; the RTL equal to the model on all 14 worst patterns of 2.1, requests included, and on those of 2.0 and 1.3; every faulty input failing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 min 48 s for ``check-read-path-model`` on three threads
+     - :doc:`read_path_model`
    * - density-4
      - compositor
      - 5d503d3 with the decap change uncommitted

@@ -13,6 +13,7 @@ Model
 State carries from plane to plane as in the RTL, among it the slot parity and the arbiters' last grants.
 The decide inputs of each ray come from ``scripts/fetch_model.py``, which forms them as the sampler does.
 ``--release 1.3`` models the fetch of release 1.3 (decide stage 4, ten queue entries, one push a cycle) and ``--release 2.0`` that of release 2.0 (decide stage 3, twelve entries, both words of a jump pushed together, the response bypass).
+``--release 2.1`` keeps the fetch of 2.0 and takes the decide inputs from exact sample positions, with the step rule of design review S7 (section Steps outside the plane below).
 
 Harness
 -------
@@ -43,8 +44,8 @@ The view fields are 12-bit register values.
      - stop the ray in every plane of the volume but the first, since a ray can stop only on the opacity it has gathered
    * - ``rtl PATTERN PLANE PARTITION START_TO_DONE STALLS WAITS``
      - cycles from ``ctl_plane_start`` to the partition's ``ctl_plane_done``, and its cycles without an advance while running, a wait when the consume stage lacks a slab word and a stall otherwise
-   * - ``rtl PATTERN PLANE conflicts C lost L worst_read R``
-     - cycles in which two or more partitions request one bank, reads that lose an arbitration (counted once until granted), and the longest read, from the edge that puts the request on the partition's output to the edge at which the partition's input register takes the word (four when the read wins at once)
+   * - ``rtl PATTERN PLANE conflicts C lost L worst_read R requests Q``
+     - cycles in which two or more partitions request one bank, reads that lose an arbitration (counted once until granted), the longest read, from the edge that puts the request on the partition's output to the edge at which the partition's input register takes the word (four when the read wins at once), and the cycles with a request on a partition's output, summed over the eight ports
 
 The two halves of this work were first written apart and differed in two points, which we settled on the harness's meaning because it is the RTL's:
 
@@ -70,14 +71,17 @@ Checks
      - the drift run with its probes, the harness on its four pattern volumes compared plane by plane, and the model compared with all 22 plane lines and its figures
      - 33 s
    * - ``make check-read-path-model``
-     - the above, the search with ``--release 2.0``, and the harness on ``tests/cases/read_path_worst_2_0.txt`` (three planes a pattern), whose counts must equal the model's exactly. It fails on any difference, a plane interval over 2,084 cycles, a read over five cycles, or any stall or wait.
-     - 9 min 26 s
+     - the above, the search with ``--release 2.1``, and the harness on ``tests/cases/read_path_worst_2_1.txt`` (three planes a pattern), whose counts must equal the model's exactly. It fails on any difference, a plane interval over 2,084 cycles, a read over five cycles, or any stall or wait.
+     - 9 min 26 s with 2.0, 14 min 48 s with 2.1 on three threads
    * - ``make check-read-path-release-1-3``
      - release 1.3's RTL taken from commit 848145d with its window reset patch, the harness on ``tests/cases/read_path_worst_1_3.txt``, and the model with ``--release 1.3``, counts only
      - 17 s
+   * - ``make check-read-path-release-2-0``
+     - release 2.0's RTL taken from commit fa834b3, the harness on ``tests/cases/read_path_worst_2_0.txt``, and the model with ``--release 2.0``, held to the limits
+     - 19 s on three threads
    * - ``make check-read-path-fault``
      - the faulty inputs below, after ``check-read-path-drift``
-     - 2 min 7 s
+     - 2 min 7 s, 3 min 18 s with 2.1 on three threads
 
 Drift run
 ---------
@@ -92,6 +96,8 @@ The harness gives the drift run's own counts in all 20 planes of its pattern vol
    FIGURE conflict_cycles: model 0, rtl 0
    read path model: worst read 4 cycles, reads by cycles 4: 87424
    read path model: drift run reproduced, 22 planes and 11 figures
+
+Run read-path-model-3 on release 2.1 reproduced the drift run in the same way, with the same figures and 87,040 reads of four cycles, 384 fewer than on 2.0. At ``adv_sample`` -9 the samples of row 0 lie before sample -1 from plane 1 on, and in the sparse strip that row fetched word 0 on 2.0 for nothing, while in a live strip row 1 needs the word anyway.
 
 Before release 2.0, run read-path-1 (harness) and the model's first run on release 1.3 (commit 848145d with the window reset) reproduced that release's drift run in the same way: plane 8 took 2,348 cycles on partition 2, with 146 conflict cycles, 173 lost reads and waits of 7, 53, 86 and 0 over the run.
 
@@ -243,17 +249,103 @@ So the RTL of release 1.3 does take a read of seven cycles within the view limit
    pattern 0 (late_l120_s-60_a-9+3_13): 3 planes, plane 2073, interval 2076, read 5, drift 0, conflicts 4, lost 8, stalls 0, waits 0
    read path model: RTL agrees on 8 patterns
 
+Steps outside the plane
+-----------------------
+
+Design review S7 found that a sample position that wraps at 128 lines can make a ray far beyond the plane's last line sample line 0.
+The plan now places every sample by an exact sum, counts it inside when -16 < ``l[k]`` < 1024 and -8 < ``s[k]`` < 1024, and lets a step with no sample inside fetch nothing.
+In release 2.1 the sampler drops ``decide_valid`` for such a step, so ``slab_fetch`` handles it as a stopped ray: no request, no operation for the consume stage, and the windows and their tags stay as they are.
+The next step with a sample inside then jumps or shifts from the last window, as after a run of stopped rays.
+
+``--release 2.1`` does the same in the model.
+It forms each ray's positions exactly, gives a live step with no sample inside no decide inputs, and counts such steps.
+Releases 1.3 and 2.0 keep their wrapping positions and their rule that a ray fetches a line of its pair that lies in the plane.
+The rule changes counts within the limit: a row whose samples all lie between -8 and -1 samples fetched word 0 on 2.0 and fetches nothing on 2.1, and in S7's view partition 3's last columns fetched lines 0 and 1 after the wrap.
+
+The earlier search used only views within the limit with origins up to 16 lines and 12 samples from the plane's corner.
+Rays did start outside the plane there, below line 0, beyond line 64 in partition 3 and before sample 0, but none came near the wrap at 128 lines.
+Two families were added:
+
+- outside: 176 volumes at 11 origin lines from -2,044 to 1,030 (1/16 line) and eight origin samples from -1,016 to 1,016 (1/8 sample), each with two advances drawn from the four corners of the limit, (0, +9) and (+9, 0), and random stop masks per strip. Rays start outside, cross an edge within the volume, or stay outside for whole planes. Origin lines 1,002 to 1,030 are S7's view and its neighbours, whose last columns reach 128 lines in planes 0 to 3;
+- review S7: S7's view (normal, ``adv_line`` +9, ``adv_sample`` 0) with the origin at 1,021 instead of 1,002, so that partition 3's last column crosses 128 lines in plane 1 of a three-plane volume.
+
+With no conflict the harness's cycle counts are the same whether a step outside the plane fetches or not, so the harness now also counts the cycles with a request on each partition's output, and the comparison includes them.
+The worst volumes written for the RTL now take, besides two for each objective, the worst volume for each objective among those with steps outside the plane, and the S7 volume, which gives 14 patterns in ``tests/cases/read_path_worst_2_1.txt``.
+In the search the ties at 2,073 cycles and four-cycle reads pick the first random volumes, which also have steps outside the plane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, run
+     - Volumes
+     - Start to done
+     - Interval
+     - Worst read
+     - Conflicts, lost
+     - Stalls, waits
+     - Live steps outside the plane
+   * - 2.0, read-path-model-2
+     - 2,530
+     - 2,073
+     - 2,076
+     - 5 cycles
+     - not recorded
+     - 0, 0
+     - not counted
+   * - 2.0 with the new families, read-path-model-3
+     - 2,707
+     - 2,073
+     - 2,076
+     - 5 cycles
+     - 2,586, 4,804
+     - 0, 0
+     - not counted
+   * - 2.1, read-path-model-3
+     - 2,707
+     - 2,073
+     - 2,076
+     - 4 cycles
+     - 0, 0
+     - 0, 0
+     - 9,137,603 of 66.5 million steps (13.7%)
+
+Release 2.0 meets the bound on the new families too: its outside and S7 volumes read in four cycles with no conflict, and its five-cycle reads and conflicts all come from the random, late-jump and hill-climbed volumes.
+S7's fault therefore costs 2.0 no cycles within the limit, only the image.
+On release 2.1 no read within the limit takes five cycles, because the late jumps no longer meet a neighbour's read.
+Row 63's samples lie 126 samples after row 0's in the same column, so when row 63 jumps with both its words in the line (window word 14 or lower), row 0 of the next column has every sample at -5 samples or below.
+On release 2.0 that row could still fetch word 0 and meet the late word on a bank, and on 2.1 it fetches nothing.
+The late-jump volumes, which took reads of five cycles at column changes on 2.0, read in four on 2.1.
+
+Run read-path-model-3 rendered the 14 patterns on the RTL of release 2.1 (commit e861be6 with the sampler change and this work uncommitted), and every count agrees, requests included.
+The same patterns on release 2.0's RTL agree with ``--release 2.0`` and differ from ``--release 2.1`` in 10 plane lines, in their requests and for the S7 volume also in the worst read, so the comparison does see the rule at the ports.
+
+.. code-block:: text
+
+   pattern 8 (outside_l16_s-512_a9-9): 3 planes, plane 2073, interval 2076, read 4, drift 0, conflicts 0, lost 0, stalls 0, waits 0, plane_waits 0, outside 11137, requests 6620
+   pattern 12 (review_s7_l1021_a9+0): 3 planes, plane 2073, interval 2076, read 4, drift 0, conflicts 0, lost 0, stalls 0, waits 0, plane_waits 0, outside 24512, requests 16
+   read path model: RTL agrees on 14 patterns
+
+Release 2.0's RTL on the same file, compared with ``--release 2.1``:
+
+.. code-block:: text
+
+   pattern 12 (review_s7_l1021_a9+0) plane 1: conflicts, lost, worst read, requests rtl (0, 0, 4, 32), model (0, 0, 0, 0)
+
+``tests/cases/read_path_worst_2_0.txt`` now serves ``make check-read-path-release-2-0``, which renders it on release 2.0's RTL.
+Run read-path-model-3 found every count equal there, requests included, with reads of five cycles and the limits met, and release 1.3's RTL equal to its model on ``tests/cases/read_path_worst_1_3.txt`` with requests too.
+
 Faulty inputs
 -------------
 
-``make check-read-path-fault`` saw each of these fail for its reason:
+``make check-read-path-fault`` saw each of these fail for its reason, in run read-path-model-3 on release 2.1:
 
 - a small search at a plane bound of 2,075, one below its worst interval (``plane interval 2076 over the bound of 2075``);
 - a small search at a read bound of three cycles (``read of 4 cycles over 3``);
 - a small late-jump search on the fetch as first proposed for release 2.0 (``waits, first in late_l120_s-60``);
 - the drift log with one count of plane 3 raised by one (``figures differ from the drift run``), and without its plane lines (``no drift plane lines``);
 - the harness's drift counts with one stall count changed (``planes differ from the drift run``);
-- the model's own counts of two patterns with one stall count raised (``counts differ from the RTL``), and with pattern 1 left out (``no RTL counts for pattern 1``), where the unchanged counts pass;
+- the model's own counts of two patterns with one stall count raised (``counts differ from the RTL``), with pattern 1 left out (``no RTL counts for pattern 1``), and without the request field (``cannot parse line 5``), where the unchanged counts pass;
+- release 2.1's own counts of its worst patterns read with release 2.0's rule (``counts differ from the RTL``, 10 plane lines of the outside and S7 patterns);
 - release 1.3's worst patterns held to the limits (``read of 7 cycles over 5``);
 - a pattern file cut short in its second pattern, given to the harness (``cannot parse pattern 1``).
 
@@ -262,10 +354,11 @@ The target is part of ``make check-faults``.
 Not checked
 -----------
 
-- The committed worst patterns come from run read-path-model-1, before the pattern meaning was settled. Run read-path-model-2's own worst volumes (late jumps at line advances -9, -5, 0 and +5) were rendered once by hand and agreed on all eight, with reads of five cycles, but the target renders only the committed file.
-- Release 1.3 and the change as first proposed were not searched again with three-plane volumes. Their search figures are from run read-path-model-1.
+- The committed worst patterns of release 2.0 come from run read-path-model-1, before the pattern meaning was settled. Run read-path-model-2's own worst volumes (late jumps at line advances -9, -5, 0 and +5) were rendered once by hand and agreed on all eight, with reads of five cycles, but the target renders only the committed file. Those of release 2.1 are the search's own, and the file that the target's search writes is identical to the committed one.
+- Release 1.3 and the change as first proposed were not searched again with three-plane volumes or the new families. Their search figures are from run read-path-model-1.
+- Release 2.1's images, and the top's and partition's benches on its RTL other than the drift run, are not checked here.
 - ``SAMPLES`` = 1, and ``SAMPLES`` = 3 except the one volume above.
 - Stream paces other than full rate and one plane in 2,084 or 2,116 cycles, gaps in the stream and pixel back-pressure.
 - Views beyond the limit, resets and the memory test.
 - The images of the harness's patterns.
-- The search found no plane over the bound on release 2.0, which is no proof that none exists.
+- The search found no plane over the bound on releases 2.0 and 2.1, which is no proof that none exists.

@@ -7,7 +7,8 @@ import re
 import sys
 from collections import deque
 
-from fetch_model import COLUMNS, ROWS, RAYS, decide_table, every_nth, to_signed, wrap
+from fetch_model import COL_LINE, COL_SAMPLE, COLUMNS, ROW_LINE, ROW_SAMPLE, ROWS, RAYS, SPREAD, decide_table, \
+    every_nth, to_signed, wrap
 
 PARTITIONS = 4
 BANKS = 8
@@ -32,33 +33,73 @@ SLOW_PACE = {False: 2116, True: 2084}
 
 
 class Options:
-    def __init__(self, bypass=False, double_push=False, samples=2, decide=4, queue=10):
+    def __init__(self, bypass=False, double_push=False, samples=2, decide=4, queue=10, exact=False):
         self.bypass = bypass
         self.double_push = double_push
         self.samples = samples
         self.decide = decide
         self.queue = queue
+        self.exact = exact
         self.write_stage = 17 + 2 * samples
 
 
-RELEASES = {"1.3": (False, False, 4, 10), "2.0": (True, True, 3, 12)}
+# bypass, double push, decide stage, queue entries, exact sample positions
+RELEASES = {"1.3": (False, False, 4, 10, False), "2.0": (True, True, 3, 12, False), "2.1": (True, True, 3, 12, True)}
+
+# A live step whose samples all lie outside the plane. Both of its lines are outside, so the fetch
+# treats it as a stopped ray: no request, and the window and its tag stay as they are.
+OUTSIDE = (0, False, False, None, None)
 
 
 # DECIDE INPUTS
 STRIP_CACHE = {}
 
 
-def strip_inputs(view, partition, plane, stopped, samples):
-    """Per ray: None when the ray fetches nothing, else (word, low in plane, high in plane, even line,
-    odd line), a line being None when it lies outside the plane."""
+def inside(line, sample):
+    return -16 < line < 1024 and -8 < sample < 1024
+
+
+def exact_table(view, samples):
+    """Line pair and window word of every ray of the strip from exact sample positions, or None for
+    a step with no sample inside the plane (release 2.1)."""
+    start_line, start_sample, adv_line, adv_sample = view
+    spread = SPREAD[samples]
+    line_offsets = [to_signed((adv_line * k * spread) >> 6, 12) for k in range(samples)]
+    sample_offsets = [to_signed((adv_sample * k * spread) >> 6, 12) for k in range(samples)]
+    last = samples - 1
+    table = []
+    for ray in range(RAYS):
+        column, row = divmod(ray, ROWS)
+        line = to_signed(start_line + column * COL_LINE + row * ROW_LINE, 12)
+        sample = to_signed(start_sample + column * COL_SAMPLE + row * ROW_SAMPLE, 12)
+        line_at = [line + offset for offset in line_offsets]
+        sample_at = [sample + offset for offset in sample_offsets]
+        if not any(inside(position_line, position_sample) for position_line, position_sample in zip(line_at, sample_at)):
+            table.append(None)
+            continue
+        pair = (line_at[0] + line_at[last]) >> 5
+        word = min(value >> 3 for value in sample_at) >> 3
+        table.append((pair, word))
+    return table
+
+
+def strip_inputs(view, partition, plane, stopped, samples, exact=False):
+    """Per ray: None when the ray fetches nothing, OUTSIDE for a live step with no sample inside the
+    plane, else (word, low in plane, high in plane, even line, odd line), a line being None when it
+    lies outside the plane."""
     origin_line, origin_sample, adv_line, adv_sample = view
     start_line = wrap(origin_line + STRIP_LINES * partition + plane * adv_line, 12)
     start_sample = wrap(origin_sample + plane * adv_sample, 12)
-    key = (start_line, start_sample, adv_line, adv_sample, samples)
+    key = (start_line, start_sample, adv_line, adv_sample, samples, exact)
     rays = STRIP_CACHE.get(key)
     if rays is None:
         rays = []
-        for pair, word in decide_table((start_line, start_sample, adv_line, adv_sample), samples):
+        view = (start_line, start_sample, adv_line, adv_sample)
+        for entry in (exact_table(view, samples) if exact else decide_table(view, samples)):
+            if entry is None:
+                rays.append(OUTSIDE)
+                continue
+            pair, word = entry
             lines = []
             for port in (0, 1):
                 line = pair if (pair & 1) == port else pair + 1
@@ -108,6 +149,7 @@ class Partition:
         # DECIDE
         ray = self.stage(options.decide)
         info = self.rays[ray] if ray >= 0 else None
+        self.outside = info is OUTSIDE
         self.decided = [None, None]
         self.pushes = [[], []]
         self.new_tag = [None, None]
@@ -239,7 +281,7 @@ class Partition:
 
 
 def new_counts():
-    return {"stalls": [0] * PARTITIONS, "waits": [0] * PARTITIONS, "conflicts": 0, "lost": 0}
+    return {"stalls": [0] * PARTITIONS, "waits": [0] * PARTITIONS, "conflicts": 0, "lost": 0, "outside": 0, "requests": 0}
 
 
 # TOP
@@ -398,6 +440,8 @@ class Top:
             counts["conflicts"] += int(conflict)
             counts["lost"] += lost
             for p, partition in enumerate(self.partitions):
+                counts["outside"] += int(partition.advance and partition.outside)
+                counts["requests"] += sum(request is not None for request in partition.request)
                 if partition.running and not partition.advance:
                     if partition.consume_stall:
                         counts["waits"][p] += 1
@@ -511,7 +555,7 @@ def volume_tables(view, stops, options):
     """stops[plane][partition] is a list of stop bits, or None for no ray stopped."""
     tables = []
     for plane, plane_stops in enumerate(stops):
-        tables.append([strip_inputs(view, p, plane, plane_stops[p] or [False] * RAYS, options.samples)
+        tables.append([strip_inputs(view, p, plane, plane_stops[p] or [False] * RAYS, options.samples, options.exact)
                        for p in range(PARTITIONS)])
     return tables
 
@@ -558,6 +602,8 @@ def figures(results):
         "stalls": max(max(result["stalls"]) for result in results),
         "waits": sum(sum(result["waits"]) for result in results),
         "plane_waits": max(max(result["waits"]) for result in results),
+        "outside": sum(result["outside"] for result in results),
+        "requests": sum(result["requests"] for result in results),
     }
 
 
@@ -707,7 +753,7 @@ def pattern_volume(view, masks, planes):
 # RTL COUNTS
 def read_rtl_counts(path):
     """'rtl PATTERN PLANE PARTITION START_TO_DONE STALLS WAITS' and
-    'rtl PATTERN PLANE conflicts CONFLICTS lost LOST worst_read READ_CYCLES'."""
+    'rtl PATTERN PLANE conflicts CONFLICTS lost LOST worst_read READ_CYCLES requests REQUESTS'."""
     partitions = {}
     planes = {}
     with open(path) as source:
@@ -719,9 +765,9 @@ def read_rtl_counts(path):
                 if len(fields) == 7:
                     pattern, plane, partition, cycles, stalls, waits = (int(field) for field in fields[1:])
                     partitions[(pattern, plane, partition)] = (cycles, stalls, waits)
-                elif len(fields) == 9 and fields[3:9:2] == ["conflicts", "lost", "worst_read"]:
+                elif len(fields) == 11 and fields[3::2] == ["conflicts", "lost", "worst_read", "requests"]:
                     pattern, plane = int(fields[1]), int(fields[2])
-                    planes[(pattern, plane)] = (int(fields[4]), int(fields[6]), int(fields[8]))
+                    planes[(pattern, plane)] = tuple(int(field) for field in fields[4::2])
                 else:
                     raise ValueError
             except ValueError:
@@ -747,7 +793,7 @@ def write_counts(arguments, options):
                     out.write(f"rtl {index} {plane} {p} {result['done'][p] - result['start']} "
                               f"{result['stalls'][p]} {result['waits'][p]}\n")
                 out.write(f"rtl {index} {plane} conflicts {result['conflicts']} lost {result['lost']} "
-                          f"worst_read {result['read']}\n")
+                          f"worst_read {result['read']} requests {result['requests']}\n")
     print(f"read path model: counts of {len(patterns)} patterns in {arguments.model_counts}")
     return 0
 
@@ -777,11 +823,11 @@ def compare_rtl(arguments, options):
                 if rtl != model:
                     differences += 1
                     print(f"pattern {index} ({name}) plane {plane} partition {p}: rtl {rtl}, model {model}")
-            model = (result["conflicts"], result["lost"], result["read"])
+            model = (result["conflicts"], result["lost"], result["read"], result["requests"])
             rtl = planes.get((index, plane))
             if rtl != model:
                 differences += 1
-                print(f"pattern {index} ({name}) plane {plane}: conflicts, lost, worst read rtl {rtl}, model {model}")
+                print(f"pattern {index} ({name}) plane {plane}: conflicts, lost, worst read, requests rtl {rtl}, model {model}")
         result = figures(results)
         print(f"pattern {index} ({name}): {count} planes, " + ", ".join(f"{key} {value}" for key, value in result.items()))
         if arguments.limits:
@@ -809,6 +855,11 @@ def evaluate(job):
     options = Options(*switches)
     results = run_volumes([pattern_volume(view, masks, planes)], options, pace, prefill=True)
     return family, name, view, pace, masks, figures(results), switches
+
+
+OUTSIDE_LINES = (-2044, -500, -40, -16, 16, 40, 500, 1002, 1012, 1021, 1030)
+OUTSIDE_SAMPLES = (-1016, -512, -60, -8, -4, 20, 512, 1016)
+OUTSIDE_ADVANCES = ((9, 9), (9, -9), (-9, 9), (-9, -9), (0, 9), (9, 0))
 
 
 def every_nth_mask(period, phase):
@@ -911,6 +962,20 @@ def search_jobs(arguments, switches):
                         view = (120 + offset, origin_sample, adv_line, adv_sample)
                         name = f"late_l{120 + offset}_s{origin_sample - 4096}_a{adv_line}{adv_sample:+d}_{''.join(map(str, strips))}"
                         jobs.append(("late jump", name, view, 0, masks, arguments.planes, switches))
+
+    # Rays that start outside the plane or step across its edges, among them the wrap at 128 lines
+    # of design review S7 (origin lines 1,002 to 1,030), where a whole plane can fetch nothing.
+    for origin_line in OUTSIDE_LINES[::arguments.outside_step]:
+        for origin_sample in OUTSIDE_SAMPLES[::arguments.outside_step]:
+            for adv in rng.sample(OUTSIDE_ADVANCES, 2):
+                masks = [random_mask(rng) for _ in range(PARTITIONS)]
+                name = f"outside_l{origin_line}_s{origin_sample}_a{adv[0]}{adv[1]:+d}"
+                jobs.append(("outside", name, (wrap(origin_line, 12), wrap(origin_sample, 12), *adv), 0, masks,
+                             arguments.planes, switches))
+
+    # Review S7's view with the origin moved from 1,002 to 1,021, so that the samples of partition 3's
+    # last column cross 128 lines in plane 1 instead of plane 3. Release 2.0 fetches lines 0 and 1 there.
+    jobs.append(("review S7", "review_s7_l1021_a9+0", (1021, 0, 9, 0), 0, [0] * PARTITIONS, arguments.planes, switches))
     return jobs
 
 
@@ -921,10 +986,12 @@ def report(family, records, arguments, failures):
     total["conflicts"] = sum(record[5]["conflicts"] for record in records)
     total["lost"] = sum(record[5]["lost"] for record in records)
     total["waits"] = sum(record[5]["waits"] for record in records)
+    total["outside"] = sum(record[5]["outside"] for record in records)
     print(f"{family}: {len(records)} volumes, plane {total['plane']} cycles start to done ({worst_plane[1]}), "
           f"interval {total['interval']}, read {total['read']} cycles ({worst_read[1]}), drift {total['drift']}, "
           f"{total['conflicts']} conflict cycles, {total['lost']} lost reads, at most {total['stalls']} stalls and "
-          f"{total['plane_waits']} waits a partition and plane, {total['waits']} waits")
+          f"{total['plane_waits']} waits a partition and plane, {total['waits']} waits, "
+          f"{total['outside']} live steps outside the plane")
     if total["interval"] > arguments.bound:
         failures.append(f"{family}: plane interval {total['interval']} over the bound of {arguments.bound} in {worst_plane[1]}")
     if total["read"] > arguments.read_bound:
@@ -938,7 +1005,8 @@ def report(family, records, arguments, failures):
 
 def search(arguments, switches):
     print(f"read path model: bypass {int(switches[0])}, jump pushed in one cycle {int(switches[1])}, "
-          f"SAMPLES={switches[2]}, decide stage {switches[3]}, queue {switches[4]}, {arguments.planes} planes a volume, plane bound {arguments.bound}, read bound {arguments.read_bound}")
+          f"SAMPLES={switches[2]}, decide stage {switches[3]}, queue {switches[4]}, exact positions {int(switches[5])}, "
+          f"{arguments.planes} planes a volume, plane bound {arguments.bound}, read bound {arguments.read_bound}")
     with multiprocessing.Pool(arguments.jobs) as pool:
         records = pool.map(evaluate, search_jobs(arguments, switches), chunksize=4)
         # Climbs start from the worst volumes found so far, one distinct volume each.
@@ -961,6 +1029,18 @@ def search(arguments, switches):
                 if all(record[1].split("_r")[0] != item[1].split("_r")[0] for item in chosen):
                     chosen.append(record)
                     kept += 1
+
+        # On release 2.1 also the worst volume for each objective in which live steps fetch nothing,
+        # preferring many such steps among many requests, so that the RTL renders them too.
+        stepping = [record for record in records if record[5]["outside"] and record not in chosen]
+        for objective in ("plane", "read"):
+            ranked = sorted(stepping, key=lambda record: (score(record, objective),
+                                                          record[5]["outside"] * record[5]["requests"]), reverse=True)
+            for record in ranked:
+                if all(record[1].split("_r")[0] != item[1].split("_r")[0] for item in chosen):
+                    chosen.append(record)
+                    break
+        chosen.extend(record for record in records if record[0] == "review S7")
         slow = SLOW_PACE[switches[1]]
         paced = pool.map(paced_volume, [(record, pace, switches) for record in chosen for pace in (0, slow)])
 
@@ -1014,7 +1094,9 @@ def main():
     parser = argparse.ArgumentParser(description="Cycle model of the slab read path of the four partitions and the top.")
     parser.add_argument("--bypass", action="store_true", help="a word may arrive in its consume cycle (2.0 fetch)")
     parser.add_argument("--double-push", action="store_true", help="both requests of a jump pushed in one cycle (2.0 fetch)")
-    parser.add_argument("--release", choices=tuple(RELEASES), help="fetch of release 1.3 or 2.0")
+    parser.add_argument("--release", choices=tuple(RELEASES), help="fetch of release 1.3, 2.0 or 2.1")
+    parser.add_argument("--exact", action="store_true",
+                        help="exact sample positions, and a step with no sample inside the plane fetches nothing (2.1)")
     parser.add_argument("--decide", type=int, help="decide stage (4 up to release 1.3, 3 from 2.0)")
     parser.add_argument("--queue", type=int, help="request queue entries a port (10 up to release 1.3, 12 from 2.0)")
     parser.add_argument("--samples", type=int, default=2, choices=(1, 2, 3))
@@ -1031,6 +1113,7 @@ def main():
     parser.add_argument("--random", type=int, default=300)
     parser.add_argument("--line-step", type=int, default=16, help="origin line step of the one-in-N volumes")
     parser.add_argument("--late-step", type=int, default=2, help="origin line step of the late-jump volumes")
+    parser.add_argument("--outside-step", type=int, default=1, help="take every Nth origin of the outside volumes")
     parser.add_argument("--climbs", type=int, default=3, help="hill climbs on each of plane length and read time")
     parser.add_argument("--rounds", type=int, default=80)
     parser.add_argument("--keep", type=int, default=2, help="worst volumes kept for each objective")
@@ -1039,9 +1122,9 @@ def main():
     parser.add_argument("--out", help="pattern file for the worst volumes")
     arguments = parser.parse_args()
 
-    bypass, double_push, decide, queue = RELEASES.get(arguments.release, (False, False, 4, 10))
+    bypass, double_push, decide, queue, exact = RELEASES.get(arguments.release, (False, False, 4, 10, False))
     switches = (bypass or arguments.bypass, double_push or arguments.double_push, arguments.samples,
-                arguments.decide or decide, arguments.queue or queue)
+                arguments.decide or decide, arguments.queue or queue, exact or arguments.exact)
     options = Options(*switches)
     if arguments.drift_log:
         return compare_drift(arguments, options)

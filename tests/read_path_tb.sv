@@ -266,6 +266,7 @@ module read_path_tb;
   int          conflict_cycles = 0;
   int          lost_reads = 0;
   int          worst_read = 0;
+  int          requests = 0;
   logic [3:0][1:0] read_lost = '0;
   longint      request_cycles [STRIPS][2][$];
 
@@ -277,6 +278,7 @@ module read_path_tb;
     conflict_cycles = 0;
     lost_reads = 0;
     worst_read = 0;
+    requests = 0;
   endfunction
 
   function automatic void clear_pattern_counts();
@@ -345,6 +347,7 @@ module read_path_tb;
         end
         if (request_valid[partition][port]) begin
           request_cycles[partition][port].push_back(core_cycle);
+          requests++;
         end
       end
     end
@@ -379,7 +382,8 @@ module read_path_tb;
         $display("rtl %0d %0d %0d %0d %0d %0d", pattern_index, planes_seen, partition, done_cycle[partition] - start_cycle,
                  stalls[partition], waits[partition]);
       end
-      $display("rtl %0d %0d conflicts %0d lost %0d worst_read %0d", pattern_index, planes_seen, conflict_cycles, lost_reads, worst_read);
+      $display("rtl %0d %0d conflicts %0d lost %0d worst_read %0d requests %0d", pattern_index, planes_seen, conflict_cycles,
+               lost_reads, worst_read, requests);
       clear_plane_counts();
       plane_open = 1'b0;
       planes_seen++;
