@@ -16,7 +16,7 @@ FORCE:
 design_json = $(if $(filter lourmarin_vr,$1),design.json,designs/$1.json)
 json_list   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(call design_json,$1) $2)
 flow_lib    = $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
-stage_lib   = flow/lib/kit.tcl flow/lib/stage.tcl
+stage_lib   = flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl
 
 # Records the content of a stage's inputs. The file changes only when the content does, so a
 # stage is redone when its inputs change and not when their dates do.

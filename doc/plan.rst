@@ -827,6 +827,7 @@ Flops are swapped for scan flops after the floorplan and stitched by location af
 No chain ends on the first stage of a synchronizer, to avoid driving ``scan_out`` from a flop that can capture a changing asynchronous input.
 The TAP stays outside the chains.
 Clock gates are ``sg13g2_slgcp_1`` behind ``cell_clock_gate``, with the test enable on ``scan_en`` so that every register shifts, and synchronizers are behind ``cell_sync``.
+In the partition's layout the hold repair leaves the buffers and nets of the ``scan_en`` trunk alone and pads only the nets into the flops and gates, because a pad high in the net delays every scan enable.
 
 The memory test runs March C- at speed on ``core_clk`` and is started and read through the TAP.
 Each read is followed by a write or by an idle cycle, so an address costs 11 cycles.
@@ -837,6 +838,80 @@ Each read is followed by a write or by an idle cycle, so an address costs 11 cyc
    ray banks             11 x 1,024 = 11,264 cycles, both banks of a partition together
    slab banks            11 x 256   =  2,816 cycles, all eight together
    whole test            about 11,300 core cycles (113 us), with all controllers running together
+
+Spare cells
+-----------
+
+Each level holds spare cells for metal-only ECOs, about 1% of its logic cells (fill, decap and antenna cells not counted).
+They stand in clusters on a grid over the core, and every cluster holds one set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inverter
+   * - ``sg13g2_nand2_2``
+     - 2
+     - NAND2
+   * - ``sg13g2_nor2_2``
+     - 2
+     - NOR2
+   * - ``sg13g2_mux2_1``
+     - 1
+     - two-input mux
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - flop with reset
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - flop without reset
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate with test enable
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - ties
+
+The kit has no flop without a reset, so the second flop is a ``sg13g2_dfrbpq_1`` whose ``RESET_B`` stays on the tie-high cell when an ECO takes it.
+Every input of a spare is tied low, and the flops' ``RESET_B`` high.
+A tie cell drives at most eight inputs, the fanout limit of the constraints, so a cluster needs three tie-low cells and one tie-high cell.
+Outputs are left open.
+The clock pins are tied low, so no spare is a sink of a clock tree.
+
+The clusters go in after global placement and scan stitching and before the reset tree and the repairs, so the flops are never swapped or stitched.
+Each cluster stands in one row, within half a pitch of its grid point, on the spot that overlaps the fewest placed cells and lies nearest to the point, and is fixed there.
+A grid point whose reach holds no row, such as one over a ray bank, gets no cluster.
+The combinational spares and the ties are dont_touch, so that no repair sizes or removes them.
+The flops and the clock gate are not, since a dont_touch flop stops the clock tree builder, and with no load and a tied clock no repair or tree reaches them.
+
+The partition's grid follows from its logic cells and core:
+
+.. code-block:: text
+
+   logic cells before the spares     about 20,700
+   spares at 1%                      about 210, so about 21 clusters of ten
+   grid points over the core         21 / (1 - 0.3) = about 30, since the ray banks and their
+                                     halos take 30% of the core and hold no rows
+   pitch                             sqrt(1,093 x 1,641 um / 30) = 245 um, chosen 250 um
+   grid                              4 x 7 points, cells of 273 x 234 um, 6 points over the banks
+   clusters                          22, 220 spare cells and 88 ties
+   reach                             137 + 117 = 254 um from a cell's centre to its corner,
+                                     x plus y
+
+A cluster stands up to half a pitch off its point, and the points over the banks get none, so the flow measures the distance from the points of the rows, 10 um apart along each row, to the nearest cluster.
+Every point of the partition's rows lies within 310 um (x plus y) of a cluster (run layout-2.1).
+The top uses the same stage over its own rows, with a pitch set from its own core.
+
+The other steps treat the spares as follows:
+
+- Scan: the floorplan check counts the spare flops apart from the flops that must be on a chain.
+- Equivalence: a spare has no path to an output, so the proof of the final netlist leaves it out.
+- LVS and sign-off's layout checks: the spares are ordinary cells of the netlist and the layout.
+- Utilization: the outline check counts them apart from the logic, like the decap cells.
 
 Power virus
 -----------

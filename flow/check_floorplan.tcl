@@ -266,17 +266,29 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         "scan_in\[$chain\] to scan_out\[$chain\] through $length flops[expr {$sync_end ? ", ends on a synchronizer's first stage" : ""}]"
 }
 
+# A spare flop stays plain and off the chains, and drives nothing until an ECO uses it.
 set plain 0
 set scan 0
+set spare 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
         incr scan
     } elseif {[dict exists $scan_swap [[$inst getMaster] getName]]} {
-        incr plain
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loaded 1
+            }
+        }
+        if {[string match spare_* [$inst getName]] && !$loaded} {
+            incr spare
+        } else {
+            incr plain
+        }
     }
 }
 result scan_flops [expr {$plain == 0 && [dict size $stitched] == $scan}] \
-    "$scan scan flops, [dict size $stitched] on the chains, $plain flops without scan"
+    "$scan scan flops, [dict size $stitched] on the chains, $plain flops without scan, $spare spare flops"
 result chain_setting [expr {$scan_chains == $target_chains}] "flow stitches $scan_chains chains"
 
 puts [expr {$misses ? "FLOORPLAN FAIL ($misses)" : "FLOORPLAN PASS"}]

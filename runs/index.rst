@@ -605,3 +605,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 53.3% of the partition core, 61.9% of the top die; 107 min for ``make signoff``
      - :doc:`layout_2_0`, :doc:`handoff`
+   * - layout-2.1
+     - compositor
+     - e861be6 and the working tree
+     - ``make gds-compositor`` on the RTL of design review S7 with spare cells, the ``scan_en`` trunk kept from the hold repair and Metal2 at 55%, then the floorplan, equivalence, outline and density checks passing and ``make signoff-compositor``: SIGNOFF FAIL on coverage and mutants (the partition bench's ``+test=views`` against the unchanged model) and record
+     - +0.463
+     - 0
+     - +0.083
+     - 0, 0 edges
+     - 0
+     - 22,630 logic cells, 220 spare cells, 29,522 decap cells; global Activ 36.12%
+     - :doc:`layout_2_1`

@@ -40,9 +40,11 @@ if {$level eq "compositor"} {
 
     # UTILIZATION
     # Standard cells and macros over the core, fill and decap cells left out, since the decaps
-    # take row gaps that fill would otherwise take
+    # take row gaps that fill would otherwise take. Spare cells and their ties are counted apart,
+    # because they are kept for later ECOs and carry no logic.
     set cells 0.0
     set macros 0.0
+    set spares 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
@@ -51,13 +53,15 @@ if {$level eq "compositor"} {
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
         if {[$master isBlock]} {
             set macros [expr {$macros + $area}]
+        } elseif {[string match spare_* [$inst getName]]} {
+            set spares [expr {$spares + $area}]
         } else {
             set cells [expr {$cells + $area}]
         }
     }
     set utilization [expr {($cells + $macros) / ($core_width * $core_height)}]
     result utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-        "[format %.1f [expr {100 * $utilization}]]% ([format %.0f $cells] um2 of cells, [format %.0f $macros] um2 of macros, core [format %.0f [expr {$core_width * $core_height}]] um2), target [expr {100 * $target_utilization}]% +/- [expr {100 * $utilization_margin}]"
+        "[format %.1f [expr {100 * $utilization}]]% ([format %.0f $cells] um2 of cells, [format %.0f $macros] um2 of macros, core [format %.0f [expr {$core_width * $core_height}]] um2), target [expr {100 * $target_utilization}]% +/- [expr {100 * $utilization_margin}]; spare cells apart, [format %.0f $spares] um2 ([format %.2f [expr {100 * $spares / ($core_width * $core_height)}]]%)"
 
     # ASPECT RATIO
     set aspect [expr {$core_height / $core_width}]

@@ -1,4 +1,5 @@
 source flow/compositor/setup.tcl
+source flow/lib/scan.tcl
 
 # Hold is repaired at the slow and the fast corner at once.
 set corners {slow fast}
@@ -35,9 +36,15 @@ estimate_parasitics -placement
 report_clock_skew
 
 # TIMING REPAIR
+# Hold repair is kept off the scan-enable trunk. It padded the short branches of scan_en as high
+# in the net as it could, where a pad delays thousands of ends: in release 2.0 it sized the port
+# buffer down from sg13g2_buf_16 to _1 and cost every scan enable 0.3 ns of setup. It now pads
+# only the last nets before the flops.
 repair_design
 repair_timing -setup
+scan_enable_fixed $scan_enable 1
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+scan_enable_fixed $scan_enable 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source flow/compositor/setup.tcl
+source flow/lib/scan.tcl
 
 set corners {slow fast}
 set ::clock_tree_built 1
@@ -28,7 +29,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+scan_enable_fixed $scan_enable 1
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+scan_enable_fixed $scan_enable 0
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -1,6 +1,7 @@
 source flow/compositor/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/fanout_tree.tcl
+source flow/lib/spare_cells.tcl
 
 stage_open 3_pdn
 set_dont_use $kit_dont_use
@@ -19,6 +20,11 @@ if {[string trim $setup_findings] ne ""} {
     puts $setup_findings
     error "constraints leave parts of the design untimed"
 }
+
+# SPARE CELLS
+# Clusters go in after stitching, so that no chain takes their flops, and before the reset tree
+# and the repairs, which then place round them.
+spare_cells $spare_fraction $spare_pitch
 
 # RESET TREE
 # The core reset reaches every register in one cycle. It gets a balanced tree of its own,

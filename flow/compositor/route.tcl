@@ -1,4 +1,5 @@
 source flow/compositor/setup.tcl
+source flow/lib/scan.tcl
 
 set corners {slow fast}
 set ::clock_tree_built 1
@@ -34,10 +35,11 @@ check_placement -verbose
 
 # GLOBAL ROUTE
 # Metal2 keeps back most capacity for pin access. The channel's nets that turn north round the
-# south-east corner of ray bank 1 need every vertical track there, and a reserve of 65% left one
-# track short on a few edges, so 60% is kept back. Metal2 demand stays near a quarter of what
-# remains.
-set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# corners of ray bank 1 need every vertical track there. A reserve of 65% left one track short
+# on a few edges, and with the sampler logic of release 2.1 and the spare clusters 60% left one
+# to three edges over at both corners, so 55% is kept back. Metal2 demand stays near a quarter
+# of what remains.
+set route_adjustments {Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
@@ -52,7 +54,9 @@ stage_report 5_1_global_route
 # Setup reads about 0.6 ns worse on global routes than once extracted, so only limits and hold
 # are repaired here. Setup is left to the ECO round on extracted parasitics.
 repair_design
+scan_enable_fixed $scan_enable 1
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+scan_enable_fixed $scan_enable 0
 detailed_placement
 check_placement -verbose
 file delete -force $congestion

@@ -38,6 +38,11 @@ set scan_swap        {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfr
 set scan_sync_first  {*stage1*}
 set scan_columns     8
 
+# SPARE CELLS
+# About 1% of the logic cells, in clusters of ten on a 250 um grid
+set spare_fraction   0.01
+set spare_pitch      250.0
+
 # PLACEMENT
 set place_density    0.60
 set reset_tree_leaf  sg13g2_buf_2

@@ -200,3 +200,54 @@ proc scan_stitch {count in_port out_port columns avoid_last} {
         puts "scan: chain $chain has [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
     }
 }
+
+# Buffers and inverters between the enable port and the scan flops and clock gates, and the nets
+# from the port among them that reach no flop or gate directly (a port diode aside).
+proc scan_enable_trunk {enable} {
+    set cells {}
+    set nets [list [port_net $enable]]
+    set candidates $nets
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                lappend cells $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                        lappend candidates [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    set trunk {}
+    foreach net $candidates {
+        set inner 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && $inst ni $cells && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+                set inner 0
+            }
+        }
+        if {$inner} {
+            lappend trunk $net
+        }
+    }
+    return [list $cells $trunk]
+}
+
+# Marks the scan-enable trunk dont_touch (fixed 1) or frees it again (fixed 0).
+proc scan_enable_fixed {enable fixed} {
+    lassign [scan_enable_trunk $enable] cells nets
+    foreach object [concat $cells $nets] {
+        $object setDoNotTouch $fixed
+    }
+    if {$fixed} {
+        puts "scan enable: [llength $cells] buffers and [llength $nets] nets fixed"
+    }
+}
