@@ -169,7 +169,6 @@ ci:
 -include scripts/ir.mk
 -include scripts/paths.mk
 -include scripts/handoff.mk
--include scripts/base_layers.mk
 -include scripts/fetch.mk
 -include scripts/read_path.mk
 -include scripts/density.mk

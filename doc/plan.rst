@@ -734,7 +734,8 @@ The grid is therefore drawn for routing as well as for drop:
    strap pair                      3 um + 2 um + 3 um, both stacks of a rail in one gcell
    tracks blocked by a pair        (8 + 2 x 2.46) / 2.28 = 5.7, from 7.4 with 4 um straps 4 um apart
    pair pitch                      79.2 um = 11 gcells, so every pair stands alike on the grid
-   over the slab and crossbar      every other pair cut out, pitch 158.4 um
+   over the slab and crossbar      every other pair cut out, pitch 158.4 um, except across the
+                                   slab channel (below)
    port band (200 um)              a kept pair meets every other rail of its net, none within a
                                    pitch of the die's middle
 
@@ -770,52 +771,51 @@ In top-signoff-2 the top's cells in the channels on either side of partitions 1 
 Adding the worst drops of both levels, wherever they lie, also errs on the safe side.
 Neither effect has been measured with the current spread over the partition.
 
-Metal-only ECO of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Slab channel
+~~~~~~~~~~~~
 
-Release 1.1 left the current points of the four lower slab banks at 7.61 to 7.84 mV on VSS at 1.25 times virus power (run rebuild-1.1), over the 7.5 mV of the first hot-spot rule.
-A bank tile holds only the bank's point, so the first rule alone applies to it.
-The upper banks read 6.21 to 6.52 mV.
-
-Each bank draws 0.67 to 0.75 mW, and sign-off's current report shows how little of the drop its own supply path takes.
-The current spreads over 272 joints of 24 Via4 cuts (0.83 ohm each) between the bank's Metal4 pins and the four Metal5 straps of the rail, at most 0.03 mA a joint, and rises through 20 joints of 6 TopVia1 cuts (0.67 ohm) into the kept TopMetal1 pairs, at most 0.15 mA a joint at a lower bank.
-That path adds about 0.1 mV.
-The rest is the level of the grid where the bank stands, and it rises from north to south:
+The slab channel holds the banks' read registers, the arbiters, the hold delay cells of the SRAM inputs and the drivers of the upper banks' pins, in 32 rows between the bank rows' halos.
+We sized its grid from release 2.0's virus power (sign-off run of release-7, ``power/instances.tsv``, at the cells' places in its voltage report), with the sign-off's resistances (Metal1 0.31 ohm/um for a 0.44 um rail, 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1).
 
 .. code-block:: text
 
-   VSS at virus power, mean of the top's cells     rebuild-1.1
-   north edge, y 2,900 to 3,000 um                 3.3 mV
-   above the upper bank row, y 2,500 to 2,600      4.6 mV
-   lower bank row, y 2,200 to 2,300                6.2 mV
-   port edge of the partitions, y 1,700 to 1,800   7.5 mV
+   channel cells                   3.73 mW, busiest 158.4 um column 0.41 mW, busiest 40 um tile 124 uW
+   upper banks                     4 x 0.76 mW, fed through their Metal5 straps from the pairs
+                                   over them, not from the channel's rails
+   column at 1.25 x virus power    0.41 x 1.25 / 1.2 V = 0.43 mA over 16 VSS rails = 27 uA a rail
+   stack, rail to TopMetal1        4 x 20/4 + 4/3 = 21.3 ohm (four cuts, TopVia1 three)
+   fed every 158.4 um              27 uA x 21.3 ohm = 0.57 mV in the stack
+                                   + 0.17 uA/um x 0.31 ohm/um x 158.4^2 / 8 = 0.16 mV in the rail
+                                   = 0.74 mV
+   fed every 79.2 um               13.5 uA x 21.3 ohm = 0.29 mV + 0.04 mV = 0.33 mV
 
-Both rails enter in the north only at the two corners.
-The current of the north half, about 13 mA a corner at virus power, runs along the TopMetal2 straps toward the middle, and the northmost strap, which holds the taps, carries most of it for the first few hundred micrometres.
-Summing current times resistance along that strap from the west tap gives 4.65 mV at 1.25 times virus power at the x of bank 2, the worst bank, which is more than half of its 7.84 mV.
-Further south the current turns down the TopMetal1 straps, and over the slab and crossbar only every other pair carries it, so the level climbs twice as fast there as in the north.
-The lower row lies 256 um further south than the upper row, which accounts for the 1.1 mV between the rows.
+The six hot tiles of release 2.0 stood 1.4 to 1.6 mV above their neighbours, which read 6.7 to 7.7 mV at 1.25 times virus power (release-7).
+Halving the pitch halves the stack's current and quarters the rail's part, so that excess falls to at most half, about 0.8 mV or 10% above the neighbours, under the rule's 20%.
+The trial channel-stacks of release 1.2 (record "IR ECO of release 1.2") put the same pairs back on release 1.2's routed layout and read 10.5 to 13.3%.
 
-Two ECOs were judged with sign-off's IR analysis on release 1.1's layout before one was chosen (run record "IR ECO of release 1.2").
-Putting back the cut TopMetal1 straps clear of the banks (18 straps of both rails) lowered the lower banks by 0.16 mV, and all 58 cut straps by 0.43 mV, and both take signal tracks.
-Widening the TopMetal2 straps takes no signal track, since TopMetal2 carries power only, and acts on the larger part of the drop.
-
-The ECO widens every TopMetal2 strap of both rails from the one that crosses the lower bank row to the north edge from 24 to 34 um, into the gaps beside it:
+The pairs over the channel cost tracks, which the crossbar needs on TopMetal1 over the banks and on Metal3 and Metal5 along the channel:
 
 .. code-block:: text
 
-   strap width                    24 -> 34 um, under the 35 um above which a plate needs slits
-   space to the other rail        8 and 24 um -> 6 and 6 um, over the 5 um of wide straps
-   straps widened                 22, from y 2,179 um to the north edge
-   TopMetal2 density              60% -> 67% of the die, kit maximum 70%
-   first-order gain at bank 2     4.65 x (1 - 24/34) = 1.37 mV, so 7.84 -> 6.5 mV
+   TopMetal1 across the channel    4,531.68 / 2.28 = 1,987 tracks
+   kept pairs only                 28 x 5.7 = 160 blocked, 1,827 free
+   pairs kept across the channel   28 + 27 = 55, 55 x 5.7 = 314 blocked, 1,673 free
+   TopMetal1 nets crossing a bank  80 to 100 a gcell row over bank 3 (closure-d), against
+                                   344 - 5 x 5.7 = 315 free tracks in the bank's 784 um
+   stacks                          27 pairs x 33 rails = 891 more, each one Metal3 and one
+                                   Metal5 track of its gcell (21 of 25 horizontal tracks left)
 
-The estimate holds the currents fixed and counts only the northmost strap.
-Wider straps in the north also draw more of the block's current from the north taps, which raises the north's share of the drop, so the run is expected to gain less than the estimate and to end below 7.5 mV at every bank.
-The ECO changes no cell and no signal wire, so setup and hold change only through the straps' capacitance to the wires below.
+The segments stay within the channel, so no track over a bank is lost, and the nets that cross the channel can leave TopMetal1 for Metal4 there.
+The channel therefore keeps every pair, with a stack on every rail of its net, and every other pair stays cut over the banks and the crossbar strip.
+Two cut pairs stand within two gcells of a bank's side edge (beside banks 2 and 3), where the nets from the channel and from the north turn round the banks' corners into the gaps between the bank columns.
+They get no segment, and no stacks within two gcells north of the upper bank row, since their stacks left single Metal2 edges over capacity in the global route beside banks 2 and 3 (record "Layout of release 2.1").
+Each segment starts 10 um clear of a TopMetal2 strap of its net that ends just short of the channel, so that the repair stage does not widen that strap into the other rail's to join it.
 
-Run eco-1 on release 1.1's layout gave 7.00 to 7.18 mV at the lower banks, 0.66 mV better at bank 2 where the estimate gave 1.37 mV, and setup and hold moved by at most 6 ps (record IR ECO of release 1.2).
-It also left six tiles of the slab channel's north row 20 to 21% above their neighbours, which the record lists.
+The TopMetal2 straps from the one that crosses the lower bank row to the north edge are 34 um wide instead of 24, grown into the gaps beside them and 6 um from the other rail.
+Both rails enter the north of the die only at its corners, and the current of the north half, about 13 mA a corner at virus power, runs along these straps towards the middle.
+The straps stay under 35 um, above which a plate needs slits, and TopMetal2 density rises from about 60% to about 67% of the die against the kit's maximum of 70%.
+TopMetal2 carries power only, so they take no signal track.
+The widening was release 1.2's metal-only IR ECO on the routed top (record "IR ECO of release 1.2"), and it is now drawn with the rest of the grid before placement.
 
 Test
 ----

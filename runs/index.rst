@@ -616,3 +616,25 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 22,630 logic cells, 220 spare cells, 29,522 decap cells; global Activ 36.12%
      - :doc:`layout_2_1`
+   * - top-1 to top-6
+     - lourmarin_vr
+     - e861be6 and uncommitted changes
+     - global route after the repair, in a scratch folder: the slab channel's pairs, spare cell regions and the pairs beside the banks' side edges
+     - 
+     - 
+     - 
+     - 0 and 1, 0 and 1, 0 and 0, 2, 1, 0 and 0
+     - 
+     - 
+     - :doc:`layout_2_1_top`
+   * - top-layout-2.1
+     - lourmarin_vr
+     - e861be6 and uncommitted changes
+     - ``make gds-lourmarin_vr`` from this commit's partition, then ``make signoff-lourmarin_vr``: SIGNOFF FAIL on ``routing`` (the checker's time-out) and ``record`` (figures moved), every other check passing; the density deck, ``check-outline``, flat timing and ``check-ir-budget`` passed
+     - +0.571
+     - 0
+     - +0.043
+     - 0, 0 edges
+     - 0
+     - 184,782 decap cells, 540 spare cells, global Activ 36.02%
+     - :doc:`layout_2_1_top`

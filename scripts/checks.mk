@@ -36,8 +36,8 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 .PHONY: checks check-faults
 checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
-    check-fault-ir check-fault-paths check-fault-handoff check-fault-base-layers check-fetch-model-fault \
-    check-equiv-fault check-bench-fault check-release-base-fault \
+    check-fault-ir check-fault-paths check-fault-handoff check-fetch-model-fault \
+    check-equiv-fault check-bench-fault \
     check-fault-density check-read-path-fault
 
 # SCAN SHIFT
@@ -215,12 +215,15 @@ check-bench-fault:
 	$(expect_failure) "with unknown bits" \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/window_top/sources.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/window_top/reset_sweep +test=reset_sweep
 
-# The partition's equivalence check on the netlist of release 1.2, whose slab fetch leaves the
-# window registers without a reset, so it must differ from the RTL.
+# The partition's equivalence check on a copy of its final netlist with its first two-input NAND
+# turned into a NOR, which must differ from the RTL.
 .PHONY: check-equiv-fault
-check-equiv-fault: build/compositor/1_synth.v $(base_view_dir)/compositor_slow.lib
-	EQUIV_WORK=build/compositor/equiv_fault $(expect_failure) "equivalence: exit 1" \
-	    $(EQUIV_CHECK) compositor build/compositor $(frozen_tree)/build/compositor/7_eco.v
+check-equiv-fault: build/compositor/final.odb
+	mkdir -p build/compositor/equiv_fault
+	sed '0,/^ *sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' build/compositor/final.v > build/compositor/equiv_fault/final.v
+	! cmp -s build/compositor/final.v build/compositor/equiv_fault/final.v
+	EQUIV_WORK=build/compositor/equiv_fault/work $(expect_failure) "equivalence: exit 1" \
+	    $(EQUIV_CHECK) compositor build/compositor build/compositor/equiv_fault/final.v
 
 check-outline-fault:
 	tests/cases/outline_moved_partition.sh $(CHECK_TOP_DEF) $(CHECK_DIR)/outline_fault/lourmarin_vr.def u_compositor_2 60

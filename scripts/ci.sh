@@ -43,7 +43,7 @@ fails_with() {
 
 # FUNCTION
 step "top lock, design, bench, coverage and mutants" \
-    signoff run signoff/lourmarin_vr_eco.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/top_function
+    signoff run signoff/lourmarin_vr.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/top_function
 step "partition lock, design and bench" \
     signoff run signoff/compositor.toml --only lock,design,bench -j "$THREADS" --out build/ci/compositor_function
 
@@ -56,7 +56,7 @@ step "floorplan check rejects an unmirrored ray bank" \
 step "partition early sign-off" make early-compositor
 
 # TOP
-step "frozen partition views and top synthesis" make base-views-compositor synth-lourmarin_vr
+step "partition views and top synthesis" make views-compositor synth-lourmarin_vr
 step "top early sign-off" \
     signoff run signoff/lourmarin_vr.toml --early build/lourmarin_vr/1_synth.v --out build/ci/top_early
 

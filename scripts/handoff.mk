@@ -10,7 +10,6 @@ HANDOFF_PARTITION_VIEWS   ?= build/compositor_views
 HANDOFF_TOP_SIGNOFF       ?= build/signoff_top
 HANDOFF_PARTITION_SIGNOFF ?= build/signoff_compositor
 HANDOFF_IR_BEFORE         ?= build/ir/before
-HANDOFF_IR_BEFORE_ECO     ?= build/ir/before_eco
 HANDOFF_IR_AFTER          ?= build/ir/after
 HANDOFF_IR_FILES          ?= *.png *.csv
 
@@ -181,10 +180,10 @@ handoff_files := $(handoff_work)/lourmarin_vr/layout.done $(handoff_work)/compos
 	$(handoff_top)/virus/activity.tcl $(handoff_top)/virus/window.txt
 
 # IR MAPS
-# Written by 'make ir-maps' before the hot-spot repair, before the IR ECO and after both. They are
-# taken last, after every other file, and the hand-off fails without them.
+# Written by 'make ir-maps' before the hot-spot repair and after it. They are taken last, after
+# every other file, and the hand-off fails without them.
 $(handoff_work)/ir.txt: $(handoff_files) FORCE
-	for pair in before:$(HANDOFF_IR_BEFORE) before_eco:$(HANDOFF_IR_BEFORE_ECO) after:$(HANDOFF_IR_AFTER); do \
+	for pair in before:$(HANDOFF_IR_BEFORE) after:$(HANDOFF_IR_AFTER); do \
 	    phase=$${pair%%:*}; source=$${pair#*:}; \
 	    for pattern in $(HANDOFF_IR_FILES); do \
 	        ls $$source/$$pattern > /dev/null 2>&1 || { echo "handoff: FAIL no IR maps ($$pattern) in $$source; 'make ir-maps' writes them"; exit 1; }; \

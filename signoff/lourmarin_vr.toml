@@ -1,5 +1,8 @@
 include = "signoff/lourmarin_vr.limits.toml"
 design = "design.json"
+# The router's checker took 28 minutes on the first tiling of the top with its 185,000 decap
+# cells, and passed its 30-minute time-out on the second.
+patience = 3
 
 # The IR analysis of the grid before the hot-spot repair reads the final layout without the
 # repair's shapes: -D layout=final_before_repair.

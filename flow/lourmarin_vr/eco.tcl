@@ -13,9 +13,15 @@ extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
 stage_report final_before
 
 # REPAIR
-# Fill comes out first. Cells that stand unchanged are locked around legalization, so that
-# only new and resized cells move. Hold is repaired in the shift mode first.
-remove_fillers
+# Plain fill comes out first, and the decaps stay. It is deleted by master, because
+# remove_fillers takes the decaps too, which the kit's LEF also calls spacers. Cells that stand
+# unchanged are locked around legalization, so that only new and resized cells move. Hold is
+# repaired in the shift mode first.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $kit_fill_cells} {
+        odb::dbInst_destroy $inst
+    }
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]

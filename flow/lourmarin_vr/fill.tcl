@@ -6,7 +6,8 @@ top_open 5_route
 read_modes
 
 # FILL
-# Plain fill cells only, because the kit's decap cells break M1.b.
+# The decaps went in before detailed routing. Plain fill takes the gaps left, because decap
+# cells placed on routed wires break M1.b.
 filler_placement $kit_fill_cells
 global_connect
 check_placement -verbose

@@ -13,7 +13,6 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--lefs", default="", help="views of the hardened partitions")
 parser.add_argument("--macros", default="", help="the kit's SRAMs placed at this level")
 parser.add_argument("--blocks", default="", help="GDS files of the hardened partitions")
-parser.add_argument("--base-fill", default="", help="GDS of this top before a metal-only ECO, whose Activ fill is kept")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -95,26 +94,7 @@ if renamed:
 # FILL
 # The top's fill stays clear of the partitions' outlines on every layer, and of the slab SRAMs'
 # outlines on the layers that they draw.
-# After a metal-only ECO the Activ fill is taken over from the layout before it, because the fill
-# keeps clear of every instance's outline, the vias' too, and a new via would move it.
-fill.add_fill(layout, top, srams=macros, partitions=partitions, devices=not args.base_fill)
-if args.base_fill:
-    base = db.Layout()
-    base.read(args.base_fill)
-    base_top = base.cell(args.top)
-    if base_top is None or base.dbu != layout.dbu:
-        sys.exit("gds: " + args.base_fill + " has no top cell " + args.top + " at the same grid")
-    kept = 0
-    for spec in fill.LAYERS:
-        if not spec.device:
-            continue
-        source = base.find_layer(spec.layer, fill.FILLER)
-        if source is None:
-            sys.exit(f"gds: {args.base_fill} has no {spec.name} fill")
-        shapes = base_top.shapes(source)
-        top.shapes(layout.layer(spec.layer, fill.FILLER)).insert(shapes)
-        kept += shapes.size()
-    print(f"gds: {kept} Activ fill shapes kept from {args.base_fill}")
+fill.add_fill(layout, top, srams=macros, partitions=partitions)
 
 layout.write(args.out)
 

@@ -58,22 +58,86 @@ add_pdn_connect -grid partition -layers [list TopMetal1 $supply_layer]
 
 pdngen
 
-# STRAPS OVER THE SLAB AND CROSSBAR
-# Every other strap pair is cut out between the partitions' port edges and the top of the upper
-# bank row, with its stacks and vias. Each stack takes Metal3 and Metal5 tracks from its gcell,
-# and TopMetal1 is the only layer that crosses the banks: the last edges over capacity lay in the
-# crossbar strip's stack gcells and over the banks. The top's own cells draw little current, so a
-# rail fed at twice the pitch drops little more, and the banks and the cells there draw their
-# supply through the pairs that remain. Within the port band along the partitions' port edges,
-# where the crossbar's nets turn into the ports, a kept pair meets only every other rail of its
-# net. Further north the crossbar's drivers draw too much current for that.
+# WIDER TOPMETAL2 STRAPS IN THE NORTH
+# The north taps sit at the die's corners, and their current reaches the slab banks and the
+# crossbar along the TopMetal2 straps, the northmost strap carrying most of it over its first
+# millimetre. Every strap of both rails from the one that crosses the lower bank row to the north
+# edge is 34 um wide instead of 24, grown into the gaps beside it. A strap stays under 35 um,
+# above which a plate needs slits (Slt.i), and 6 um from the other rail, above the 5 um that wide
+# straps need (TM2.bR). TopMetal2 carries power only, so no signal track is lost.
+set wide_strap [ord::microns_to_dbu 34.0]
+set rail_space [ord::microns_to_dbu 6.0]
+set supply_tech_layer [[ord::get_db_tech] findLayer $supply_layer]
 set block [ord::get_db_block]
 set banks [insts_of_master RM_IHPSG13_1P_256x64_c2_bm_bist]
+set lower_row [tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] yMin }]]
+set die [$block getDieArea]
+set straps {}
+foreach name {VDD VSS} {
+    foreach wire [[lindex [[$block findNet $name] getSWires] 0] getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $supply_tech_layer && [$wire getDX] > [$wire getDY]
+            && [$wire xMin] == [$die xMin] && [$wire xMax] == [$die xMax]} {
+            lappend straps [list [$wire yMin] [$wire yMax] $name $wire]
+        }
+    }
+}
+set straps [lsort -integer -index 0 $straps]
+
+# Each gap to a strap of the other rail is shared by the two straps beside it.
+set widened 0
+for {set index 0} {$index < [llength $straps]} {incr index} {
+    lassign [lindex $straps $index] bottom top name wire
+    if {$top < $lower_row} {
+        continue
+    }
+    set below [expr {$index > 0 ? [lindex $straps [expr {$index - 1}] 1] : $bottom}]
+    set above [expr {$index < [llength $straps] - 1 ? [lindex $straps [expr {$index + 1}] 0] : $top}]
+    set down [expr {max(0, ($bottom - $below - $rail_space) / 2)}]
+    set up   [expr {max(0, ($above - $top - $rail_space) / 2)}]
+    set room [expr {$wide_strap - ($top - $bottom)}]
+    if {$down + $up > $room} {
+        if {$down > $up} {
+            set down [expr {max(0, $room - $up)}]
+        } else {
+            set up [expr {max(0, $room - $down)}]
+        }
+    }
+    # on the kit's 5 nm grid
+    set down [expr {$down / 5 * 5}]
+    set up   [expr {$up / 5 * 5}]
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    odb::dbSBox_destroy $wire
+    odb::dbSBox_create $swire $supply_tech_layer [$die xMin] [expr {$bottom - $down}] [$die xMax] [expr {$top + $up}] STRIPE
+    incr widened
+}
+puts "wide $supply_layer straps: $widened straps from y [format %.2f [ord::dbu_to_microns $lower_row]] um to the north edge"
+
+# STRAPS OVER THE SLAB AND CROSSBAR
+# Every other strap pair is cut out between the partitions' port edges and the top of the upper
+# bank row, with its stacks and vias, except across the slab channel. Each stack takes Metal3 and
+# Metal5 tracks from its gcell, and TopMetal1 is the only layer that crosses the banks: the last
+# edges over capacity lay in the crossbar strip's stack gcells and over the banks. The banks and
+# the crossbar's cells draw their supply through the pairs that remain. The slab channel keeps
+# every pair with a stack on every rail, because its read registers, arbiters and the drivers
+# of the upper banks' pins draw several times the top's mean current density, and rails fed
+# every 158.4 um there stood 20% above their neighbours. Within the port band along the
+# partitions' port edges, where the crossbar's nets turn into the ports, a kept pair meets only
+# every other rail of its net. Further north the crossbar's drivers draw too much current for that.
 # The cut starts two rows above the port edges, so that the short rails of the channels' top rows
 # keep the stacks that join them.
 set band_bottom [expr {[tcl::mathfunc::max {*}[lmap inst [insts_of_master $partition] { [$inst getBBox] yMax }]]
     + [ord::microns_to_dbu 7.56]}]
 set band_top    [tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] yMax }]]
+set lower_banks [lmap inst $banks { expr {[$inst getOrient] eq "MX" ? $inst : [continue]} }]
+set upper_banks [lmap inst $banks { expr {[$inst getOrient] eq "MX" ? [continue] : $inst} }]
+set lower_edge [tcl::mathfunc::max {*}[lmap inst $lower_banks { [$inst getBBox] yMax }]]
+set upper_edge [tcl::mathfunc::min {*}[lmap inst $upper_banks { [$inst getBBox] yMin }]]
+# A segment end less than 10 um short of a TopMetal2 strap of its net gets a joint from the repair
+# stage, which widens that strap into the other rail's. Such an end is moved 10 um clear of the
+# strap instead, which costs no rail beside the banks, whose rows start 5 um off them.
+set joint_reach [ord::microns_to_dbu 10.0]
+set bank_clearance [ord::microns_to_dbu [expr {2 * $gcell_size}]]
+set segments 0
 set pitch [ord::microns_to_dbu $strap_pitch]
 set middle_index [expr {round(([[$block getDieArea] xMax] / 2.0 - [ord::microns_to_dbu $first_centre]) / $pitch)}]
 set cut_straps 0
@@ -84,8 +148,22 @@ set core_y_min [[$block getCoreArea] yMin]
 set row_pitch [ord::microns_to_dbu 3.78]
 foreach name {VDD VSS} {
     set swire [lindex [[$block findNet $name] getSWires] 0]
+    set channel_bottom $lower_edge
+    set channel_top    $upper_edge
+    foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $supply_layer || [$wire getDX] < [$wire getDY]} {
+            continue
+        }
+        if {[$wire yMax] > $lower_edge - $joint_reach && [$wire yMax] < $lower_edge + $joint_reach} {
+            set channel_bottom [expr {max($channel_bottom, [$wire yMax] + $joint_reach)}]
+        }
+        if {[$wire yMin] < $upper_edge + $joint_reach && [$wire yMin] > $upper_edge - $joint_reach} {
+            set channel_top [expr {min($channel_top, [$wire yMin] - $joint_reach)}]
+        }
+    }
     set straps {}
     set band_vias {}
+    set north_stacks {}
     set low_vias {}
     set strip_stacks {}
     foreach wire [$swire getWires] {
@@ -101,6 +179,10 @@ foreach name {VDD VSS} {
             continue
         }
         if {$y > $band_top} {
+            set via [$wire getBlockVia]
+            if {$y <= $band_top + $bank_clearance && ($via eq "NULL" || [[$via getTopLayer] getName] ne $supply_layer)} {
+                lappend north_stacks [list $x $wire]
+            }
             continue
         }
         # Inside a bank only the vias to TopMetal1 and above belong to a strap; the Metal4 to
@@ -119,7 +201,7 @@ foreach name {VDD VSS} {
             set top [[$via getTopLayer] getName]
         }
         if {!$inside || $top in [list TopMetal1 $supply_layer]} {
-            lappend band_vias [list $x $wire]
+            lappend band_vias [list $x $wire [$wire yMin] [$wire yMax]]
         }
         if {$y < $strip_top && $top ne $supply_layer} {
             lappend strip_stacks [list $x $y $wire]
@@ -162,17 +244,43 @@ foreach name {VDD VSS} {
         if {$high > $band_top} {
             odb::dbSBox_create $swire $layer $left $band_top $right $high STRIPE
         }
+        # A pair within two gcells of a bank's side edge gets no segment across the channel, and
+        # no stacks within two gcells north of the upper bank row, because nets turn round the
+        # banks' corners into the gaps between the bank columns there. Its stacks left Metal2
+        # edges over capacity beside banks 2 and 3.
+        set beside_bank 0
+        foreach bank $banks {
+            set box [$bank getBBox]
+            foreach edge [list [$box xMin] [$box xMax]] {
+                if {$right > $edge - $bank_clearance && $left < $edge + $bank_clearance} {
+                    set beside_bank 1
+                }
+            }
+        }
+        if {!$beside_bank} {
+            odb::dbSBox_create $swire $layer $left $channel_bottom $right $channel_top STRIPE
+            incr segments
+        } else {
+            foreach entry $north_stacks {
+                lassign $entry x via
+                if {$x >= $left && $x <= $right} {
+                    odb::dbSBox_destroy $via
+                    incr cut_vias
+                }
+            }
+        }
         incr cut_straps
+        # Vias wholly within the channel stay with its segment.
         foreach entry $band_vias {
-            lassign $entry x via
-            if {$x >= $left && $x <= $right} {
+            lassign $entry x via low high
+            if {$x >= $left && $x <= $right && ($beside_bank || $low < $channel_bottom || $high > $channel_top)} {
                 odb::dbSBox_destroy $via
                 incr cut_vias
             }
         }
     }
 }
-puts "straps over the slab and crossbar: $cut_straps straps cut, $cut_vias vias removed, $thinned stack vias thinned in the port band"
+puts "straps over the slab and crossbar: $cut_straps straps cut, $segments of them kept across the slab channel, $cut_vias vias removed, $thinned stack vias thinned in the port band"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -2,6 +2,7 @@ source flow/lourmarin_vr/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/fanout_tree.tcl
+source flow/lib/spare_cells.tcl
 
 top_open 3_repair
 set_dont_use $kit_dont_use
@@ -109,6 +110,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "scan: chain $chain has [llength $members] top flops, from [[lindex $members 0] getName] to [[lindex $members end] getName], then [$target getName]"
 }
 stage_save 3_1_global
+
+# SPARE CELLS
+# Clusters go in after stitching, so that no chain takes their flops, and before the trees and
+# repairs, which then place round them. They stand north of the upper bank row and in the
+# crossbar strip between the port band and the lower bank row less 100 um. A cluster 50 um
+# south of lower bank 2 crowded the crossbar's multiplexers at the bank's corner, where the
+# global route after the repair then left one Metal2 edge over capacity.
+set core [$block getCoreArea]
+set bank_boxes [lmap inst [insts_of_master RM_IHPSG13_1P_256x64_c2_bm_bist] { $inst getBBox }]
+set partition_top [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap inst $partitions { [$inst getBBox] yMax }]]]
+set bank_bottom   [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $bank_boxes { $box yMin }]]]
+set bank_top      [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $bank_boxes { $box yMax }]]]
+set core_left  [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set spare_regions [list \
+    [list $core_left [expr {$bank_top + $macro_halo}] $core_right [ord::dbu_to_microns [$core yMax]]] \
+    [list $core_left [expr {$partition_top + $port_band}] $core_right [expr {$bank_bottom - 100.0}]]]
+spare_cells $spare_fraction $spare_pitch $spare_regions
 
 # RESET TREE
 # The core reset reaches every register in one cycle. It gets a balanced tree of its own,

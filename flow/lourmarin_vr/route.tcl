@@ -59,6 +59,7 @@ foreach {layer share} $route_adjustments {
 }
 file delete -force $congestion
 global_route -congestion_report_file $congestion -verbose
+write_guides $build/5_1_global_route_before.guide
 stop_on_overflow $congestion 5_1_global_route_before
 estimate_parasitics -global_routing
 stage_report 5_1_global_route_before
@@ -77,6 +78,7 @@ check_placement -verbose
 # single tracks over capacity that it could not take apart, so the whole design is routed again.
 file delete -force $congestion
 global_route -congestion_report_file $congestion -verbose
+write_guides $build/5_1_global_route.guide
 stop_on_overflow $congestion 5_1_global_route
 
 # ANTENNAS
@@ -91,6 +93,25 @@ set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst < $route_setup_floor} {
     error "5_1_global_route: worst setup slack [format %.3f $worst] ns is below [format %.3f $route_setup_floor] ns; detailed routing not started"
 }
+
+# DECAPS
+# Plain fill leaves the top's Activ under the kit's global minimum of 35%, so decap cells take
+# part of the row gaps, first where the grid drops most. They go in before detailed routing, so
+# that the router keeps its Metal1 clear of theirs (M1.b), and the ECO round's buffers and plain
+# fill take the gaps left. Each value is the cell's capacitance in pF at the typical corner.
+set decap_cells  {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target 6500.0
+analyze_power_grid -net VDD -corner slow -source_type STRAPS
+insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
+global_connect
+check_placement -verbose
+set decaps 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        incr decaps
+    }
+}
+puts "decaps: $decaps cells, target [format %.0f $decap_target] pF"
 
 # DETAILED ROUTE
 # After a full global route, detailed routing leaves antennas unrepaired (353 nets in the first

@@ -16,54 +16,13 @@ $(view_dir)/compositor_%.lib: build/compositor/final.odb $(view_dir)/compositor.
 
 $(view_dir)/compositor.lef: $(view_dir)/compositor_slow.lib ;
 
-# FROZEN PARTITION VIEWS
-# The top keeps the layout of release 1.2, which was placed and routed against the views of
-# release 1.2's partition. Release 1.3's commit still builds that partition from its own RTL and
-# scripts, so its tree is extracted and its own make writes the views in a build folder inside
-# the tree, with the thread counts that the commit pins.
-frozen_commit := 848145d4bd9d5b9a668f7fc4a8c9cbd45ebbe6c9
-frozen_dir    := build/release_1_3
-frozen_tree   := $(frozen_dir)/tree
-base_view_dir := $(frozen_tree)/build/compositor_base_views
-
-$(frozen_tree)/Makefile:
-	rm -rf $(frozen_tree)
-	mkdir -p $(frozen_tree)/build
-	git archive $(frozen_commit) | tar -x -C $(frozen_tree)
-
-# The commit's make must see none of this make's variables, or a THREADS given here would
-# override the count that it pins for the partition.
-$(base_view_dir)/compositor_slow.lib: $(frozen_tree)/Makefile
-	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL -u THREADS $(MAKE) -C $(frozen_tree) base-views-compositor \
-	    > $(frozen_dir)/make.log 2>&1 || (tail -30 $(frozen_dir)/make.log; false)
-	grep -h "^final: " $(frozen_tree)/build/compositor/logs/7_eco.log
-
-$(base_view_dir)/compositor.lef $(base_view_dir)/compositor_typ.lib $(base_view_dir)/compositor_fast.lib: $(base_view_dir)/compositor_slow.lib ;
-
-.PHONY: views-compositor base-views-compositor
+.PHONY: views-compositor
 views-compositor: $(view_dir)/compositor.lef $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib) ;
-base-views-compositor: $(base_view_dir)/compositor.lef $(foreach corner,$(view_corners),$(base_view_dir)/compositor_$(corner).lib) ;
-
-# FROZEN LAYOUTS
-# The frozen partition and the top must be release 1.2's layouts, byte for byte in the DEF. A copy
-# of the partition's DEF with one cell moved must be refused.
-release_digests := flow/lourmarin_vr/release_1_2.sha256
-
-.PHONY: check-release-base check-release-base-fault
-check-release-base: $(base_view_dir)/compositor_slow.lib build/lourmarin_vr/final.odb
-	sha256sum --check $(release_digests)
-
-check-release-base-fault: $(base_view_dir)/compositor_slow.lib
-	mkdir -p $(frozen_dir)/fault
-	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(frozen_tree)/build/compositor/7_eco.def > $(frozen_dir)/fault/7_eco.def
-	sed 's|$(frozen_tree)/build/compositor/7_eco.def|$(frozen_dir)/fault/7_eco.def|' $(release_digests) | head -1 \
-	    > $(frozen_dir)/fault/release_1_2.sha256
-	tests/expect_failure.sh "7_eco.def: FAILED" sha256sum --check $(frozen_dir)/fault/release_1_2.sha256
 
 # TOP SYNTHESIS
 # The partitions are black boxes, timed by their slow view.
 top_partitions := compositor
-top_views      := $(base_view_dir)/compositor.lef $(base_view_dir)/compositor_slow.lib
+top_views      := $(view_dir)/compositor.lef $(view_dir)/compositor_slow.lib
 
 build/lourmarin_vr/synth.sum: $(top_views) FORCE
 	$(call content_sum,$(call json_list,lourmarin_vr,files) constraints/lourmarin_vr.sdc design.json $(top_views) $(SYNTH_TOP_SCRIPT) tools/top.mk tools/tools.mk,)
@@ -71,7 +30,7 @@ build/lourmarin_vr/synth.sum: $(top_views) FORCE
 build/lourmarin_vr/1_synth.v: build/lourmarin_vr/synth.sum
 	mkdir -p $(@D)/synth
 	SYNTH_TOP=lourmarin_vr SYNTH_FILES="$(call json_list,lourmarin_vr,files)" SYNTH_SDC=constraints/lourmarin_vr.sdc \
-	SYNTH_MACROS="$(filter-out $(top_partitions),$(call json_list,lourmarin_vr,macros))" SYNTH_PARTITIONS="$(top_partitions)" SYNTH_PARTITION_VIEWS=$(base_view_dir) \
+	SYNTH_MACROS="$(filter-out $(top_partitions),$(call json_list,lourmarin_vr,macros))" SYNTH_PARTITIONS="$(top_partitions)" SYNTH_PARTITION_VIEWS=$(view_dir) \
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/synth/stages SYNTH_REPORTS=$(@D)/synth MODE=func \
 	$(SYNTH_TOP_RUN) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	grep -h "FLOW-040" $(@D)/logs/1_synth.log
@@ -80,34 +39,7 @@ build/lourmarin_vr/1_synth.v: build/lourmarin_vr/synth.sum
 # The generic rules build these, with the partitions' views as further inputs. Sign-off reads
 # the partition at every corner, so the placed top waits for all three timing views.
 build/lourmarin_vr/2_floorplan.odb: $(top_views)
-build/lourmarin_vr/3_place.odb: $(foreach corner,$(view_corners),$(base_view_dir)/compositor_$(corner).lib)
-
-# METAL-ONLY ECO
-# The timing ECO round writes the routed top as final. At the top a metal-only ECO for IR drop
-# follows it, so the round's result is kept as 7_eco, the layout of release 1.1, and the ECO
-# writes the final database. Its shapes are listed like the repair's.
-build/lourmarin_vr/7_eco.odb: build/lourmarin_vr/eco.sum
-	BUILD_DIR=$(@D) $(PNR_RUN) flow/lourmarin_vr/eco.tcl > $(@D)/logs/7_eco.log 2>&1 || (tail -30 $(@D)/logs/7_eco.log; false)
-	grep -h "^final: " $(@D)/logs/7_eco.log
-	for suffix in odb def v; do mv $(@D)/final.$$suffix $(@D)/7_eco.$$suffix; done
-	mv $(@D)/reports/final.rpt $(@D)/reports/7_eco.rpt
-	mv $(@D)/reports/final_drc.rpt $(@D)/reports/7_eco_drc_check.rpt
-
-build/lourmarin_vr/7_eco.def build/lourmarin_vr/7_eco.v: build/lourmarin_vr/7_eco.odb ;
-
-build/lourmarin_vr/ir_eco.sum: build/lourmarin_vr/7_eco.odb FORCE
-	$(call content_sum,build/lourmarin_vr/7_eco.def constraints/lourmarin_vr.sdc $(stage_lib) flow/lib/floorplan.tcl \
-	    flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/ir_eco.tcl tools/tools.mk)
-
-build/lourmarin_vr/final.odb: build/lourmarin_vr/ir_eco.sum
-	BUILD_DIR=$(@D) $(PNR_RUN) flow/lourmarin_vr/ir_eco.tcl > $(@D)/logs/8_ir_eco.log 2>&1 || (tail -30 $(@D)/logs/8_ir_eco.log; false)
-	grep -h "^ir eco: \|^7_1_ir_eco\|^final: " $(@D)/logs/8_ir_eco.log
-
-# The layout of the final database without the ECO's shapes, for the IR maps before it.
-build/lourmarin_vr/final_before_eco.def: build/lourmarin_vr/final.odb flow/lourmarin_vr/before_repair.tcl
-	BUILD_DIR=$(@D) SHAPE_LISTS=ir_eco.txt LAYOUT_NAME=final_before_eco $(PNR_RUN) flow/lourmarin_vr/before_repair.tcl \
-	    > $(@D)/logs/before_eco.log 2>&1 || (tail -30 $(@D)/logs/before_eco.log; false)
-	grep -h "^before repair: " $(@D)/logs/before_eco.log
+build/lourmarin_vr/3_place.odb: $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib)
 
 # HOT-SPOT REPAIR
 # A stage between the grid and placement. IR_REPAIR=0 leaves the grid as pdn.tcl drew it. The
@@ -125,20 +57,29 @@ build/lourmarin_vr/3_repair.odb: build/lourmarin_vr/repair.sum
 build/lourmarin_vr/place.sum: build/lourmarin_vr/3_repair.odb FORCE
 	$(call content_sum,build/lourmarin_vr/3_repair.def constraints/lourmarin_vr.sdc $(flow_lib) flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/place.tcl tools/tools.mk)
 
-# The grid before any repair lacks the IR ECO's shapes as well.
 build/lourmarin_vr/final_before_repair.def: build/lourmarin_vr/final.odb flow/lourmarin_vr/before_repair.tcl
-	BUILD_DIR=$(@D) SHAPE_LISTS="ir_repair.txt ir_eco.txt" LAYOUT_NAME=final_before_repair $(PNR_RUN) flow/lourmarin_vr/before_repair.tcl \
+	BUILD_DIR=$(@D) SHAPE_LISTS=ir_repair.txt LAYOUT_NAME=final_before_repair $(PNR_RUN) flow/lourmarin_vr/before_repair.tcl \
 	    > $(@D)/logs/before_repair.log 2>&1 || (tail -30 $(@D)/logs/before_repair.log; false)
 	grep -h "^before repair: " $(@D)/logs/before_repair.log
 
-# Sign-off's IR analysis of the final layout without the repair and the ECO, and without the ECO
-# alone, and their maps. The partition has neither, so its maps are the same in every set.
+# Sign-off's IR analysis of the final layout without the repair, and its maps. The partition has
+# no repair, so its maps are the same in both sets.
 .PHONY: ir-before
-ir-before: build/lourmarin_vr/final_before_repair.def build/lourmarin_vr/final_before_eco.def build/lourmarin_vr/final.gds
+ir-before: build/lourmarin_vr/final_before_repair.def build/lourmarin_vr/final.gds
 	signoff run signoff/lourmarin_vr.toml -D layout=final_before_repair --only ir -j 6 --out build/signoff_top_before
 	$(MAKE) --no-print-directory ir-maps IR_NAME=before IR_TOP_SIGNOFF=build/signoff_top_before
-	signoff run signoff/lourmarin_vr.toml -D layout=final_before_eco --only ir -j 6 --out build/signoff_top_before_eco
-	$(MAKE) --no-print-directory ir-maps IR_NAME=before_eco IR_TOP_SIGNOFF=build/signoff_top_before_eco
+
+# ROUTING MARGIN
+# Track use of the global route in the slab channel, after the first route and after the repair
+# on global routes. The flow itself stops on any gcell edge over capacity.
+route_adjustments = $(shell sed -n 's/^set route_adjustments *{\(.*\)}/\1/p' flow/lourmarin_vr/setup.tcl)
+
+.PHONY: channel-tracks
+channel-tracks: build/lourmarin_vr/5_route.odb
+	for guide in 5_1_global_route_before 5_1_global_route; do \
+	    python3 scripts/channel_tracks.py --def build/lourmarin_vr/5_1_global_route.def --guides build/lourmarin_vr/$$guide.guide \
+	        --box channel --adjust "$(route_adjustments)" --name "slab channel, $$guide" || exit 1; \
+	done
 
 # Results of the top's layout change with the thread count, so it is pinned.
 build/lourmarin_vr/%: THREADS = 6
@@ -146,7 +87,7 @@ build/lourmarin_vr/%: THREADS = 6
 # CLOCK TREE
 # The tree drives each partition's clock pin early by the insertion delay of its timing views,
 # so a new view redoes the tree even where the placed top stays the same.
-partition_libs := $(foreach corner,$(view_corners),$(base_view_dir)/compositor_$(corner).lib)
+partition_libs := $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib)
 
 build/lourmarin_vr/clock.sum: build/lourmarin_vr/3_place.odb $(partition_libs) FORCE
 	$(call content_sum,build/lourmarin_vr/3_place.def constraints/lourmarin_vr.sdc $(stage_lib) flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/clock.tcl tools/tools.mk $(partition_libs))
@@ -160,14 +101,8 @@ top_gds_inputs := build/compositor/final.gds $(view_dir)/compositor.lef flow/lou
 top_gds_run    := $(PYTHON_EXE) flow/lourmarin_vr/gds.py --top lourmarin_vr --lefs $(view_dir)/compositor.lef \
 	--macros "$(top_gds_macros)" --blocks build/compositor/final.gds
 
-build/lourmarin_vr/7_eco.gds: build/lourmarin_vr/7_eco.odb $(top_gds_inputs)
-	$(top_gds_run) --def $(@D)/7_eco.def --out $@ > $(@D)/logs/7_gds.log 2>&1 || (tail -30 $(@D)/logs/7_gds.log; false)
-	grep -h "^gds: " $(@D)/logs/7_gds.log
-
-# The layout after the metal-only ECO keeps the Activ fill of the layout before it.
-build/lourmarin_vr/final.gds: build/lourmarin_vr/final.odb build/lourmarin_vr/7_eco.gds $(top_gds_inputs)
-	$(top_gds_run) --def $(@D)/final.def --base-fill $(@D)/7_eco.gds --out $@ \
-	    > $(@D)/logs/8_gds.log 2>&1 || (tail -30 $(@D)/logs/8_gds.log; false)
+build/lourmarin_vr/final.gds: build/lourmarin_vr/final.odb $(top_gds_inputs)
+	$(top_gds_run) --def $(@D)/final.def --out $@ > $(@D)/logs/8_gds.log 2>&1 || (tail -30 $(@D)/logs/8_gds.log; false)
 	grep -h "^gds: " $(@D)/logs/8_gds.log
 
 # PICTURES
@@ -180,15 +115,15 @@ build/%/3_place.png: export PICTURE_SUPPLIES = hide
 # SIGN-OFF
 .PHONY: signoff-lourmarin_vr signoff
 signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
-	signoff run signoff/lourmarin_vr_eco.toml -j 6 --out build/signoff_top $(SIGNOFF_ARGS)
+	signoff run signoff/lourmarin_vr.toml -j 6 --out build/signoff_top $(SIGNOFF_ARGS)
 
 # Every level is rebuilt to its GDS and signed off, the partition first, then its views and the
 # top, and the project's own checks follow. A step that fails is reported and the later steps
 # still run, so that one run shows every failure; the rule fails at the end if any step failed.
 signoff_steps := gds-compositor equiv-final-compositor signoff-compositor views-compositor \
-    gds-lourmarin_vr check-release-base signoff-lourmarin_vr \
+    gds-lourmarin_vr signoff-lourmarin_vr \
     check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths \
-    check-base-layers check-fetch-model check-read-path-model check-bench-four-state check-bench-drift
+    check-fetch-model check-read-path-model check-bench-four-state check-bench-drift
 
 signoff:
 	@failed=""; \

@@ -14,7 +14,7 @@ set_thread_count $::env(THREADS)
 # PARTITIONS
 # The hardened partition is read as its abstract and its timing view at each loaded corner.
 set partition       compositor
-set partition_views build/release_1_3/tree/build/compositor_base_views
+set partition_views build/compositor_views
 
 proc partition_read {} {
     global partition partition_views corners
@@ -141,6 +141,10 @@ set scan_sync_first  {*stage1*}
 set scan_outside     {u_tap_controller.*}
 set scan_columns     3
 set scan_start_excluded {u_clock_reset.*}
+
+# SPARE CELLS
+set spare_fraction   0.01
+set spare_pitch      250.0
 
 # PLACEMENT
 set place_density    0.60
