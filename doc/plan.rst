@@ -385,6 +385,8 @@ Words are reserved in the response buffer from issue to consume, which covers th
 
 By 2 to 4 no step waits or stalls, so by 1 the partitions stay in lockstep for the whole plane, and each plane takes its steps plus the fill, the parity wait and the handshake.
 Every read returns four cycles after it leaves the partition, or five when it meets a late word of the partition above or below it at a column change, within the five cycles of the interface.
+From release 2.1 the meeting needs a row 0 that fetches right after a row 63 that jumps with both words in the line, and that row 0's samples then lie at -5 samples or below, outside the plane, so it fetches nothing and the search finds no read over four cycles (run read-path-model-3).
+The argument above does not rely on this, and the interface still promises five.
 
 Up to release 1.3 a jump stalled the pipeline for one cycle, because the second word had no cycle to spare.
 A strip with one live ray in eight rows stalled 224 cycles more than a strip with none stopped, so the partitions drifted apart within a plane and the partition behind met its neighbour on the neighbour's banks.
@@ -394,7 +396,7 @@ Release 2.0 removes the cause: the decide stage moves one stage earlier and the 
 
 ``make check-read-path-model`` checks the argument with a cycle model of the whole read path: the four partitions' step pipelines and fetches, the top's request queues, credits, bank arbiters and read registers, the stream writes with their write queue, and the plane handshake.
 The model reproduced release 1.3's drift run exactly, plane by plane.
-The target fails unless the model reproduces the drift run exactly, a harness that forces stop patterns into the top's RTL gives exactly the model's counts on the search's worst patterns, and the search over stop patterns chosen per strip, views at and within the limit in both directions and both stream paces finds no plane over the bound, no read over five cycles and no stall or wait on release 2.0 (run record "Slab read path model").
+The target fails unless the model reproduces the drift run exactly, a harness that forces stop patterns into the top's RTL gives exactly the model's counts on the search's worst patterns, and the search over stop patterns chosen per strip, views at and within the limit in both directions and both stream paces finds no plane over the bound, no read over five cycles and no stall or wait on the current release (run record "Slab read path model"). From release 2.1 the search also takes views whose rays start or step outside the plane, S7's own view among them, and the harness compares each plane's request count.
 ``make check-read-path-release-1-3`` compares the two in the same way on release 1.3's RTL.
 ``make check-fetch-model`` keeps the one-partition model of the fetch, now with the earlier decide stage, the bypass and the double push, and with every read a cycle late it still finds no wait.
 

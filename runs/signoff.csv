@@ -6,18 +6,18 @@ compositor,bench_sparse_plane_cycles,0
 compositor,bench_virus_end_ns,99888
 compositor,bench_virus_start_ns,37525
 compositor,bench_volume_gap_cycles,11085
-compositor,cell_area_um2,428832
+compositor,cell_area_um2,434944
 compositor,core_area_um2,1.79381e+06
 compositor,die_area_um2,1.82624e+06
 compositor,excepted_endpoints,0
 compositor,exceptions,2
-compositor,hold_slack_ns,0.102992
+compositor,hold_slack_ns,0.083409
 compositor,period_ns,10
-compositor,power_mw,47.2093
-compositor,setup_slack_ns,0.200191
-compositor,synth_cells,18710
-compositor,timed_endpoints,25114
-compositor,wire_length_um,1.27673e+06
+compositor,power_mw,47.2528
+compositor,setup_slack_ns,0.463348
+compositor,synth_cells,18608
+compositor,timed_endpoints,25150
+compositor,wire_length_um,1.30231e+06
 lourmarin_vr,bench_cycles,35070
 lourmarin_vr,bench_plane_cycles,2082
 lourmarin_vr,bench_virus_end_ns,99888
