@@ -35,8 +35,10 @@ def to_signed(value, bits):
 
 
 # DECIDE INPUTS
-def decide_table(view, samples):
-    """Line pair and window word of every ray of the strip, as the sampler forms them."""
+def decide_table(view, samples, exact=True):
+    """Line pair and window word of every ray of the strip, as the sampler forms them, and whether
+    a sample lies inside the plane. exact=False gives the wrapping sums of releases up to 2.0, as
+    (pair, word) with no inside flag."""
     start_line, start_sample, adv_line, adv_sample = view
     spread = SPREAD[samples]
     line_offsets = [wrap((adv_line * k * spread) >> 6, 12) for k in range(samples)]
@@ -47,6 +49,13 @@ def decide_table(view, samples):
         column, row = divmod(ray, ROWS)
         line = wrap(start_line + column * COL_LINE + row * ROW_LINE, 12)
         sample = wrap(start_sample + column * COL_SAMPLE + row * ROW_SAMPLE, 12)
+        if not exact:
+            line_at = [wrap(line + offset, 12) for offset in line_offsets]
+            sample_at = [wrap(sample + offset, 12) for offset in sample_offsets]
+            line_sum = to_signed(line_at[0], 12) + to_signed(line_at[last], 12)
+            index_min = min(to_signed(value >> 3, 9) for value in sample_at)
+            table.append((line_sum >> 5, index_min >> 3))
+            continue
         line_at = [to_signed(line, 12) + to_signed(offset, 12) for offset in line_offsets]
         sample_at = [to_signed(sample, 12) + to_signed(offset, 12) for offset in sample_offsets]
         inside = any(-16 < l < 1024 and -8 < s < 1024 for l, s in zip(line_at, sample_at))

@@ -95,7 +95,7 @@ def strip_inputs(view, partition, plane, stopped, samples, exact=False):
     if rays is None:
         rays = []
         view = (start_line, start_sample, adv_line, adv_sample)
-        for entry in (exact_table(view, samples) if exact else decide_table(view, samples)):
+        for entry in (exact_table(view, samples) if exact else decide_table(view, samples, exact=False)):
             if entry is None:
                 rays.append(OUTSIDE)
                 continue
