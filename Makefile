@@ -173,10 +173,13 @@ ci:
 -include scripts/read_path.mk
 -include scripts/density.mk
 
-# README PICTURE
-# The committed picture of the routed top, redrawn by hand after a release run.
+# README PICTURES
+# The committed pictures of the routed top and partition, redrawn by hand after a release run.
 .PHONY: readme-picture
-readme-picture: build/lourmarin_vr/final.gds
+readme-picture: build/lourmarin_vr/final.gds build/compositor/final.gds
 	PICTURE_DEF=build/lourmarin_vr/final.def PICTURE_LEFS=build/compositor_views/compositor.lef \
 	PICTURE_SUPPLIES=hide PICTURE_RESOLUTION=5.5 PICTURE_PNG=doc/images/lourmarin_vr.png \
 	$(VIEW_RUN) flow/lib/picture.tcl > build/lourmarin_vr/logs/readme_picture.log 2>&1
+	PICTURE_DEF=build/compositor/final.def PICTURE_SUPPLIES=hide PICTURE_RESOLUTION=2.2 \
+	PICTURE_PNG=doc/images/compositor.png \
+	$(VIEW_RUN) flow/lib/picture.tcl > build/compositor/logs/readme_picture.log 2>&1

@@ -7,14 +7,16 @@ The beamformer's plane stream and the pixel stream to the display pipeline use t
 The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
-Both levels of release 2.0 passed sign-off with the release bars (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``) in release run release-7, and the hand-off below was built from those layouts (commit 6ee9faa). Run record-2.0 gave the same figures, and the figures below come from either unless they name another run.
-Release 2.0 changes the partition's slab fetch (design review R2) and lays the partition out anew from the RTL, with the window reset of release 1.3 in it.
-The top's layout is release 1.2's byte for byte in the DEF, so the pin positions and the wire lengths below are unchanged from release-4.
+Release 2.1 lays out both levels anew from one commit: the partition from the RTL with design review S7's fix, and the top against that partition's own abstract and timing views.
+Both levels passed sign-off in run record-2.1 (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``), a fresh clone of commit 7d68c3f through ``make signoff``, and the figures below come from that run unless they name another.
+The release run with the release bars has not been made on release 2.1, so the hand-off of record is still release 2.0's (release-7, commit 6ee9faa).
+The top's pins stand where release 2.0 put them, and its wiring, grid and cells are new.
 
 What changes at the ports:
 
 - The slab ports keep their protocol, credits and queue sizes in the top. Within the view limit a partition no longer stalls at a window jump, so the four partitions stay in step, and every slab read returns four cycles after the request leaves the partition, or five when a late word of a neighbouring partition meets it on a bank at a column change. The interface promises five (interface specification, section Partition ports). Beyond the limit no read time is promised.
 - Every plane within the view limit takes at most 2,084 cycles from the first word accepted to the next plane's, whatever rays have stopped, where release 1.3 took up to 2,350. A beamformer that delivers a plane in 2,084 cycles (0.49 words a cycle) keeps the partitions busy.
+- A ray step whose samples all lie outside the plane now fetches nothing and adds nothing, and a sample outside the plane has value 0 where it used to be clamped onto the edge line or wrapped to the opposite edge (design review S7). Images of views within the limit whose rays start inside the plane do not change. Images of rays that start outside the plane, and of views beyond the limit, can.
 - Nothing else at the pins. The partition's abstract keeps its pins and obstructions, and its timing views are those of the new layout.
 
 Hand-off
@@ -46,8 +48,8 @@ It refuses a level whose sign-off run did not pass, and a layout whose DEF or GD
      - stand-alone constraints of each mode
    * - ``virus/activity.tcl``, ``virus/window.txt``
      - the toggle rate and high probability of every pin over the virus's power window, and the window
-   * - ``ir/before``, ``ir/before_eco``, ``ir/after``
-     - IR drop maps and their CSV tables, before the hot-spot repair and the IR ECO, before the IR ECO alone, and after both
+   * - ``ir/before``, ``ir/after``
+     - IR drop maps and their CSV tables, before the hot-spot repair and after it
    * - ``compositor/``
      - the same set for the partition: GDS, DEF, database, abstract, three timing views, netlist, three SPEF files and two SDC files
 
@@ -129,7 +131,7 @@ West edge, north to south, pin centres at x = 0.36 um, at a pitch of 13.02 and 1
      - out
      - 1,782.90 to 1,690.50
 
-The pin positions are those of release-4's routed DEF, and its abstract has the same pin shapes.
+The pin positions are those of release-4's routed DEF, and release 2.1's new layout keeps every signal pin where it was (the DEF's pin placements compare equal with release-7's). The abstract has the same pin shapes.
 The north pins and the supply pins stand where they stood in release 1.0.
 The west pins are spread evenly between the die's north edge and the partitions' port edge, which the floor plan of closure-d raised by 3.42 um, so 94 of the 102 west pins lie 0.42 to 3.36 um further north than in release 1.0, and ``clk``, ``rst_n``, ``reg_clk`` and ``reg_addr[0]`` did not move.
 
@@ -141,7 +143,7 @@ Layers
 
 Signals route on Metal2 to TopMetal1, and Metal1 holds the cells' rails and pins.
 TopMetal2 carries power only.
-In release-4 the top's signal wiring is 350 mm on Metal2, 1,199 mm on Metal3, 679 mm on Metal4, 1,856 mm on Metal5, 118 mm on TopMetal1 and none on TopMetal2, by the wire length of each layer that the top's sign-off report gives for the routed DEF.
+In record-2.1 the top's signal wiring is 355 mm on Metal2, 1,133 mm on Metal3, 677 mm on Metal4, 1,902 mm on Metal5, 108 mm on TopMetal1 and none on TopMetal2, by the wire length of each layer that the top's sign-off report gives for the routed DEF.
 The partitions route on Metal2 to Metal5 and have their supply straps on Metal5 and TopMetal1.
 We obstruct every layer from Metal1 to TopMetal2 over the whole die in the abstract, so no chip wire may cross the block.
 
@@ -149,14 +151,14 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and the SRAMs' array supply is joined to ``VDD`` inside.
-The grid below is the one in release-5's layout, which release 1.3 keeps.
+The grid below is release 2.1's, drawn before placement.
 The implementation plan, section Power grid and IR drop, derives it.
 
 - Metal1 rails along the cell rows, tied to TopMetal1 through stacks of four cuts.
-- TopMetal1 strap pairs running north-south, a ``VDD`` and a ``VSS`` strap of 3 um, 2 um apart, at a pitch of 79.2 um (11 cells of the router's 7.2 um grid). Between the partitions' port edges and the top of the upper bank row every other pair is cut out, the pair nearest the die's middle among them (58 straps in release-4), and within 200 um of the port edges a kept pair meets only every other rail of its net. Release 1.0 had 4 um straps at an 80 um pitch, none cut.
-- In each of the three channels between partitions the hot-spot repair carries the channel's TopMetal1 straps on from the port edge to the north end of the grid, with a via to every TopMetal2 strap of their net that they cross: 7 straps with 106 vias in release-4 (record IR hot spots and their repair). A crossing that already has a via, such as a strap end's, gets no second one.
-- TopMetal2 straps running east-west at an 80 um pitch, 38 a rail, from the west edge to the east edge. They are 24 um wide, and 34 um wide from the strap that crosses the lower bank row (``VSS`` at y = 2,170.34 to 2,204.34 um) to the north edge, 6 um from the other rail, which the IR ECO of release 1.2 added. They cover 66.9% of the die, against the kit's maximum of 70%.
-- The ``VDD`` TopMetal2 strap along the partitions' port edge (y = 1,651.34 to 1,675.34 um) is widened by 2.2 um to the north between x = 119.80 and 4,399.60 um. The 28 ``VDD`` straps of the kept pairs start inside it and meet it through vias of 2 x 2 cuts, which the repair adds, since the grid alone placed none there. The same repair adds such a via at the 29 ``VDD`` strap ends at the top of the upper bank row (y = 2,547.11 um).
+- TopMetal1 strap pairs running north-south, a ``VDD`` and a ``VSS`` strap of 3 um, 2 um apart, at a pitch of 79.2 um (11 cells of the router's 7.2 um grid). Between the partitions' port edges and the top of the upper bank row every other pair is cut out over the crossbar strip and the banks, the pair nearest the die's middle among them (58 straps), and within 200 um of the port edges a kept pair meets only every other rail of its net. Across the slab channel every pair is kept, with a stack on every rail of its net, except the two cut pairs within two gcells of a bank's side edge beside banks 2 and 3 (54 channel segments). Release 1.0 had 4 um straps at an 80 um pitch, none cut.
+- In each of the three channels between partitions the hot-spot repair carries the channel's TopMetal1 straps on from the port edge to the north end of the grid, with a via to every TopMetal2 strap of their net that they cross: 7 straps with 102 vias in release 2.1 (106 in release-4) (record IR hot spots and their repair). A crossing that already has a via, such as a strap end's, gets no second one.
+- TopMetal2 straps running east-west at an 80 um pitch, 38 a rail, from the west edge to the east edge. They are 24 um wide, and 34 um wide from the strap that crosses the lower bank row (``VSS`` at y = 2,170.34 to 2,204.34 um) to the north edge, 6 um from the other rail, a widening that release 1.2 made as a metal-only ECO and release 2.1 draws with the grid. They cover 66.9% of the die, against the kit's maximum of 70%.
+- The ``VDD`` TopMetal2 strap along the partitions' port edge (y = 1,651.34 to 1,675.34 um) is widened by 2.2 um to the north between x = 119.80 and 4,399.60 um. The 28 ``VDD`` straps of the kept pairs start inside it and meet it through vias of 2 x 2 cuts, which the repair adds, since the grid alone placed none there. The same repair adds such a via at the 29 ``VDD`` strap ends at the top of the upper bank row (y = 2,547.11 um). In release 2.1 it adds 84 such vias in all, 27 more than on the grid of release 1.2, at the ends of the channel segments.
 - Metal5 straps over the slab SRAMs, crossing their Metal4 supply pins.
 - Each partition joined from the TopMetal2 straps that cross it to its own TopMetal1 straps.
 
@@ -197,23 +199,23 @@ The derivation is in the implementation plan, section Power grid and IR drop.
      - Value
      - Run
    * - Virus power, typical corner, 37,525 to 99,888 ns of ``+test=virus``
-     - 215.8 mW, 180 mA a rail at 1.2 V
-     - release-7
+     - 215.9 mW, 180 mA a rail at 1.2 V
+     - record-2.1
    * - Of which partitions and SRAMs
-     - 194.9 mW
-     - release-7
+     - 195.1 mW
+     - record-2.1
    * - At 1.25 times virus power
-     - 269.8 mW, 225 mA
-     - derived from release-7
+     - 269.9 mW, 225 mA
+     - derived from record-2.1
    * - Static drop in the top at virus power
-     - 10.60 mV (0.88%) on VDD, at a clock buffer in the crossbar strip, and 9.50 mV on VSS, limit 12.0 mV
-     - release-7
+     - 11.48 mV (0.96%) on VDD, at a decap cell on a port-band rail above partition 1, and 9.49 mV on VSS, limit 12.0 mV
+     - record-2.1
    * - Static drop in a partition at virus power
-     - 0.50 mV (0.041%), limit 7.2 mV
-     - release-7
+     - 0.35 mV (0.029%), limit 7.2 mV
+     - record-2.1
    * - Worst partition cell through both levels, at 1.25 times virus power
-     - 12.77 mV on VDD, 12.30 mV on VSS, limit 24 mV (``make check-ir-budget``)
-     - release-7
+     - 12.56 mV on VDD, 12.17 mV on VSS, limit 24 mV (``make check-ir-budget``)
+     - record-2.1
    * - Sustained workload against the virus, the ranking's own analysis
      - 151.4 mW against 181.9 mW (83%), about 126 mA
      - virus ranking in release-4; release-5's ranking gave the virus 181.9 mW again
@@ -221,12 +223,11 @@ The derivation is in the implementation plan, section Power grid and IR drop.
 Sign-off does not compute the workload's power.
 The ranking's own power analysis read the virus 14% below sign-off's 210.9 mW of release-6, because it counts the flip-flops' state-dependent internal power differently, so its workload figure is an estimate and not sign-off's (see the record Power virus ranking).
 
-The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release 1.1, where every other TopMetal1 pair is cut over the slab and crossbar, and the IR ECO of release 1.2 brought it to 10.41 mV; the new partition's current raised it to 10.60 mV in release-7.
-Its worst ``VDD`` point is a leaf clock buffer at x = 1,688 um, y = 1,806 um, in the crossbar strip above partition 1.
-In release 1.1 the tiles of the lower slab banks (0, 2, 4 and 6) read 7.61 to 7.84 mV on ``VSS`` at 1.25 times virus power and counted as hot spots, because they have no neighbour with pins and exceed the 7.5 mV threshold.
-The ECO widens the TopMetal2 straps from the lower bank row to the north edge, which carry the current of the north taps at the die's corners, and the banks now read 7.00 to 7.18 mV (record IR ECO of release 1.2).
-In the maps of release-5 to release-7 six tiles of the slab channel's north row beside upper bank 5 (x = 2,480 to 2,560 um and 3,240 to 3,360 um, y = 2,400 um) count as ``VSS`` hot spots, at 8.05 to 9.35 mV and 20.0 to 21.3% above their neighbours in release-7; they were 18.5 to 19.4% above them and 0.7 mV higher before the ECO. They are peaks of rails fed every 158.4 um and stay within every limit.
-The hand-off holds the maps before the hot-spot repair and the IR ECO, before the IR ECO alone, and after both. The functional ECO of release 1.3 left every figure of this section as it was, and the partition's own map has no hot spot.
+The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release 1.1, where every other TopMetal1 pair is cut over the slab and crossbar, and was 10.60 mV in release 2.0.
+Release 2.1 draws the grid anew and its crossbar cells draw more on one port-band rail, where a kept pair meets every other rail, so the worst ``VDD`` point is now at x = 2,137 um, y = 1,784 um above partition 1, at 11.48 mV.
+In release 2.0 six tiles of the slab channel's north row beside upper bank 5 were ``VSS`` hot spots, 20.0 to 21.3% above their neighbours, as peaks of rails fed every 158.4 um.
+Release 2.1 keeps every strap pair across the channel with a stack on every rail, and those tiles read 6.76 to 7.87 mV at 1.25 times virus power, 7.4 to 11.9% above their neighbours; no tile but the partitions' points is a hot spot (record Release 2.1).
+The hand-off holds the maps before the hot-spot repair and after it, and the partition's own map has no hot spot.
 
 ``virus/activity.tcl`` holds the activity of sign-off's power run for a power or IR analysis of the chip.
 It sets entries of the array ``::so::activity``, so ``namespace eval ::so {}`` must come before it is sourced in OpenROAD or OpenSTA, with the block's netlist linked.
@@ -423,6 +424,5 @@ Not checked, and estimates
 - The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. In release 1.0 ``scan_in[0]`` reached a ``reg_clk`` register in the functional mode, so its view arc was not against its budget's clock. In release-4 every scan input starts on a ``core_clk`` register, and the read-back compared all eight against their budget.
 - The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
 - The mid-south supply taps have no pin in the abstract.
-- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off. On the GDS of record-2.0, which release-7 reproduced byte for byte in the partition's DEF (``make density``), they fail only the global Activ minimum at the top (32.34% against 35%, the layout of release 1.2) and, in the partition alone, the TopMetal2 minimum, since the top's straps cover TopMetal2. The partition's decap cells bring its global Activ to 36.05% (run density-5). TopMetal2 covers 66.86% of the top die, against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
+- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off. On the GDS of record-2.1's layouts (``make density``, run density-6) they fail only the partition's TopMetal2 minimum, since the top's straps cover TopMetal2. Decap cells bring the global Activ to 36.12% in the partition and 36.02% at the top, and TopMetal2 covers 66.86% of the top die, against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
 - The five-cycle slab read is checked at the partitions' ports in the project's bench runs on the RTL (``make check-bench-four-state``, ``make check-bench-drift``) and by the read-path model's search, not in sign-off's bench runs, which refuse a check bound into the design.
-- A ray far beyond the plane's last line whose sample position wraps at 128 lines samples line 0 (design review S7). The reference model shares the rule, so no bench sees it.

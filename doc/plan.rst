@@ -810,7 +810,7 @@ The pairs over the channel cost tracks, which the crossbar needs on TopMetal1 ov
 The segments stay within the channel, so no track over a bank is lost, and the nets that cross the channel can leave TopMetal1 for Metal4 there.
 The channel therefore keeps every pair, with a stack on every rail of its net, and every other pair stays cut over the banks and the crossbar strip.
 Two cut pairs stand within two gcells of a bank's side edge (beside banks 2 and 3), where the nets from the channel and from the north turn round the banks' corners into the gaps between the bank columns.
-They get no segment, and no stacks within two gcells north of the upper bank row, since their stacks left single Metal2 edges over capacity in the global route beside banks 2 and 3 (record "Layout of release 2.1").
+They get no segment, and no stacks within two gcells north of the upper bank row, since their stacks left single Metal2 edges over capacity in the global route beside banks 2 and 3 (record "Top layout of release 2.1").
 Each segment starts 10 um clear of a TopMetal2 strap of its net that ends just short of the channel, so that the repair stage does not widen that strap into the other rail's to join it.
 
 The TopMetal2 straps from the one that crosses the lower bank row to the north edge are 34 um wide instead of 24, grown into the gaps beside them and 6 um from the other rail.
@@ -906,7 +906,10 @@ The partition's grid follows from its logic cells and core:
 
 A cluster stands up to half a pitch off its point, and the points over the banks get none, so the flow measures the distance from the points of the rows, 10 um apart along each row, to the nearest cluster.
 Every point of the partition's rows lies within 310 um (x plus y) of a cluster (run layout-2.1).
-The top uses the same stage over its own rows, with a pitch set from its own core.
+The top uses the same stage and pitch over two bands of its rows: north of the upper bank row, and the crossbar strip from 200 um above the partitions' port edges to 100 um below the lower bank row.
+Clusters over the whole core crowded the corner of bank 2, and clusters closer to the banks crowded the crossbar's multiplexers beside them, which left Metal2 edges over capacity in the global route (record "Top layout of release 2.1").
+The top's rows are spread over a core of 13.7 mm2, so the reach, not the count, sets its clusters: 54 clusters of one set, 540 spare cells and 216 ties, about 3% of its 18,300 logic cells, with every point of those rows within 287 um (x plus y) of a cluster (run record-2.1).
+The slab channel and the port band have none, and an ECO there takes a cell from the nearest band.
 
 The other steps treat the spares as follows:
 

@@ -167,6 +167,16 @@ No run pushed two words while the queue held nine or ten requests: within the vi
 In a copy with that mutant the run drained 107 wrong pixels in the two-state simulator and 113 in the four-state one, and with the real RTL it passed.
 A later sign-off of the bench and mutants caught 28 of 30 and 20 of 20, the two survivors being those explained above (``first_plane`` and the read gate's enable).
 
+Release 2.1
+~~~~~~~~~~~
+
+The sampler change of design review S7 drew new mutants at the partition.
+Sign-off of record-2.1 caught 28 of 30 at the partition (one more proved equivalent) and 20 of 20 control mutants with both benches, 18 of 20 by the top's bench alone, which binds at a release.
+At the top it caught 30 of 30 (two proved equivalent) and 18 of 20 control mutants; the two control survivors are ``!first_plane_active`` stuck at 1 in the ray-state read request (``compositor.sv`` line 217) and the memory-test controller's line 103, as in release 2.0.
+The partition's survivors are ``first_plane`` without reset and the read gate's enable stuck at 1, as above.
+The mutant that holds ``sampler.sample_inside[1]`` at 1 is caught only by ``compositor_tb`` ``+test=edges``, through its count of slab requests for rays with no sample inside.
+The figures of 2.0's README were inconsistent: the top's control survivors are two of 20 (18 of 20 caught), not three, and the partition caught 27 of 30 in record-2.0 and 28 of 30 in the later run above.
+
 Seen to fail and open
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -328,3 +328,28 @@ The flow now places decap cells in the row gaps after global routing and before 
 
 TM2.c stays failed, since the partition leaves TopMetal2 to the top's straps, and the top keeps release 1.2's layout and its 32.34% global Activ (``signoff/pending``).
 The deck took 289 s on the partition with three threads.
+
+Release 2.1
+-----------
+
+Release 2.1 lays out the top anew, and ``flow/lourmarin_vr/route.tcl`` places decap cells in half of its row-gap sites before detailed routing, as the partition does (record "Top layout of release 2.1").
+Run density-6 ran ``make density`` with four threads on the GDS of commit 7d68c3f, in a second build whose DEFs equal record-2.1's:
+
+.. code-block:: text
+
+   density compositor: build/compositor/final.gds
+   AFil.g     global Activ density                                  36.12%    min 35%  PASS     0        deck         die
+   AFil.g2    lowest Activ density of 8 windows, 800 um square      33.09%    min 25%  PASS     0        measured     (303.04,0.00)
+   AFil.g3    highest Activ density of 8 windows, 800 um square     39.50%    max 65%  PASS     0        measured     (0.00,855.64)
+   TM2.c      global TopMetal2 density                              0.00%     min 25%  FAIL     1        deck         die
+   TM2.d      global TopMetal2 density                              0.00%     max 70%  PASS     0        deck         die
+   density compositor: 37 rules, 1 over their limits (TM2.c), every figure agrees with the deck's markers
+   density lourmarin_vr: build/lourmarin_vr/final.gds
+   AFil.g     global Activ density                                  36.02%    min 35%  PASS     0        deck         die
+   AFil.g2    lowest Activ density of 77 windows, 800 um square     31.96%    min 25%  PASS     0        measured     (2800.00,0.00)
+   AFil.g3    highest Activ density of 77 windows, 800 um square    40.12%    max 65%  PASS     0        measured     (0.00,1200.00)
+   TM2.c      global TopMetal2 density                              66.86%    min 25%  PASS     0        deck         die
+   TM2.d      global TopMetal2 density                              66.86%    max 70%  PASS     0        deck         die
+   density lourmarin_vr: 37 rules, 0 over their limits (none), every figure agrees with the deck's markers
+
+Only the partition's TopMetal2 minimum fails (``signoff/pending``), and the top's Activ row is cleared.

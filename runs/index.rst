@@ -6,7 +6,7 @@ Slack is at the slow corner with 5% derates and 0.3 ns setup uncertainty, read b
 Hold before the clock tree is read with ideal clocks and is not repaired yet.
 Overflow and DRC count are empty until global and detailed routing have run.
 
-``runs/signoff.csv`` holds the figures of both levels as run record-2.0 wrote them with ``--record``, after release 2.0's new partition layout moved them.
+``runs/signoff.csv`` holds the figures of both levels as run record-2.1 wrote them with ``--record``, after release 2.1's new layouts of both levels moved them.
 
 .. list-table::
    :header-rows: 1
@@ -638,3 +638,47 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 184,782 decap cells, 540 spare cells, global Activ 36.02%
      - :doc:`layout_2_1_top`
+   * - s7-2.0
+     - lourmarin_vr
+     - 8d0630a (release 2.0's RTL with the new model and benches)
+     - ``signoff run signoff/lourmarin_vr.toml --only design,bench``: FAIL, ``+test=edges`` with 128 and 128 wrong pixels, the other 16 runs passing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_2_1`
+   * - s7-2.1
+     - lourmarin_vr
+     - 8803d7e
+     - the same on the new sampler: 17 of 17 runs passing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_2_1`
+   * - record-2.1
+     - both
+     - 7d68c3f
+     - ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone: SIGNOFF PASS at both levels, ``runs/signoff.csv`` renewed, passed; the first whole run of release 2.1
+     - +0.463, +0.856
+     - 0
+     - +0.083, +0.059
+     - 0, 0 edges
+     - 0
+     - 53.4% of the partition core; partition 22,630 logic, 220 spare and 29,522 decap cells; top 21,588 logic, 540 spare and 184,882 decap cells
+     - :doc:`release_2_1`, :doc:`layout_2_1`, :doc:`layout_2_1_top`
+   * - top-signoff-2.1, density-6
+     - both
+     - 7d68c3f
+     - a second build of the commit, whose DEFs equal record-2.1's: ``make signoff-lourmarin_vr`` (SIGNOFF FAIL on ``record`` alone, cell area before the record was renewed), ``make ir-maps``, ``make check-ir-budget``, ``make ir-before`` and ``make density`` (Activ 36.12% and 36.02%, only the partition's TopMetal2 minimum failing)
+     - +0.856
+     - 0
+     - +0.059
+     - 0, 0 edges
+     - 0
+     - 
+     - :doc:`release_2_1`, :doc:`density`

@@ -269,11 +269,7 @@ Flat timing gives +1.176 ns setup and +0.029 ns hold (release-4: +1.181 and +0.0
 
 The repair of release 1.1 raised the banks, because it joined the partitions' port edge to the northern grid, and the partitions then also draw from the north.
 
-.. image:: ../doc/images/ir_lourmarin_vr_VSS_before_eco.png
-   :width: 640
-
-.. image:: ../doc/images/ir_lourmarin_vr_VSS_after.png
-   :width: 640
+The maps of this run were kept in ``doc/images`` up to release 2.0 and are not kept since, because ``doc/images`` holds only the current release's maps.
 
 Not checked
 -----------

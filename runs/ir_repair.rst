@@ -271,13 +271,7 @@ The worst VDD cell, a clock leaf buffer in the port band at (1,688, 1,806) um, r
 Pictures
 --------
 
-The pictures in ``doc/images/`` are drawn by ``make ir-maps`` and ``make ir-before`` (``scripts/ir_map.py``): the top's from the release run release-5 of release 1.2, before the repair and the IR ECO and after both, the partition's from closure-c, whose partition layout every release since repeats. The maps before the IR ECO alone are in the record IR ECO of release 1.2. The hand-off of release 1.2 holds release-5's maps.
-
-.. image:: ../doc/images/ir_lourmarin_vr_VSS_before.png
-   :width: 640
-
-.. image:: ../doc/images/ir_lourmarin_vr_VSS_after.png
-   :width: 640
+The maps were drawn by ``make ir-maps`` and ``make ir-before`` (``scripts/ir_map.py``) from the release run release-5 of release 1.2, before the repair and the IR ECO and after both, and kept in ``doc/images`` up to release 2.0. ``doc/images`` now holds only the current release's maps (record Release 2.1), and the hand-off of release 1.2 holds release-5's.
 
 Open
 ----

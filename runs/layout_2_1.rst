@@ -59,6 +59,10 @@ The flow now marks the trunk's buffers and nets dont_touch around every hold rep
 
 The worst setup path of layout-2.1 runs from ``rst_n`` into the step clock gate's enable (+0.463 ns in sign-off).
 
+Its sign-off failed on coverage and mutants only because the partition bench still had the model without the S7 rule, and on ``record``, since the figures moved.
+With the model of commit 8d0630a, the partition's sign-off with ``--record`` in a build of commit 18b0b41 passed (``SIGNOFF PASS``: setup +0.463 ns, hold +0.083 ns, 47.25 mW, 28 of 30 mutants and 20 of 20 control mutants caught), and its ``final.def`` equals layout-2.1's byte for byte.
+Run record-2.1 repeated it from a fresh clone (record Release 2.1).
+
 Global routing
 --------------
 

@@ -1,5 +1,5 @@
-Layout of release 2.1
-=====================
+Top layout of release 2.1
+=========================
 
 Release 2.1 lays the top out anew from this commit's partition.
 The top's flow reads the partition abstract and timing views that ``make views-compositor`` writes from the partition built in the same folder, and nothing of release 1.2 or 1.3.
@@ -199,10 +199,20 @@ Slack in every mode and corner from its reports (ns), against release 2.0's top:
 
 The worst setup path runs from ``u_slab.g_bank[6].read_register[22]`` to ``u_compositor_0``'s slab response pin, across the die from the east bank column to the west partition, and the worst hold path from ``u_plane_input.g_entry[10].stored[10]`` into bank 2's SRAM.
 
+Run record-2.1
+--------------
+
+Run top-layout-2.1 laid the top out against this flow's own partition before the sampler change of release 2.1 was committed.
+Record-2.1 ran the same scripts in a fresh clone of commit 7d68c3f, against the partition with that change, whose timing views moved the top's figures (the flow's final setup slack +1.411 ns, from +0.862 ns).
+With ``patience = 3`` the top's sign-off passed every check, ``routing`` among them (3,877 s into the run of top-signoff-2.1, the same layout in a second build).
+Its figures are in the record Release 2.1: setup +0.856 ns and hold +0.059 ns, 215.9 mW, a worst drop of 11.48 mV on ``VDD`` and 9.49 mV on ``VSS``, global Activ 36.02%, both global routes with no edge over capacity.
+The spare stage placed the 540 cells with every row point within 287.3 um of a cluster, and ``insert_decap`` 184,882 decap cells.
+``make ir-before`` ran there too, so the maps before and after the repair are both of release 2.1's layout.
+
 Not checked
 -----------
 
-- ``make ir-before`` was not run, because the whole sign-off ran until the end of this session: the layout without the repair's 194 shapes (``final_before_repair.def``) was written, and sign-off's IR analysis of it and its maps are missing.
+- ``make ir-before`` was not run on top-layout-2.1's own layout; it ran on record-2.1's (above).
 - ``check-outline`` and ``check-flat-timing`` ran by their commands while sign-off ran, not through make (both passed; flat setup +0.576 ns and hold +0.020 ns).
 - The density deck ran by its own commands beside sign-off, not through ``make density``, and the partition's deck was not run again, since its layout is release-7's.
 - The routing check of sign-off did not finish (above), and ``make check-faults`` was not run; ``check-equiv-fault`` alone ran by its commands and saw ``equivalence: exit 1`` on the faulty netlist.
