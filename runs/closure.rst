@@ -372,7 +372,7 @@ Sign-off
      - 0, 0, clean
      - 0, 0, clean
 
-The three worst paths of each group at each level, from closure-d, are in ``runs/paths/``, written by ``make worst-paths`` (``scripts/worst_paths.py``). The flat table there is from flat-trace-1 on closure-d's layouts (:doc:`flat_timing`).
+The three worst paths of each group at each level were written from closure-d into ``runs/paths/`` by ``make worst-paths`` (``scripts/worst_paths.py``); the tables there are now record-2.1's, of release 2.1's layouts, flat timing included.
 
 Open
 ----

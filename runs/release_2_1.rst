@@ -136,6 +136,12 @@ The maps are the top's ``VSS`` drop at 1.25 times virus power before the hot-spo
 They were drawn from a sign-off of the top in a second build of commit 7d68c3f (run top-signoff-2.1), whose ``final.def`` is byte for byte record-2.1's (digest 0a689316...), and ``make ir-before`` ran in that build.
 Before the repair, the channels between partitions 0 and 1 and between partitions 2 and 3 hold hot spots at the partitions' port edges (x = 1,120 and 3,400 um, y = 1,640 um: 12.32 and 12.42 mV on ``VSS``, 12.93 and 13.00 mV on ``VDD``, 29 to 49% above their neighbours), as in every release since closure-c; the repair stage carries the channels' straps north and clears them.
 
+Worst paths
+-----------
+
+``runs/paths/`` holds the tables that ``make worst-paths`` wrote in record-2.1, each level timed again from its sign-off run's inputs and the flat tables from the run's flat timing.
+The partition's worst setup path is now ``rst_n`` into the step clock gate's enable (+0.463 ns, within the input's budget), and ``scan_en`` into a clock gate's test enable follows at +0.614 ns.
+
 Pending rows
 ------------
 

@@ -1,8 +1,3 @@
-Partition worst paths, release-4
-================================
-
-Written by ``make worst-paths`` (``scripts/worst_paths.py``) from the release run release-4, commit 4e03417.
-
 .. list-table:: Worst paths of the partition, sign-off run build/signoff_compositor
    :header-rows: 1
 
@@ -14,93 +9,93 @@ Written by ``make worst-paths`` (``scripts/worst_paths.py``) from the release ru
      - Limiter
    * - setup, func, slow
      - ``rst_n``
-     - ``u_ray_state.u_read_gate.u_gate/GATE``
-     - 6
+     - ``u_step_gate.u_gate/GATE``
+     - 5
+     - 0.463
+     - port budget
+   * - setup, func, slow
+     - ``scan_en``
+     - ``u_step_gate.u_gate/SCE``
+     - 5
      - 0.614
      - port budget
    * - setup, func, slow
      - ``rst_n``
-     - ``u_step_gate.u_gate/GATE``
-     - 4
-     - 0.635
-     - port budget
-   * - setup, func, slow
-     - ``scan_en``
-     - ``u_ray_state.drain_resp_data[11]$_DFFE_PN0P_/SCE``
-     - 11
-     - 0.701
+     - ``u_ray_state.drain_resp_data[24]$_DFFE_PN0P_/RESET_B``
+     - 9
+     - 0.700
      - port budget
    * - setup, shift, slow
      - ``rst_n``
-     - ``u_ray_state.u_read_gate.u_gate/GATE``
-     - 6
+     - ``u_step_gate.u_gate/GATE``
+     - 5
+     - 47.463
+     - port budget
+   * - setup, shift, slow
+     - ``scan_en``
+     - ``u_step_gate.u_gate/SCE``
+     - 5
      - 47.614
      - port budget
    * - setup, shift, slow
      - ``rst_n``
-     - ``u_step_gate.u_gate/GATE``
-     - 4
-     - 47.635
-     - port budget
-   * - setup, shift, slow
-     - ``scan_en``
-     - ``u_ray_state.drain_resp_data[11]$_DFFE_PN0P_/SCE``
-     - 11
-     - 47.701
+     - ``u_ray_state.drain_resp_data[24]$_DFFE_PN0P_/RESET_B``
+     - 9
+     - 47.700
      - port budget
    * - hold, func, fast
-     - ``u_blender.write_data[35]$_DFF_P_/Q``
-     - ``u_ray_state.g_bank[1].u_bank.u_sram/A_DIN[35]``
-     - 2
-     - 0.062
-     - SRAM hold
+     - ``cfg_stop_level[4]``
+     - ``stop_level[4]$_DFF_P_/D``
+     - 1
+     - 0.083
+     - port budget
    * - hold, func, fast
-     - ``u_blender.write_data[35]$_DFF_P_/Q``
-     - ``u_ray_state.g_bank[0].u_bank.u_sram/A_DIN[35]``
-     - 2
-     - 0.063
-     - SRAM hold
+     - ``cfg_stop_level[1]``
+     - ``stop_level[1]$_DFF_P_/D``
+     - 1
+     - 0.085
+     - port budget
    * - hold, func, fast
-     - ``u_blender.write_data[50]$_DFF_P_/Q``
-     - ``u_ray_state.g_bank[1].u_bank.u_sram/A_DIN[50]``
-     - 2
-     - 0.079
-     - SRAM hold
+     - ``cfg_stop_level[6]``
+     - ``stop_level[6]$_DFF_P_/D``
+     - 1
+     - 0.086
+     - port budget
    * - hold, shift, fast
-     - ``u_ray_walker.ray_sample[1]$_DFFE_PP_/Q``
-     - ``u_sampler.start_sample[1][1]$_DFF_P_/D``
-     - 0
-     - 0.095
-     - clock skew
+     - ``cfg_stop_level[4]``
+     - ``stop_level[4]$_DFF_P_/D``
+     - 1
+     - 0.083
+     - port budget
    * - hold, shift, fast
-     - ``u_ray_walker.ray_line[1]$_DFFE_PP_/Q``
-     - ``u_sampler.start_line[1][1]$_DFF_P_/D``
-     - 0
-     - 0.098
-     - clock skew
+     - ``cfg_stop_level[1]``
+     - ``stop_level[1]$_DFF_P_/D``
+     - 1
+     - 0.085
+     - port budget
    * - hold, shift, fast
-     - ``u_ray_walker.ray_sample[5]$_DFFE_PP_/Q``
-     - ``u_sampler.opacity[0][70]$_DFF_P_/SCD``
-     - 0
-     - 0.099
-     - clock skew
+     - ``cfg_stop_level[6]``
+     - ``stop_level[6]$_DFF_P_/D``
+     - 1
+     - 0.086
+     - port budget
    * - SRAM hold, func, slow
-     - ``u_blender.write_data[35]$_DFF_P_/Q``
-     - ``u_ray_state.g_bank[1].u_bank.u_sram/A_DIN[35]``
-     - 2
-     - 0.275
-     - SRAM hold
-   * - SRAM hold, func, slow
-     - ``u_blender.write_data[35]$_DFF_P_/Q``
-     - ``u_ray_state.g_bank[0].u_bank.u_sram/A_DIN[35]``
-     - 2
-     - 0.278
-     - SRAM hold
-   * - SRAM hold, func, slow
-     - ``u_blender.write_data[30]$_DFF_P_/Q``
-     - ``u_ray_state.g_bank[1].u_bank.u_sram/A_DIN[30]``
+     - ``u_blender.write_data[21]$_DFF_P_/Q``
+     - ``u_ray_state.g_bank[1].u_bank.u_sram/A_DIN[21]``
      - 3
-     - 0.368
+     - 0.281
+     - SRAM hold
+   * - SRAM hold, func, slow
+     - ``u_blender.write_data[21]$_DFF_P_/Q``
+     - ``u_ray_state.g_bank[0].u_bank.u_sram/A_DIN[21]``
+     - 3
+     - 0.282
+     - SRAM hold
+   * - SRAM hold, func, slow
+     - ``u_blender.write_data[7]$_DFF_P_/Q``
+     - ``u_ray_state.g_bank[0].u_bank.u_sram/A_DIN[7]``
+     - 3
+     - 0.283
      - SRAM hold
    * - SRAM hold, shift, slow
      - none timed
