@@ -31,6 +31,13 @@ Run s7-2.1 repeated the bench on commit 8803d7e, with the new sampler: 17 of 17 
 ``make check-bench-four-state`` then passed all 25 runs of both benches, ``+test=edges`` among them.
 Four partition runs changed their images against the old model (``+test=views``, both ``slab_random`` seeds, ``+test=resets``), all in views beyond the limit: 365 steps with a wrap and 82 steps whose far sample had been clamped onto an edge line.
 
+Run record-2.1
+--------------
+
+Record-2.1 took a fresh clone of commit 7d68c3f with an empty build folder through ``make signoff SIGNOFF_ARGS=--record`` in 153 minutes, on a machine that ran a second top sign-off beside it for the first hour.
+Every one of its 18 steps passed: the partition's layout, equivalence and sign-off (``SIGNOFF PASS``), its views, the top's layout and sign-off (``SIGNOFF PASS``, with ``routing`` under ``patience = 3``), the scan shift through every chain, the four-state checks, flat timing (+0.870 ns setup, +0.026 ns hold), the outline check (53.4%), the virus ranking, the IR maps and budget, the worst paths, the fetch and read-path models, all 25 runs of both benches in the four-state simulator and the drift run.
+The record check was not compared, since the run wrote ``runs/signoff.csv``.
+
 Release 2.0 against 2.1
 -----------------------
 
@@ -152,3 +159,5 @@ Not run
 -------
 
 - The release run with the release bars, ``make check-faults``, ``make ir-before``, ``make handoff`` and ``make check-handoff`` in one fresh clone of a release commit were not made on release 2.1.
+- ``make check-faults`` ran in the second build of top-signoff-2.1: the scan, four-state, flat timing, outline, IR budget and worst-path checks each rejected their faulty input, and the read-path, fetch-model and bench faults were rejected in a third build. The hand-off's fault target stopped before its faulty input, because that build's top sign-off had failed its record check before the record was renewed, and the hand-off refuses a level that did not pass.
+  ``make check-equiv-fault`` rejected the partition netlist with one NAND2 turned into a NOR2. ``make check-fault-density`` failed first: its third faulty input removes the deck's marker of a failing rule, and it named the global Activ minimum, which now passes and has no marker. It now removes the marker of the partition's TopMetal2 minimum, and all four faulty inputs were rejected.

@@ -35,7 +35,7 @@ $(addprefix density-,$(DENSITY_LEVELS)): density-%:
 # DENSITY TABLE ON FAULTY INPUTS
 # The partition's GDS with its top cell renamed, which the deck must refuse. Then the partition's
 # finished run twice more: once with one rule's output cut from the log and its markers, and once
-# with the marker of the global Activ minimum removed, which its figure still fails. Last, a test
+# with the marker of the global TopMetal2 minimum removed, which its figure still fails. Last, a test
 # layout with a Metal1 plate that has no slit, which the deck's slit rule passes over.
 DENSITY_FAULT_DIR = $(DENSITY_DIR)/fault
 
@@ -54,8 +54,8 @@ check-fault-density:
 	    --rules $(DENSITY_RULES) --rules-default $(DENSITY_DEFAULT) --threads $(DENSITY_THREADS) \
 	    --report $(DENSITY_FAULT_DIR)/cut_rule.txt
 	$(PYTHON_EXE) tests/cases/density_cut_rule.py --markers-only $(DENSITY_DIR)/compositor.log \
-	    $(DENSITY_DIR)/compositor.lyrdb AFil.g $(DENSITY_FAULT_DIR)/no_marker
-	tests/expect_failure.sh "AFil.g: FAIL by the figure, no marker from the deck" \
+	    $(DENSITY_DIR)/compositor.lyrdb TM2.c $(DENSITY_FAULT_DIR)/no_marker
+	tests/expect_failure.sh "TM2.c: FAIL by the figure, no marker from the deck" \
 	    $(PYTHON_EXE) scripts/density.py --gds $(DENSITY_BUILD)/compositor/final.gds --top compositor \
 	    --log $(DENSITY_FAULT_DIR)/no_marker.log --markers $(DENSITY_FAULT_DIR)/no_marker.lyrdb \
 	    --rules $(DENSITY_RULES) --rules-default $(DENSITY_DEFAULT) --threads $(DENSITY_THREADS) \
