@@ -682,3 +682,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 
      - :doc:`release_2_1`, :doc:`density`
+   * - port-band-1 to port-band-4
+     - lourmarin_vr
+     - e18de5f and uncommitted changes
+     - ``flow/lourmarin_vr/pdn.tcl`` changed in a scratch clone with record-2.1's partition: the top's flow to GDS, then ``signoff run signoff/lourmarin_vr.toml --only ir`` and ``make ir-maps``; port-band-2 also ``--only slack`` (48 of 48 items passed, +1.358 ns setup, +0.072 ns hold)
+     - +1.511 (port-band-2), +1.469 (port-band-4), flow
+     - 0
+     - +0.051, +0.054, flow
+     - 4 edges (port-band-1), 0 and 0, 1 edge (port-band-3), 0 and 0
+     - 
+     - worst VDD drop 9.94 and 9.95 mV at virus power against 11.48; a channel VSS hot spot (20.3%) in port-band-2, none in port-band-4
+     - :doc:`layout_2_1_top`

@@ -209,6 +209,59 @@ Its figures are in the record Release 2.1: setup +0.856 ns and hold +0.059 ns, 2
 The spare stage placed the 540 cells with every row point within 287.3 um of a cluster, and ``insert_decap`` 184,882 decap cells.
 ``make ir-before`` ran there too, so the maps before and after the repair are both of release 2.1's layout.
 
+Port-band trials
+----------------
+
+After record-2.1, four trials tried to lower the worst ``VDD`` drop of record-2.1's layout (11.48 mV at virus power, on the rail at y = 1,784 um between the stacks at x = 2,022 and 2,339 um).
+On that rail and every other rail of the port band the stacks stand 316.8 um apart, since a kept pair meets only every other rail of its net there; the rails 7.56 um south and north read at most 10.12 and 10.23 mV, so the rail's own load between its stacks adds about 1.3 mV (sign-off's ``VDD.voltage.csv`` of record-2.1).
+Each trial changed ``flow/lourmarin_vr/pdn.tcl`` in a scratch clone of commit e18de5f whose build held record-2.1's partition, ran the top's flow at six threads from the floor plan to the GDS, and ran sign-off's IR analysis alone (``signoff run signoff/lourmarin_vr.toml --only ir``) and ``make ir-maps`` on it.
+The partition's GDS and sign-off folder are record-2.1's; with a partition GDS written again, sign-off's IR analysis gave the partitions no power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change to the grid script
+     - Global route, first and after repair
+     - Worst drop at virus power
+     - Hot spots at 1.25 times virus power
+   * - port-band-1
+     - ``VDD`` keeps every stack in the port band; ``VSS`` is thinned as before (1,820 stacks thinned, against 3,710)
+     - 4 edges over capacity in the first route, in the gcell column of the kept pair at x = 2,336 um, y = 1,670 to 1,742 um, each over by one track; detailed routing not started
+     - not run
+     - not run
+   * - port-band-2
+     - ``VDD`` is thinned only in the band's lowest 80 um, where the crossbar's nets turn into the ports (2,590 thinned)
+     - 0 and 0
+     - 9.94 mV on ``VDD`` at (2,303.5, 1,685.4) um, 9.50 mV on ``VSS`` at partition 0's point
+     - the partitions' points, and on ``VSS`` the channel tile at (2,640, 2,400) um, 8.72 against 7.25 mV (20.3% above), beside bank 5
+   * - port-band-3
+     - as port-band-1, but the two kept pairs next to the die's middle stay thinned in the lowest 80 um (1,875 thinned)
+     - 0, and 1 edge over capacity after the repair, at the kept pair at x = 3,287 um, y = 1,706 to 1,714 um; detailed routing not started
+     - not run
+     - not run
+   * - port-band-4
+     - as port-band-2, and the TopMetal2 straps that cross the port band widened to 34 um like those in the north (28 wide straps, against 22)
+     - 0 and 0
+     - 9.95 mV on ``VDD`` at (2,306.4, 1,685.4) um, 9.48 mV on ``VSS`` at partition 0's point
+     - the partitions' points only
+
+The change of port-band-2 is one condition on the thinning loop, in the line that destroys a stack: a stack is kept on ``VDD`` unless it lies below ``$band_bottom`` plus 80 um.
+
+.. code-block:: tcl
+
+   if {($name ne "VDD" || $y < $band_bottom + [ord::microns_to_dbu 80.0]) && $x >= [$wire xMin] && $x <= [$wire xMax] && $rail % 2 != $turn} {
+
+Port-band-2 lowered the worst ``VDD`` drop by 1.54 mV to 9.94 mV, below release 2.0's 10.60 mV; the new worst lies on the lowest rails of the band, which stay thinned.
+Its flow ended at +1.511 ns setup and +0.051 ns hold, and sign-off's timing alone (``--only slack``) passed all 48 items with +1.358 ns setup and +0.072 ns hold.
+But its placement moved cells beside bank 5, and a ``VSS`` tile of the slab channel became a hot spot again, at 20.3% above its neighbours against the rule's 20%, where record-2.1 has 16.3% in the tile beside it.
+Port-band-4 kept the same ``VDD`` figure, so the wider straps over the port band gave nothing there: the drop on those rails comes from their own stacks and the straps below, not from the TopMetal2 straps.
+Its placement left no channel hot spot, which shows how near the channel's worst tile stands to the rule in any placement.
+Its flow ended at +1.469 ns setup and +0.054 ns hold; sign-off's timing, the density deck (6 more straps of 10 um add about 2% of TopMetal2 to 66.86%, against the 70% maximum) and the full sign-off were not run on it.
+
+Neither change is in release 2.1, whose release run (release-8) had started on commit e18de5f before the trials ended: a layout change moves the top's record figures beyond the record check's 2%, so it needs a record run and a release run of its own.
+Port-band-4's grid is the candidate for the next layout, with a full sign-off, the density deck and the channel's tiles read again.
+
 Not checked
 -----------
 
@@ -216,5 +269,5 @@ Not checked
 - ``check-outline`` and ``check-flat-timing`` ran by their commands while sign-off ran, not through make (both passed; flat setup +0.576 ns and hold +0.020 ns).
 - The density deck ran by its own commands beside sign-off, not through ``make density``, and the partition's deck was not run again, since its layout is release-7's.
 - The routing check of sign-off did not finish (above), and ``make check-faults`` was not run; ``check-equiv-fault`` alone ran by its commands and saw ``equivalence: exit 1`` on the faulty netlist.
-- The port band's rails were not given more stacks, and the TopMetal2 straps over the crossbar strip were not widened; either should lower the VDD worst and neither was tried.
+- In the layout of record-2.1 the port band's rails were not given more stacks and the TopMetal2 straps over the port band were not widened; the trials above tried both after the run, and neither change is in release 2.1.
 - The partitions' current points stay hot spots by the rule, as in every release.
