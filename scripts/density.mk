@@ -34,13 +34,14 @@ $(addprefix density-,$(DENSITY_LEVELS)): density-%:
 
 # DENSITY TABLE ON FAULTY INPUTS
 # The partition's GDS with its top cell renamed, which the deck must refuse. Then the partition's
-# finished run twice more: once with one rule's output cut from the log and its markers, and once
-# with the marker of the global TopMetal2 minimum removed, which its figure still fails. Last, a test
-# layout with a Metal1 plate that has no slit, which the deck's slit rule passes over.
+# finished run (made first in a build that has none) twice more: once with one rule's output cut
+# from the log and its markers, and once with the marker of the global TopMetal2 minimum removed,
+# which its figure still fails. Last, a test layout with a Metal1 plate that has no slit, which the
+# deck's slit rule passes over.
 DENSITY_FAULT_DIR = $(DENSITY_DIR)/fault
 
 check-fault-density:
-	@test -s $(DENSITY_DIR)/compositor.lyrdb || { echo "density: no run of the partition, run make density first"; false; }
+	test -s $(DENSITY_DIR)/compositor.lyrdb || $(MAKE) --no-print-directory density-compositor
 	mkdir -p $(DENSITY_FAULT_DIR)/build/compositor
 	$(PYTHON_EXE) tests/cases/density_rename_top.py $(DENSITY_BUILD)/compositor/final.gds \
 	    $(DENSITY_FAULT_DIR)/build/compositor/final.gds compositor_renamed
