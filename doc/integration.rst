@@ -9,7 +9,7 @@ The supply enters on TopMetal2.
 These notes are for the chip team that places the block.
 Release 2.1 lays out both levels anew from one commit: the partition from the RTL with design review S7's fix, and the top against that partition's own abstract and timing views.
 Both levels passed sign-off in run record-2.1 (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``), a fresh clone of commit 7d68c3f through ``make signoff``, and the figures below come from that run unless they name another.
-The release run with the release bars has not been made on release 2.1, so the hand-off of record is still release 2.0's (release-7, commit 6ee9faa).
+Run release-8 made the release from a fresh clone of commit e18de5f with the release bars: both levels passed sign-off again with the same DEFs and figures, and the hand-off (``make handoff``, read back by ``make check-handoff``) is that run's, its manifest naming e18de5f with a clean tree.
 The top's pins stand where release 2.0 put them, and its wiring, grid and cells are new.
 
 What changes at the ports:
@@ -224,7 +224,7 @@ Sign-off does not compute the workload's power.
 The ranking's own power analysis read the virus 14% below sign-off's 210.9 mW of release-6, because it counts the flip-flops' state-dependent internal power differently, so its workload figure is an estimate and not sign-off's (see the record Power virus ranking).
 
 The top's worst drop rose from 9.00 mV in closure-c to 10.50 mV in release 1.1, where every other TopMetal1 pair is cut over the slab and crossbar, and was 10.60 mV in release 2.0.
-Release 2.1 draws the grid anew and its crossbar cells draw more on one port-band rail, where a kept pair meets every other rail, so the worst ``VDD`` point is now at x = 2,137 um, y = 1,784 um above partition 1, at 11.48 mV.
+Release 2.1 draws the grid anew and its crossbar cells draw more on one port-band rail, where a kept pair meets every other rail, so the worst ``VDD`` point is now at x = 2,137 um, y = 1,784 um above partition 1, at 11.48 mV. A grid with ``VDD`` stacks on every port-band rail above the band's lowest 80 um lowered it to 9.94 mV in a trial after the release (``runs/layout_2_1_top.rst``, section Port-band trials); it is not in release 2.1.
 In release 2.0 six tiles of the slab channel's north row beside upper bank 5 were ``VSS`` hot spots, 20.0 to 21.3% above their neighbours, as peaks of rails fed every 158.4 um.
 Release 2.1 keeps every strap pair across the channel with a stack on every rail, and those tiles read 6.76 to 7.87 mV at 1.25 times virus power, 7.4 to 11.9% above their neighbours; no tile but the partitions' points is a hot spot (record Release 2.1).
 The hand-off holds the maps before the hot-spot repair and after it, and the partition's own map has no hot spot.

@@ -328,3 +328,27 @@ The partition's DEF equals record-2.0's in the working build, and the top's DEF 
 The IR maps after repair show the hot spots of release 1.3 and no other: the four partitions' single current points and the six ``VSS`` tiles of the slab channel beside upper bank 5, now 8.05 to 9.35 mV and 20.0 to 21.3% above their neighbours (``signoff/pending``).
 The partition has no repair stage, so its maps before and after repair are the same, with no hot spot (worst 0.62 mV on ``VDD``).
 ``make check-faults`` was not run in this clone.
+
+Release 2.1
+-----------
+
+Run release-8 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit e18de5f, which took 128 minutes and ended with ``make signoff: every step passed`` (record Release 2.1, section Release run).
+``make check-faults``, ``make ir-before``, ``make handoff`` and ``make check-handoff`` followed in the same clone, all with exit status 0.
+Both levels were laid out in the run from the commit alone, and their DEFs equal record-2.1's byte for byte.
+
+.. code-block:: text
+
+   SIGNOFF PASS compositor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lourmarin_vr: 31 passed; not applicable: frozen, rebuilt, faults
+   commit e18de5fdee8b6f373497b6ef95bb73b274ea58c5
+   tree clean
+   49730f5d68bad15d4c1b5c4fee98408035185dc26caf7a5ad9bdc5e334234386  33390357 compositor/compositor.def
+   6b99806b4547b2bb73b75319b67b2d1576b06f2cbbd79f1ded6bb036da5b12c8  48009024 compositor/compositor.gds
+   0a689316f42bca28fb72847fbaf9a5afa6ca9a739d8e4aba3e19286c39266456  66173758 lourmarin_vr/lourmarin_vr.def
+   8dcbef024ec9579b38077b6c64006c7d4db7166be5379e735175003be2f095b4 166790376 lourmarin_vr/lourmarin_vr.gds
+   PORT BUDGET PASS (30 groups and corners)
+
+The manifest lists 53 files: release 2.0's set without the 12 IR maps from before the metal-only ECO, a stage that release 2.1 no longer has.
+Every file of both levels is new, and the top's abstract keeps its pins.
+The top's IR maps before the repair show, besides the partitions' points, the channel tiles at the port edges of partitions 1 and 3 (x = 1,120 and 3,400 um, y = 1,640 um: 12.93 and 13.00 mV on ``VDD``, 12.32 and 12.42 mV on ``VSS``) and on ``VDD`` the tile at x = 1,200 um beside the first (9.85 against 8.19 mV); after the repair only the partitions' points remain on either rail.
+The read-back of the top's views left the least room in hold on ``pix_tready`` (0.086 ns) and on the ``plane_*`` inputs (0.119 ns) at the fast corner, and in setup on ``pix_tready`` at the slow corner (1.339 ns), where release-6 left 0.054 ns on ``plane_*`` and 1.519 ns on ``pix_tready`` (section Release 1.3).

@@ -682,6 +682,17 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 
      - :doc:`release_2_1`, :doc:`density`
+   * - release-8
+     - both
+     - e18de5f
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone: SIGNOFF PASS at both levels with the release bars and the record, every step passing, DEFs equal to record-2.1's; then ``make check-faults`` (40 faulty inputs rejected), ``make ir-before``, ``make handoff``, ``make check-handoff`` and ``make density`` in the same clone, the release of 2.1
+     - +0.463, +0.856
+     - 0
+     - +0.083, +0.059
+     - 0, 0 edges
+     - 0
+     - as record-2.1
+     - :doc:`release_2_1`, :doc:`handoff`
    * - port-band-1 to port-band-4
      - lourmarin_vr
      - e18de5f and uncommitted changes

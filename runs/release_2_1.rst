@@ -38,6 +38,47 @@ Record-2.1 took a fresh clone of commit 7d68c3f with an empty build folder throu
 Every one of its 18 steps passed: the partition's layout, equivalence and sign-off (``SIGNOFF PASS``), its views, the top's layout and sign-off (``SIGNOFF PASS``, with ``routing`` under ``patience = 3``), the scan shift through every chain, the four-state checks, flat timing (+0.870 ns setup, +0.026 ns hold), the outline check (53.4%), the virus ranking, the IR maps and budget, the worst paths, the fetch and read-path models, all 25 runs of both benches in the four-state simulator and the drift run.
 The record check was not compared, since the run wrote ``runs/signoff.csv``.
 
+Release run
+-----------
+
+Run release-8 took a fresh clone of commit e18de5f with an empty build folder through ``make signoff SIGNOFF_ARGS=--release`` in 128 minutes, beside the port-band trials of "Top layout of release 2.1" for its first 80 minutes.
+Both levels gave ``SIGNOFF PASS`` with the release bars and both outline goals, the record check passed at both levels, and every one of the 18 steps passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS compositor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lourmarin_vr: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: every step passed
+
+Both final DEFs equal record-2.1's byte for byte (``49730f5d...`` and ``0a689316...``), and every figure of ``runs/signoff.csv`` came out equal to the six digits that the file keeps.
+Flat timing (+0.870 ns setup, +0.026 ns hold), the IR budget (12.56 mV on ``VDD``, 12.17 mV on ``VSS``), the outline (53.4%) and the read-path model's figures (every plane 2,073 cycles from start to done, every read 4 cycles) read as in record-2.1.
+The top's ``routing`` check took 4,039 s under ``patience = 3``.
+
+In the same clone, with a clean tree throughout:
+
+- ``make check-faults`` passed in 13 minutes, each of its 40 faulty inputs rejected with the message it expects, the hand-off's late ``plane_valid`` view among them. Its density target stops in a build with no finished density run of the partition, so ``make density-compositor`` was started beside ``make check-faults`` for that reason, and finished three minutes before the target began. Commit cf20281 lets the target make that run itself.
+- ``make ir-before``, ``make handoff`` and ``make check-handoff`` passed (``PORT BUDGET PASS``, 30 groups and corners). The manifest names commit e18de5f with a clean tree (record "Hand-off views and their read-back", section Release 2.1).
+- ``make density`` measured the GDS of both levels (section Density below).
+
+Density
+~~~~~~~
+
+``make density`` in release-8's clone (three threads; the top's deck took 1,511 s beside a trial's sign-off), excerpts of ``build/density/compositor.txt`` and ``build/density/lourmarin_vr.txt``:
+
+.. code-block:: text
+
+   AFil.g     global Activ density                                  36.12%    min 35%  PASS     0        deck         die
+   TM2.c      global TopMetal2 density                              0.00%     min 25%  FAIL     1        deck         die
+   density compositor: 37 rules, 1 over their limits (TM2.c), every figure agrees with the deck's markers
+
+.. code-block:: text
+
+   AFil.g     global Activ density                                  36.02%    min 35%  PASS     0        deck         die
+   TM2.d      global TopMetal2 density                              66.86%    max 70%  PASS     0        deck         die
+   density lourmarin_vr: 37 rules, 0 over their limits (none), every figure agrees with the deck's markers
+
+The partition's TopMetal2 minimum is the one row of ``signoff/pending``; every other rule passes at both levels, as in density-6.
+
 Release 2.0 against 2.1
 -----------------------
 
@@ -158,6 +199,6 @@ Pending rows
 Not run
 -------
 
-- The release run with the release bars, ``make check-faults``, ``make ir-before``, ``make handoff`` and ``make check-handoff`` in one fresh clone of a release commit were not made on release 2.1.
-- ``make check-faults`` ran in the second build of top-signoff-2.1: the scan, four-state, flat timing, outline, IR budget and worst-path checks each rejected their faulty input, and the read-path, fetch-model and bench faults were rejected in a third build. The hand-off's fault target stopped before its faulty input, because that build's top sign-off had failed its record check before the record was renewed, and the hand-off refuses a level that did not pass.
-  ``make check-equiv-fault`` rejected the partition netlist with one NAND2 turned into a NOR2. ``make check-fault-density`` failed first: its third faulty input removes the deck's marker of a failing rule, and it named the global Activ minimum, which now passes and has no marker. It now removes the marker of the partition's TopMetal2 minimum, and all four faulty inputs were rejected.
+- Commit cf20281, which lets the density fault target run the partition's deck itself, was not part of a release run. It ran once in a build with no density run: ``make check-fault-density`` ran the partition's deck first and then saw all four faulty inputs rejected.
+- Before release-8, ``make check-faults`` ran in parts in other builds (the second build of top-signoff-2.1 and a third one), where the hand-off's fault target stopped before its faulty input because that build's top had failed its record check; release-8 ran it whole.
+- The port-band grid that lowered the top's worst ``VDD`` drop to 9.94 mV in trial port-band-2 (record "Top layout of release 2.1", section Port-band trials) is not in release 2.1, and no trial grid had a full sign-off.
