@@ -696,7 +696,7 @@ Overflow and DRC count are empty until global and detailed routing have run.
    * - port-band-1 to port-band-4
      - lourmarin_vr
      - e18de5f and uncommitted changes
-     - ``flow/lourmarin_vr/pdn.tcl`` changed in a scratch clone with record-2.1's partition: the top's flow to GDS, then ``signoff run signoff/lourmarin_vr.toml --only ir`` and ``make ir-maps``; port-band-2 also ``--only slack`` (48 of 48 items passed, +1.358 ns setup, +0.072 ns hold)
+     - ``flow/lourmarin_vr/pdn.tcl`` changed in a scratch clone with record-2.1's partition: the top's flow to GDS, then ``signoff run signoff/lourmarin_vr.toml --only ir`` and ``make ir-maps``; port-band-2 also ``--only slack`` (48 of 48 items passed, +1.358 ns setup, +0.072 ns hold); whole sign-offs of port-band-2 (SIGNOFF FAIL on ``record`` alone) and port-band-4 (SIGNOFF FAIL on ``lvs`` and ``routing``, a VDD to VSS short on TopMetal2, and ``record``), and ``make density-lourmarin_vr`` on port-band-4 (a TopMetal2 plate with no slit)
      - +1.511 (port-band-2), +1.469 (port-band-4), flow
      - 0
      - +0.051, +0.054, flow

@@ -254,13 +254,38 @@ The change of port-band-2 is one condition on the thinning loop, in the line tha
 
 Port-band-2 lowered the worst ``VDD`` drop by 1.54 mV to 9.94 mV, below release 2.0's 10.60 mV; the new worst lies on the lowest rails of the band, which stay thinned.
 Its flow ended at +1.511 ns setup and +0.051 ns hold, and sign-off's timing alone (``--only slack``) passed all 48 items with +1.358 ns setup and +0.072 ns hold.
+A whole sign-off of port-band-2 in its scratch build then passed every check but the record, which failed only because the layout moved setup slack:
+
+.. code-block:: text
+
+   FAIL  record       19 of 20 items passed, 0 s
+           fail setup_slack_ns: 1.3578, recorded as 0.85567 (within 0.2)
+   SIGNOFF FAIL lourmarin_vr (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
 But its placement moved cells beside bank 5, and a ``VSS`` tile of the slab channel became a hot spot again, at 20.3% above its neighbours against the rule's 20%, where record-2.1 has 16.3% in the tile beside it.
 Port-band-4 kept the same ``VDD`` figure, so the wider straps over the port band gave nothing there: the drop on those rails comes from their own stacks and the straps below, not from the TopMetal2 straps.
 Its placement left no channel hot spot, which shows how near the channel's worst tile stands to the rule in any placement.
-Its flow ended at +1.469 ns setup and +0.054 ns hold; sign-off's timing, the density deck (6 more straps of 10 um add about 2% of TopMetal2 to 66.86%, against the 70% maximum) and the full sign-off were not run on it.
+Its flow ended at +1.469 ns setup and +0.054 ns hold.
+A whole sign-off of port-band-4 (``signoff run signoff/lourmarin_vr.toml`` in its scratch build, 55 minutes) did not sign it off:
 
-Neither change is in release 2.1, whose release run (release-8) had started on commit e18de5f before the trials ended: a layout change moves the top's record figures beyond the record check's 2%, so it needs a record run and a release run of its own.
-Port-band-4's grid is the candidate for the next layout, with a full sign-off, the density deck and the channel's tiles read again.
+.. code-block:: text
+
+   FAIL  lvs          10 of 11 items passed, 2278 s
+           fail shorts: 1 shorts: VDD [ANTENNA_1/VDD (1567.92, 1963.71)] with VSS [ANTENNA_1/VSS (1567.92, 1963.71)]
+   FAIL  routing      5 of 6 items passed, 3007 s
+           fail shorts: 1 shorts: VDD to VSS on TopMetal2 at 2851.640 1681.605 um
+   FAIL  record       19 of 20 items passed, 0 s
+           fail setup_slack_ns: 1.2333, recorded as 0.85567 (within 0.2)
+   SIGNOFF FAIL lourmarin_vr (not signed off): 28 passed; failed: routing, lvs, record; not applicable: frozen, rebuilt, faults
+
+Timing passed in every mode and corner (48 of 48 items, +1.233 ns setup, +0.057 ns hold), and DRC, antenna, IR and the benches passed.
+The kit's density deck on its GDS (``make density-lourmarin_vr``) gave TopMetal2 68.81% against the 70% maximum, but found a TopMetal2 plate wider than 35 um with no slit at (2,277.86, 1,650.34) um, and the target failed on that rule.
+Both faults come from the repair stage, which widens a TopMetal2 strap toward the other rail's where a channel segment ends near it. Its joint on the ``VSS`` strap at y = 1,690.34 um reaches down to 1,678.87 um between x = 2,277.86 and 3,425.42 um (``3_repair.def``), which overlaps the ``VDD`` strap below it once that strap is 34 um wide (up to 1,684.34 um) and makes the ``VSS`` plate 45.5 um wide. Widening the port band's straps would need the repair stage to take the wider straps into account.
+The record check failed because the layout moved, as any new layout would.
+
+
+Neither change is in release 2.1, whose release run (release-8) had started on commit e18de5f before the trials ended: a layout change moves the top's record figures beyond the record check's tolerance, so it needs a record run and a release run of its own.
+Port-band-2's grid is the candidate for the next layout, once the channel tile beside bank 5 is brought back under the hot-spot rule; the density deck was not run on its GDS.
 
 Not checked
 -----------

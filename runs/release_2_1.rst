@@ -201,4 +201,4 @@ Not run
 
 - Commit cf20281, which lets the density fault target run the partition's deck itself, was not part of a release run. It ran once in a build with no density run: ``make check-fault-density`` ran the partition's deck first and then saw all four faulty inputs rejected.
 - Before release-8, ``make check-faults`` ran in parts in other builds (the second build of top-signoff-2.1 and a third one), where the hand-off's fault target stopped before its faulty input because that build's top had failed its record check; release-8 ran it whole.
-- The port-band grid that lowered the top's worst ``VDD`` drop to 9.94 mV in trial port-band-2 (record "Top layout of release 2.1", section Port-band trials) is not in release 2.1, and no trial grid had a full sign-off.
+- The port-band grid that lowered the top's worst ``VDD`` drop to 9.94 mV in trial port-band-2 (record "Top layout of release 2.1", section Port-band trials) is not in release 2.1. That trial passed a whole sign-off in its scratch build but for the record, and brought back a channel hot spot on ``VSS`` (20.3%).
