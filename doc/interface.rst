@@ -178,6 +178,8 @@ Outcomes where requests meet:
   The image is the same in every case.
 - ``plane_first`` in the middle of a volume: the old volume is abandoned and the error flag set; the new one is rendered normally.
 - ``plane_last`` early or late: framing error, the plane and its volume are dropped, and the next volume starts at the next ``plane_first``.
+- A framing error and a write clearing ``STATUS`` bit 0 on one edge: the error wins and bit 0 stays 1.
+- The accepted last beat of an image and a write clearing ``STATUS`` bit 4 on one edge: the set wins and bit 4 stays 1.
 
 Pixel stream
 ------------
@@ -244,7 +246,7 @@ Position fields are in the formats of the implementation plan, sign-extended to 
      - ``STATUS``
      - R, W1C
      - 0
-     - 0 framing error (write 1 to clear); 1 volume active; 2 draining; 3 memory test running
+     - 0 framing error (write 1 to clear); 1 volume active; 2 draining; 3 memory test running; 4 image done (write 1 to clear, from release 2.2)
    * - 0x02
      - ``VOLUME_PLANES``
      - RW
@@ -312,6 +314,17 @@ Position fields are in the formats of the implementation plan, sign-extended to 
      - 9:0
 
 ``STATUS`` bit 1 is 1 from the first word of a volume until its last pixel has been sent, and bit 2 while the drain runs.
+Bit 1 is not a count of images: the next volume may start before the previous image's last pixel has left, and bit 1 then stays 1 across the boundary.
+
+``STATUS`` bit 4, ``image_done`` (from release 2.2), counts images without a polling race:
+
+- It is set by the accepted last beat of an image: the edge with ``pix_tvalid`` and ``pix_tready`` both 1 on beat 8,191, the beat whose ``pix_tlast`` ends row 63. A read performed in the next core cycle or later returns 1.
+- A write to ``STATUS`` with bit 4 at 1 clears it. A write with bit 4 at 0 leaves it as it is, and a clear with the bit at 0 leaves 0. Bits 0 and 4 are cleared independently.
+- Its reset value is 0. ``rst_n`` clears it, and a core reset that abandons an image in mid-drain does not set it, since that image's last beat is never accepted. ``reg_rst_n`` and ``tap_trst_n`` alone leave it as it is.
+- If the last beat of an image is accepted on the edge that performs a write clearing bit 4, the set wins and the bit reads 1 after it, so no completion is lost.
+- A host counts images by reading ``STATUS`` and, when bit 4 is 1, writing ``STATUS`` with bit 4 at 1 and counting one image. Images end at least 8,192 core cycles apart and a read and a write take about 80 core cycles, so a host that writes the clear right after the read that saw the bit loses no image.
+
+``ID`` stays 0x4C56_5201 in release 2.2. The bit was added by a change in the metal layers alone, and the identification value is a constant of the read logic that such a change would need further spare cells to alter. No register tells release 2.1 from 2.2. On release 2.1 bit 4 reads 0 at all times, so a driver that finds it 0 after it has received an image's last pixel is on release 2.1 and must count images on the pixel stream.
 The registers 0x10 to 0x1B read back the pending value.
 The committed and active sets are not readable.
 A write to a pending register during a volume changes nothing in that volume.

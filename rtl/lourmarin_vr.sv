@@ -103,6 +103,7 @@ module lourmarin_vr (
   logic                 drain_start;
   logic                 drain_reads_done;
   logic                 drain_image_sent;
+  logic                 drain_last_beat;
   logic                 bist_start;
   logic                 slab_bist_busy;
   logic                 slab_bist_done;
@@ -200,7 +201,8 @@ module lourmarin_vr (
     .framing_error      (framing_error),
     .volume_active      (volume_active),
     .draining           (draining),
-    .mbist_running      (mbist_running)
+    .mbist_running      (mbist_running),
+    .image_last_beat    (drain_last_beat)
   );
 
   // TEST ACCESS PORT
@@ -370,6 +372,7 @@ module lourmarin_vr (
     .drain_start      (drain_start),
     .reads_done       (drain_reads_done),
     .image_sent       (drain_image_sent),
+    .image_last_beat  (drain_last_beat),
     .drain_req_valid  (drain_req_valid),
     .drain_req_ray    (drain_req_ray),
     .drain_resp_valid (drain_resp_valid),

@@ -6,6 +6,7 @@ module pixel_drain (
   input  logic             drain_start,
   output logic             reads_done,
   output logic             image_sent,
+  output logic             image_last_beat,
 
   // partition drain ports
   output logic [3:0]       drain_req_valid,
@@ -200,6 +201,8 @@ module pixel_drain (
   // pix_tready is the only input that reaches a register enable without a port register,
   // because the source must move to the next beat on the edge of the transfer.
   assign advance = !pix_tvalid || pix_tready;
+  // The image's last beat is accepted in this cycle.
+  assign image_last_beat = pix_tvalid && pix_tready && output_final;
   assign pop     = advance && (fifo_count != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -211,7 +214,7 @@ module pixel_drain (
       output_final <= 1'b0;
       image_sent   <= 1'b0;
     end else begin
-      image_sent <= pix_tvalid && pix_tready && output_final;
+      image_sent <= image_last_beat;
       if (advance) begin
         pix_tvalid <= (fifo_count != 4'd0);
       end

@@ -24,7 +24,8 @@ module reg_file (
   input  logic        framing_error,
   input  logic        volume_active,
   input  logic        draining,
-  input  logic        mbist_running
+  input  logic        mbist_running,
+  input  logic        image_last_beat
 );
 
   // REGISTER MAP
@@ -61,6 +62,7 @@ module reg_file (
   logic        commit;
   logic [31:0] read_data;
   logic        framing_error_seen;
+  logic        image_done;
 
   logic [11:0] pending_origin_line;
   logic [11:0] pending_origin_sample;
@@ -102,7 +104,7 @@ module reg_file (
   always_comb begin
     case (xfer_addr)
       ID_ADDRESS:            read_data = ID_VALUE;
-      STATUS_ADDRESS:        read_data = {28'd0, mbist_running, draining, volume_active, framing_error_seen};
+      STATUS_ADDRESS:        read_data = {27'd0, image_done, mbist_running, draining, volume_active, framing_error_seen};
       VOLUME_PLANES_ADDRESS: read_data = {25'd0, volume_planes};
       ORIGIN_LINE_ADDRESS:   read_data = {{20{pending_origin_line[11]}}, pending_origin_line};
       ORIGIN_SAMPLE_ADDRESS: read_data = {{20{pending_origin_sample[11]}}, pending_origin_sample};
@@ -135,6 +137,17 @@ module reg_file (
       framing_error_seen <= 1'b1;
     end else if (write && (xfer_addr == STATUS_ADDRESS) && xfer_wdata[0]) begin
       framing_error_seen <= 1'b0;
+    end
+  end
+
+  // An image's last accepted beat wins over a clear in the same cycle, so that no completion is lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      image_done <= 1'b0;
+    end else if (image_last_beat) begin
+      image_done <= 1'b1;
+    end else if (write && (xfer_addr == STATUS_ADDRESS) && xfer_wdata[4]) begin
+      image_done <= 1'b0;
     end
   end
 

@@ -28,6 +28,7 @@ module lourmarin_vr_tb;
   localparam int STATUS_VOLUME_ACTIVE = 1;
   localparam int STATUS_DRAINING = 2;
   localparam int STATUS_MEMORY_TEST = 3;
+  localparam int STATUS_IMAGE_DONE = 4;
 
   // TAP INSTRUCTIONS
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'h1;
@@ -549,10 +550,11 @@ module lourmarin_vr_tb;
   int pixel_throttle_percent = 0;
   int pixel_stall_left = 0;
   bit pixel_hold = 1'b0;
+  bit pixel_hold_last = 1'b0;                  // holds each image's last beat at the port
 
   always @(posedge clk) begin
     #(core_drive_delay);
-    if (pixel_hold) begin
+    if (pixel_hold || (pixel_hold_last && image_open && image_beat == IMAGE_SIZE - 1)) begin
       pix_tready = 1'b0;
     end else if (pixel_throttle_percent == 0) begin
       pix_tready = 1'b1;
@@ -662,6 +664,7 @@ module lourmarin_vr_tb;
       image_open = 1'b0;
       images_received++;
       image_last_pixel_cycle = core_cycle;
+      image_done_set();
       if (expected_checked < expected_written) begin
         expected_checked++;
       end
@@ -681,11 +684,17 @@ module lourmarin_vr_tb;
   bit host_abort = 1'b0;
   logic previous_ack = 1'b0;
   logic previous_request = 1'b0;
+  int register_raised = 0;                     // requests raised on the port
+  longint register_request_cycle = 0;          // core cycle at the last rise of reg_req
+  real register_request_time = -1.0;
+  real register_ack_time = 0.0;                // host samples reg_ack high
+  real register_done_time = 0.0;               // host samples reg_ack low again
 
   task automatic drive_register_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit completed);
     int waited;
     completed = 1'b0;
     read_data = '0;
+    register_request_time = -1.0;
     next_register_cycle();
     waited = 0;
     while (reg_ack !== 1'b0) begin
@@ -702,7 +711,10 @@ module lourmarin_vr_tb;
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
+    register_request_cycle = core_cycle;
+    register_request_time = $realtime;
     reg_req = 1'b1;
+    register_raised++;
     waited = 0;
     do begin
       next_register_cycle();
@@ -719,6 +731,7 @@ module lourmarin_vr_tb;
         return;
       end
     end while (reg_ack !== 1'b1);
+    register_ack_time = $realtime;
     read_data = reg_rdata;
     reg_req = 1'b0;
     waited = 0;
@@ -733,6 +746,7 @@ module lourmarin_vr_tb;
         return;
       end
     end while (reg_ack !== 1'b0);
+    register_done_time = $realtime;
     completed = 1'b1;
   endtask
 
@@ -804,6 +818,9 @@ module lourmarin_vr_tb;
       if (register_reply_completed && register_request_write) begin
         update_mirror(register_request_address, register_request_data);
       end
+      if (register_request_write && register_request_address == REGISTER_STATUS && register_request_data[STATUS_IMAGE_DONE]) begin
+        image_done_cleared(register_reply_completed);
+      end
       register_reply_time = $realtime;
       register_replies++;
     end
@@ -851,11 +868,55 @@ module lourmarin_vr_tb;
     check(data === expected, $sformatf("register %h reads %h, expected %h", address, data, expected));
   endtask
 
+  // Bit 4 is compared with the mirror unless a last beat or a clear may have met the read.
   task automatic status_expect(input logic [3:0] expected, input string when);
     logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] mask;
     register_read(REGISTER_STATUS, data);
-    check(data === {28'h0, expected}, $sformatf("STATUS %h %s, expected %h", data, when, expected));
+    value = {27'h0, image_done_expected, expected};
+    mask = image_done_known(register_request_time) ? 32'hFFFF_FFFF : ~(32'h1 << STATUS_IMAGE_DONE);
+    check((data & mask) === (value & mask), $sformatf("STATUS %h %s, expected %h%s", data, when, value,
+          (mask[STATUS_IMAGE_DONE] ? "" : " with bit 4 either")));
   endtask
+
+  // STATUS BIT 4 MIRROR
+  // A clear that meets a last beat may leave either value, and so may a register-port reset that cuts
+  // a clear short. The mirror is then unsure until the next clear, core reset or last beat.
+  bit image_done_expected = 1'b0;
+  bit image_done_unsure = 1'b0;
+  real last_beat_time = -1.0;
+  real last_core_reset_time = -1.0;
+
+  function automatic void image_done_set();
+    image_done_expected = 1'b1;
+    image_done_unsure = 1'b0;
+    last_beat_time = $realtime;
+  endfunction
+
+  function automatic void image_done_reset();
+    image_done_expected = 1'b0;
+    image_done_unsure = 1'b0;
+    last_core_reset_time = $realtime;
+  endfunction
+
+  function automatic void image_done_cleared(bit completed);
+    if (register_request_time < 0.0) begin
+      return;
+    end
+    if (!completed) begin
+      image_done_unsure = image_done_unsure || image_done_expected;
+    end else if (last_beat_time >= register_request_time) begin
+      image_done_unsure = 1'b1;
+    end else begin
+      image_done_expected = 1'b0;
+      image_done_unsure = 1'b0;
+    end
+  endfunction
+
+  function automatic bit image_done_known(real request_time);
+    return !image_done_unsure && last_beat_time < request_time && last_core_reset_time < request_time;
+  endfunction
 
   task automatic write_view(input view_t view);
     register_write(REGISTER_ORIGIN_LINE, sign_extend(view.origin_line));
@@ -1106,6 +1167,7 @@ module lourmarin_vr_tb;
   function automatic void core_reset_on();
     stream_abort = 1'b1;
     rst_n = 1'b0;
+    image_done_reset();
     drop_expected_images();
     pending_view = reset_view();
     committed_view = reset_view();
@@ -1633,8 +1695,7 @@ module lourmarin_vr_tb;
     check(result === 4'b0000, $sformatf("memory-test register %b before any request", result));
     memory_test_request(result);
     check(result === 4'b0001, $sformatf("memory test while idle gives %b, expected busy", result));
-    register_read(REGISTER_STATUS, data);
-    check(data === 32'h8, $sformatf("STATUS %h while the memory test runs", data));
+    status_expect(4'b1000, "while the memory test runs");
     make_random_volume(2);
     target = images_received + 1;
     start_volume(2);
@@ -2312,6 +2373,389 @@ module lourmarin_vr_tb;
     render_edge_volume(64, -2045, -2, -9, 3, "below sample -256");
   endtask
 
+  // REGISTER PROBE
+  // With tb/lourmarin_vr_register_probes.sv compiled in, register_probe_cycle reports the core
+  // domain's access pulse and STATUS bit 1 in the middle of every core cycle. The image_done run
+  // uses the pulse only to place the release of a held last beat, and judges by reg_rdata alone.
+  bit register_probe_attached = 1'b0;
+  longint register_access_cycle = -1;          // the access was performed on the edge after this cycle
+  bit volume_watch = 1'b0;
+  logic volume_active_seen = 1'b0;
+  bit volume_low_open = 1'b0;
+  longint volume_low_start = 0;
+  int volume_low_image = 0;
+  longint volume_low_cycles [2] = '{0, 0};     // after images 0 and 1
+
+  function automatic void register_probe_cycle(logic access, logic volume_active);
+    register_probe_attached = 1'b1;
+    if (access === 1'b1) begin
+      register_access_cycle = core_cycle;
+    end
+    if (!volume_watch) begin
+      return;
+    end
+    if (volume_active === 1'b0 && volume_active_seen === 1'b1) begin
+      volume_low_open = 1'b1;
+      volume_low_start = core_cycle;
+      volume_low_image = images_received - 1;
+    end
+    if (volume_active === 1'b1 && volume_low_open) begin
+      volume_low_open = 1'b0;
+      if (volume_low_image >= 0 && volume_low_image < 2 && core_cycle - volume_low_start > volume_low_cycles[volume_low_image]) begin
+        volume_low_cycles[volume_low_image] = core_cycle - volume_low_start;
+      end
+    end
+    volume_active_seen = volume_active;
+  endfunction
+
+  // TEST: IMAGE DONE
+  localparam int TRIAL_OFFSET_LIMIT = 32;       // core cycles from reg_req, past the core's access
+
+  task automatic status_exact_expect(input logic [4:0] expected, input string when);
+    logic [31:0] data;
+    register_read(REGISTER_STATUS, data);
+    check(data === {27'h0, expected}, $sformatf("STATUS %h %s, expected %h", data, when, {27'h0, expected}));
+  endtask
+
+  // Starts an access of STATUS while an image's last beat waits at the port, and lets the beat go
+  // on the edge beat_offset core cycles after the edge that saw reg_req rise. A clear is followed
+  // by a read, and bit 4 is cleared before each trial. The next volume streams meanwhile, so that
+  // the next image is ready for the next trial. With the register probe each result is also held
+  // to the edge on which the core performed the access, and edge_gap is the beat's edge less that one.
+  task automatic image_done_trial(input bit write, input int beat_offset, output logic result, output longint edge_gap);
+    logic [31:0] data;
+    bit completed;
+    int raised;
+    int target;
+    longint request_cycle;
+    longint beat_cycle;
+    longint access_cycle;
+
+    wait (image_open && image_beat == IMAGE_SIZE - 1);
+    while (pix_tvalid !== 1'b1) begin
+      @(negedge clk);
+    end
+    finish_stream(completed);
+    check(completed, "volume not accepted");
+    start_volume(1);
+    register_write(REGISTER_STATUS, 32'h1 << STATUS_IMAGE_DONE);
+
+    target = images_received + 1;
+    raised = register_raised;
+    start_register_access(write, REGISTER_STATUS, write ? (32'h1 << STATUS_IMAGE_DONE) : 32'h0);
+    wait (register_raised != raised);
+    request_cycle = register_request_cycle;
+    beat_cycle = request_cycle + beat_offset;
+    while (core_cycle < beat_cycle - 1) begin
+      @(negedge clk);
+    end
+    pixel_hold_last = 1'b0;
+    finish_register_access(data, completed);
+    check(completed, "STATUS access not completed");
+    access_cycle = register_access_cycle;
+    wait_images(target, 2_000.0);
+    pixel_hold_last = 1'b1;
+    check(image_last_pixel_cycle == beat_cycle, $sformatf("testbench: last beat on cycle %0d, planned for %0d", image_last_pixel_cycle, beat_cycle));
+    if (write) begin
+      register_read(REGISTER_STATUS, data);
+    end
+    result = data[STATUS_IMAGE_DONE];
+    edge_gap = beat_cycle - access_cycle;
+    if (write) begin
+      $display("image_done trial: clear with the last beat %0d core cycles after reg_req, bit 4 reads %b", beat_offset, result);
+    end else begin
+      $display("image_done trial: read with the last beat %0d core cycles after reg_req, bit 4 reads %b", beat_offset, result);
+    end
+
+    if (register_probe_attached) begin
+      $display("image_done trial: the core performed the access %0d core cycles after reg_req", access_cycle - request_cycle);
+      if (!write && edge_gap < 0) begin
+        check(result === 1'b1, $sformatf("a read performed %0d core cycles after an image's last beat returned STATUS bit 4 at 0", -edge_gap));
+      end
+      if (!write && edge_gap > 0) begin
+        check(result === 1'b0, $sformatf("a read performed %0d core cycles before an image's last beat returned STATUS bit 4 at 1", edge_gap));
+      end
+      if (write && edge_gap == 0) begin
+        check(result === 1'b1, "an image's last beat on the edge of a clear left STATUS bit 4 at 0, where the set must win");
+      end
+      if (write && edge_gap > 0) begin
+        check(result === 1'b1, $sformatf("an image's last beat %0d core cycles after a clear left STATUS bit 4 at 0", edge_gap));
+      end
+      if (write && edge_gap < 0) begin
+        check(result === 1'b0, $sformatf("a clear %0d core cycles after an image's last beat left STATUS bit 4 at 1", -edge_gap));
+      end
+    end
+  endtask
+
+  task automatic test_image_done();
+    view_t view;
+    logic [31:0] data;
+    bit completed;
+    bit search_valid;
+    int low;
+    int high;
+    int middle;
+    int started;
+    int target;
+    logic result;
+    longint edge_gap;
+
+    view = random_view_settings(position_view(16, 8, 3, -2));
+    configure(view, 1);
+    make_random_volume(1);
+
+    // reset value, and a clear while the bit is 0
+    status_exact_expect(5'b00000, "after power-up");
+    register_write(REGISTER_STATUS, 32'h0000_0010);
+    status_exact_expect(5'b00000, "after a clear with bit 4 at 0");
+
+    // set by an image, and kept by writes with bit 4 at 0
+    render_checked_volume(1);
+    status_exact_expect(5'b10000, "after an image");
+    register_write(REGISTER_STATUS, 32'h0000_0000);
+    status_exact_expect(5'b10000, "after a write of 0");
+    register_write(REGISTER_STATUS, 32'hFFFF_FFEF);
+    status_exact_expect(5'b10000, "after a write of ones but bit 4");
+    register_access(1'b0, REGISTER_STATUS, 32'hFFFF_FFFF, data, completed);
+    check(completed && data === 32'h0000_0010, $sformatf("STATUS %h on a read with reg_wdata at ones, expected 00000010", data));
+    status_exact_expect(5'b10000, "after a read with reg_wdata at ones");
+    register_write(REGISTER_ID, 32'hFFFF_FFFF);
+    register_write(8'h03, 32'hFFFF_FFFF);
+    status_exact_expect(5'b10000, "after writes of ones to ID and to register 03");
+
+    // bits 0 and 4 are cleared independently
+    send_plane(0, 1'b1, 500, 501, completed);
+    stream_idle();
+    status_exact_expect(5'b10001, "after a framing error");
+    register_write(REGISTER_STATUS, 32'h0000_0001);
+    status_exact_expect(5'b10000, "after a clear of bit 0");
+    send_plane(0, 1'b1, 500, 501, completed);
+    stream_idle();
+    status_exact_expect(5'b10001, "after a second framing error");
+    register_write(REGISTER_STATUS, 32'h0000_0010);
+    status_exact_expect(5'b00001, "after a clear of bit 4");
+    register_write(REGISTER_STATUS, 32'h0000_0011);
+    status_exact_expect(5'b00000, "after a clear of both");
+
+    // Set and clear on one edge. Reads first find the last offset of the beat at which a read still
+    // sees it, which puts the beat one edge before the core's access; clears then go one edge before,
+    // on and after that.
+    pixel_hold_last = 1'b1;
+    start_volume(1);
+    low = 1;
+    high = TRIAL_OFFSET_LIMIT;
+    image_done_trial(1'b0, low, result, edge_gap);
+    search_valid = (result === 1'b1);
+    check(result === 1'b1, $sformatf("STATUS bit 4 reads 0 with an image's last beat %0d core cycle after reg_req", low));
+    image_done_trial(1'b0, high, result, edge_gap);
+    search_valid = search_valid && (result === 1'b0);
+    check(result === 1'b0, $sformatf("STATUS bit 4 reads 1 with an image's last beat %0d core cycles after reg_req", high));
+    if (search_valid) begin
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        image_done_trial(1'b0, middle, result, edge_gap);
+        if (result === 1'b1) begin
+          low = middle;
+        end else begin
+          high = middle;
+        end
+      end
+      $display("image_done: a read sees a last beat up to %0d core cycles after reg_req", low);
+      image_done_trial(1'b1, low, result, edge_gap);
+      check(result === 1'b0, "a clear performed one edge after an image's last beat left STATUS bit 4 at 1");
+      image_done_trial(1'b1, low + 1, result, edge_gap);
+      check(result === 1'b1, "an image's last beat and a clear on one edge left STATUS bit 4 at 0, where the set must win");
+      if (register_probe_attached) begin
+        check(edge_gap == 0, $sformatf("testbench: the trial for one edge put the last beat %0d edges from the access", edge_gap));
+      end
+      image_done_trial(1'b1, low + 2, result, edge_gap);
+      check(result === 1'b1, "an image's last beat one edge after a clear left STATUS bit 4 at 0");
+    end
+    pixel_hold_last = 1'b0;
+    finish_checked_volume();
+    wait_images(images_received + 1, 300_000.0);
+
+    // a read in the first cycle after each reset, where only the core reset clears the bit
+    status_exact_expect(5'b10000, "before the resets");
+    assert_register_reset(REGISTER_RESET_NS);
+    status_exact_expect(5'b10000, "in the first cycle after reg_rst_n");
+    assert_tap_reset(TAP_RESET_NS);
+    status_exact_expect(5'b10000, "in the first cycle after tap_trst_n");
+    assert_core_reset(CORE_RESET_NS);
+    status_exact_expect(5'b00000, "in the first cycle after rst_n");
+
+    // Core reset in mid-drain. The bit is cleared in mid-drain first, and must stay 0 over the row
+    // ends that follow.
+    configure(view, 1);
+    render_checked_volume(1);
+    status_exact_expect(5'b10000, "after the image before a core reset in mid-drain");
+    target = images_received;
+    started = volumes_started;
+    start_volume(1);
+    wait (volumes_started != started);
+    wait (image_open && image_beat > 1000);
+    register_write(REGISTER_STATUS, 32'h0000_0010);
+    status_exact_expect(5'b00110, "in mid-drain after a clear");
+    wait (image_open && image_beat > 2000);
+    assert_core_reset(CORE_RESET_NS);
+    finish_stream(completed);
+    stream_idle();
+    status_exact_expect(5'b00000, "in the first cycle after a core reset in mid-drain");
+    repeat (IMAGE_SIZE) @(posedge clk);
+    status_exact_expect(5'b00000, "after the time in which the abandoned image would have ended");
+    check(images_received == target, "image of a volume reset while draining");
+
+    // normal work after it
+    configure(view, 1);
+    render_checked_volume(1);
+    status_exact_expect(5'b10000, "after the image that follows a core reset in mid-drain");
+  endtask
+
+  // TEST: IMAGE COUNT ON STATUS BIT 1
+  // Three volumes back to back, the beamformer at full rate, while the host polls STATUS. The sink
+  // takes the first image at full rate and stalls over the second image's last beats. The run
+  // measures how long bit 1 stays low between volumes, inside the block and as the host sees it,
+  // against the time of one access, and counts images as a host would from bit 1 and from bit 4.
+  // It decides nothing about the design, so that it runs on every release. The host starts polling
+  // after a random number of register-port cycles, so that seeds place the polls differently.
+  task automatic test_image_count();
+    view_t view;
+    logic [31:0] data;
+    bit polling;
+    logic previous_bit1;
+    bit host_low_open;
+    real host_low_start;
+    int host_low_image;
+    int host_low_run;
+    int host_low_polls [2];
+    real host_low_ns [2];
+    int bit1_count;
+    int bit4_count;
+    int polls;
+    real previous_request;
+    real access_ns;
+    real access_min;
+    real access_max;
+    real acknowledge_max;
+    real period_min;
+    real period_max;
+    real internal_ns;
+    string cases [2] = '{"unthrottled", "stalled"};
+
+    check(register_probe_attached, "no register probe bound, +test=image_count needs tb/lourmarin_vr_register_probes.sv");
+    view = random_view_settings(position_view(16, 8, 3, -2));
+    configure(view, 2);
+    make_random_volume(2);
+    measure_planes = 1'b1;
+    volume_watch = 1'b1;
+    polling = 1'b1;
+    host_low_polls = '{0, 0};
+    host_low_ns = '{0.0, 0.0};
+    host_low_open = 1'b0;
+    previous_bit1 = 1'b0;
+    bit1_count = 0;
+    bit4_count = 0;
+    polls = 0;
+    previous_request = -1.0;
+    access_min = 1.0e9;
+    access_max = 0.0;
+    acknowledge_max = 0.0;
+    period_min = 1.0e9;
+    period_max = 0.0;
+
+    fork
+      begin
+        send_checked_volume(2);
+        send_checked_volume(2);
+        start_volume(2);
+        wait (images_received == 1 && image_open && image_beat >= IMAGE_SIZE - 6);
+        pixel_hold = 1'b1;
+        finish_checked_volume();
+        repeat (500) @(posedge clk);
+        pixel_hold = 1'b0;
+        wait_images(3, 600_000.0);
+        repeat (200) @(posedge clk);
+        polling = 1'b0;
+      end
+      begin
+        // a polling phase that the seed sets, in steps of one register-port cycle
+        repeat ($urandom_range(10)) begin
+          next_register_cycle();
+        end
+        while (polling) begin
+          register_read(REGISTER_STATUS, data);
+          polls++;
+          access_ns = register_done_time - register_request_time;
+          access_min = (access_ns < access_min) ? access_ns : access_min;
+          access_max = (access_ns > access_max) ? access_ns : access_max;
+          if (register_ack_time - register_request_time > acknowledge_max) begin
+            acknowledge_max = register_ack_time - register_request_time;
+          end
+          if (previous_request >= 0.0) begin
+            period_min = (register_request_time - previous_request < period_min) ? register_request_time - previous_request : period_min;
+            period_max = (register_request_time - previous_request > period_max) ? register_request_time - previous_request : period_max;
+          end
+          previous_request = register_request_time;
+
+          // bit 1 as the host sees it, from the reply of the first poll at 0 to that of the next at 1
+          if (data[STATUS_VOLUME_ACTIVE] === 1'b0 && previous_bit1 === 1'b1) begin
+            bit1_count++;
+            host_low_open = 1'b1;
+            host_low_start = register_done_time;
+            host_low_image = images_received - 1;
+            host_low_run = 0;
+          end
+          if (data[STATUS_VOLUME_ACTIVE] === 1'b0 && host_low_open) begin
+            host_low_run++;
+          end
+          if (data[STATUS_VOLUME_ACTIVE] === 1'b1 && host_low_open) begin
+            host_low_open = 1'b0;
+            if (host_low_image >= 0 && host_low_image < 2) begin
+              host_low_polls[host_low_image] = host_low_run;
+              host_low_ns[host_low_image] = register_done_time - host_low_start;
+            end
+          end
+          previous_bit1 = data[STATUS_VOLUME_ACTIVE];
+
+          // bit 4 as a counting host uses it
+          if (data[STATUS_IMAGE_DONE] === 1'b1) begin
+            register_write(REGISTER_STATUS, 32'h1 << STATUS_IMAGE_DONE);
+            bit4_count++;
+          end
+        end
+      end
+    join
+    volume_watch = 1'b0;
+
+    print_plane_figures();
+    for (int index = 0; index < 2; index++) begin
+      internal_ns = real'(volume_low_cycles[index]) * core_period;
+      $display("FIGURE status_bit1_window case=%s internal_low_cycles=%0d internal_low_ns=%0.0f host_low_polls=%0d host_low_ns=%0.0f host_low_cycles=%0.0f access_ns=%0.0f longer_than_access=%0d",
+               cases[index], volume_low_cycles[index], internal_ns, host_low_polls[index], host_low_ns[index],
+               host_low_ns[index] / core_period, access_max, internal_ns > access_max);
+    end
+    $display("FIGURE register_access polls=%0d access_ns_min=%0.0f access_ns_max=%0.0f access_reg_cycles_min=%0.0f access_reg_cycles_max=%0.0f acknowledge_ns_max=%0.0f poll_period_ns_min=%0.0f poll_period_ns_max=%0.0f",
+             polls, access_min, access_max, access_min / register_period, access_max / register_period, acknowledge_max, period_min, period_max);
+    $display("FIGURE images_sent %0d", images_received);
+    $display("FIGURE images_counted_bit1 %0d", bit1_count);
+    $display("FIGURE images_counted_bit4 %0d", bit4_count);
+  endtask
+
+  // STATUS bit 4 after the run's last image, and after a clear.
+  task automatic image_done_final_check();
+    logic [31:0] data;
+    logic after_image;
+    register_read(REGISTER_STATUS, data);
+    after_image = data[STATUS_IMAGE_DONE];
+    if (image_done_known(register_request_time)) begin
+      check(after_image === image_done_expected, $sformatf("STATUS bit 4 reads %b after the run's last image, expected %b", after_image, image_done_expected));
+    end
+    register_write(REGISTER_STATUS, 32'h1 << STATUS_IMAGE_DONE);
+    register_read(REGISTER_STATUS, data);
+    check(data[STATUS_IMAGE_DONE] === 1'b0, "STATUS bit 4 reads 1 after a clear at the end of the run");
+    $display("image_done: bit 4 reads %b after the last image and %b after a clear", after_image, data[STATUS_IMAGE_DONE]);
+  endtask
+
   // MAIN
   bit settings_ready = 1'b0;
 
@@ -2366,6 +2810,8 @@ module lourmarin_vr_tb;
       "test_mode": watchdog_ns = 500_000.0;
       "drift": watchdog_ns = 1_500_000.0;
       "edges": watchdog_ns = 1_500_000.0;
+      "image_done": watchdog_ns = 3_000_000.0;
+      "image_count": watchdog_ns = 1_000_000.0;
       default: watchdog_ns = 100_000.0;
     endcase
     $display("test %s, seed %0d, core period %0.2f ns, phases %0.1f %0.1f %0.1f ns", test_name, seed, core_period, core_phase, register_phase, test_phase);
@@ -2408,6 +2854,8 @@ module lourmarin_vr_tb;
       "test_mode": test_test_mode();
       "drift": test_drift();
       "edges": test_edges();
+      "image_done": test_image_done();
+      "image_count": test_image_count();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2415,6 +2863,9 @@ module lourmarin_vr_tb;
     repeat (200) @(posedge clk);
     check(!image_open, "image still open at the end");
     check(expected_checked == expected_written, $sformatf("%0d images never came", expected_written - expected_checked));
+    if (images_received > 0 && test_name != "image_count") begin
+      image_done_final_check();
+    end
     $display("test %s: %0d images, %0d core cycles, %0.0f ns", test_name, images_received, core_cycle, $realtime);
     print_port_figures();
     print_verdict();
