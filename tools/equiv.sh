@@ -1,7 +1,8 @@
 #!/bin/bash
 # Proves the netlist through global placement, scan stitched, equal to the RTL.
 # Usage: tools/equiv.sh BLOCK BUILD_DIR [NETLIST]
-# EQUIV_WORK names another working folder, and EQUIV_FILES other RTL files.
+# EQUIV_WORK names another working folder, EQUIV_FILES other RTL files, EQUIV_BUDGET the seconds
+# of the search, and EQUIV_RESETS=off starts the top's registers anywhere.
 set -euo pipefail
 
 block=$1
@@ -29,7 +30,7 @@ control_rule=""
 # state that hides its fault and the proof ends with no answer.
 resets=$(python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(", ".join("%s: %d" % (r["port"], r["active"] != "low") for r in [d["reset"]] + d.get("more_resets", [])))' "$json")
 reset_line=""
-[ "$block" = lourmarin_vr ] && reset_line="reset: {$resets}
+[ "$block" = lourmarin_vr ] && [ "${EQUIV_RESETS:-on}" = on ] && reset_line="reset: {$resets}
 reset_cycles: 4"
 files=${EQUIV_FILES:-$files}
 parameters=""
@@ -87,16 +88,16 @@ input_paths:
 verilog_design1_top: '$block'
 verilog_design2_top: '$block'
 liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
-${EQUIV_CLAIM:-mode: replace}
+mode: replace
 coarse_cells: true
-golden_x: ${EQUIV_GOLDEN_X:-$golden_x}
+golden_x: $golden_x
 clock: [$clocks]
 $control_rule
 $reset_line
 constants: {scan_en: 0}
 hints: ['ref/stages']
 threads: ${THREADS:-4}
-budget_wall_s: 1800
+budget_wall_s: ${EQUIV_BUDGET:-1800}
 report_json: 'report.json'
 JOB
 
