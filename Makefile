@@ -172,6 +172,7 @@ ci:
 -include scripts/fetch.mk
 -include scripts/read_path.mk
 -include scripts/density.mk
+-include scripts/base_layers.mk
 
 # README PICTURES
 # The committed pictures of the routed top and partition, redrawn by hand after a release run.

@@ -37,8 +37,8 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
     check-fault-ir check-fault-paths check-fault-handoff check-fetch-model-fault \
-    check-equiv-fault check-bench-fault \
-    check-fault-density check-read-path-fault
+    check-equiv-fault check-equiv-eco-fault check-bench-fault \
+    check-fault-density check-read-path-fault check-release-base-fault check-fault-base-layers
 
 # SCAN SHIFT
 .PHONY: check-scan check-scan-partition check-scan-top
@@ -118,6 +118,25 @@ check-bench-drift-counts:
 	grep -E "^drift plane " $(DRIFT_DIR)_counts/run/sim.log
 	@grep -q "^FIGURE lost_reads " $(DRIFT_DIR)_counts/run/sim.log || { echo "drift counts: the probes counted nothing"; false; }
 
+# STATUS BIT 4 AND THE IMAGE COUNT
+# The image_done run with the register probe, which places each held last beat against the edge on
+# which the core performs the access, so that a bit set a cycle late fails as well, and the
+# image_count run, which measures how long STATUS bit 1 stays low between volumes and decides
+# nothing about the design. The probe names signals inside the design, so sign-off runs image_done
+# without it and never runs image_count.
+STATUS_DIR      := $(CHECK_DIR)/bench_status
+REGISTER_PROBES := tb/lourmarin_vr_register_probes.sv
+status_sources   = $(call json_list,lourmarin_vr,files) model/render_model_pkg.sv tb/compositor_ports_pkg.sv \
+	tb/lourmarin_vr_tb.sv $(REGISTER_PROBES)
+
+.PHONY: check-bench-status
+check-bench-status:
+	rm -rf $(STATUS_DIR)
+	mkdir -p $(STATUS_DIR)
+	printf '%s\n' $(status_sources) > $(STATUS_DIR)/sources.f
+	tools/bench.sh $(STATUS_DIR)/sources.f lourmarin_vr_tb $(STATUS_DIR)/image_count +test=image_count +period_ns=10
+	tools/bench.sh $(STATUS_DIR)/sources.f lourmarin_vr_tb $(STATUS_DIR)/image_done +test=image_done +period_ns=10
+
 # FLAT TIMING
 flat_inputs = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
 	FLAT_TOP_ODB=$(CHECK_TOP_ODB) FLAT_PARTITION_ODB=$(CHECK_PARTITION_ODB) FLAT_PARTITION_LIB=$(CHECK_PARTITION_LIB) \
@@ -180,9 +199,10 @@ check-flat-timing-fault:
 	    tools/flat_timing.sh $(CHECK_DIR)/flat_fault/port_shortcut
 
 # The partition bench with the plane bound at 2,048 cycles, which no plane meets, the drift run
-# with its bound, its limit and its slab read limit under what it measures, and both benches on a
+# with its bound, its limit and its slab read limit under what it measures, both benches on a
 # copy of the slab fetch whose window registers have no reset, so that colours behind a zero
-# weight drain unknown.
+# weight drain unknown, and the image_done run on a register file whose clear of STATUS bit 4 wins
+# over the last beat, and with the register probe on a top that sets the bit a cycle late.
 BENCH_FAULT_DIR := $(CHECK_DIR)/bench_fault
 
 .PHONY: check-bench-fault
@@ -214,6 +234,13 @@ check-bench-fault:
 	tests/cases/window_no_reset.py $(BENCH_FAULT_DIR)/lourmarin_vr_tb.test=reset_sweep/sources.f $(BENCH_FAULT_DIR)/window_top
 	$(expect_failure) "with unknown bits" \
 	    tools/bench.sh $(BENCH_FAULT_DIR)/window_top/sources.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/window_top/reset_sweep +test=reset_sweep
+	tests/cases/image_done_fault.py $(BENCH_FAULT_DIR)/lourmarin_vr_tb.test=image_done/sources.f $(BENCH_FAULT_DIR)/clear_wins clear_wins
+	$(expect_failure) "where the set must win" \
+	    tools/bench.sh $(BENCH_FAULT_DIR)/clear_wins/sources.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/clear_wins/image_done +test=image_done
+	printf '%s\n' $(status_sources) > $(BENCH_FAULT_DIR)/status.f
+	tests/cases/image_done_fault.py $(BENCH_FAULT_DIR)/status.f $(BENCH_FAULT_DIR)/late_set late_set
+	$(expect_failure) "core cycles after an image's last beat returned STATUS bit 4 at 0" \
+	    tools/bench.sh $(BENCH_FAULT_DIR)/late_set/sources.f lourmarin_vr_tb $(BENCH_FAULT_DIR)/late_set/image_done +test=image_done
 
 # The partition's equivalence check on a copy of its final netlist with its first two-input NAND
 # turned into a NOR, which must differ from the RTL.
@@ -224,6 +251,19 @@ check-equiv-fault: build/compositor/final.odb
 	! cmp -s build/compositor/final.v build/compositor/equiv_fault/final.v
 	EQUIV_WORK=build/compositor/equiv_fault/work $(expect_failure) "equivalence: exit 1" \
 	    $(EQUIV_CHECK) compositor build/compositor build/compositor/equiv_fault/final.v
+
+# The top's final netlist against release 2.1's RTL, and the variant of the metal-only change in
+# which a clear wins over the set against release 2.2's RTL, must not be proved equal. The first
+# differs at once when the registers start anywhere, since release 2.1 never reads bit 4 as 1. The
+# second differs only after an image's last beat, 8,192 beats into a drain, which the search does
+# not reach, so it must end with no answer within ten minutes. The image_done run of the testbench
+# catches that fault on the RTL (check-bench-fault).
+.PHONY: check-equiv-eco-fault
+check-equiv-eco-fault: build/lourmarin_vr/final.odb build/lourmarin_vr/eco_clear_first/final.v base-sources
+	EQUIV_WORK=build/lourmarin_vr/equiv_fault/release_2_1 EQUIV_FILES="$(base_files)" EQUIV_RESETS=off \
+	    $(expect_failure) "Verdict: NOT-EQUIVALENT" $(EQUIV_CHECK) lourmarin_vr build/lourmarin_vr build/lourmarin_vr/final.v
+	EQUIV_WORK=build/lourmarin_vr/equiv_fault/clear_first EQUIV_BUDGET=600 \
+	    $(expect_failure) "equivalence: exit 2" $(EQUIV_CHECK) lourmarin_vr build/lourmarin_vr build/lourmarin_vr/eco_clear_first/final.v
 
 check-outline-fault:
 	tests/cases/outline_moved_partition.sh $(CHECK_TOP_DEF) $(CHECK_DIR)/outline_fault/lourmarin_vr.def u_compositor_2 60
