@@ -588,8 +588,8 @@ The drain reads one ray a cycle while the output FIFO has a free entry, counting
    round trip R     4 from the top's issue register to the partition's response register,
                     1 to the top's response register, 1 into the FIFO = 6 cycles
    FIFO entries     an entry is held from the issue of its read until its beat has left,
-                    at least R + 2 cycles, so one read a cycle needs 8
-                    (we use 16, which leaves room for more registers on the way)
+                    at least R + 2 cycles, so one read a cycle needs 8, which the
+                    RTL has (FIFO_DEPTH)
    drain time       8,192 + 6 = 8,198 cycles (82 us) with pix_tready high
 
 Consecutive drain reads go to one partition at a time, and the rays of one image row sit in one ray bank (``i%2`` is the row's parity), so each read takes one bank cycle and nothing waits.

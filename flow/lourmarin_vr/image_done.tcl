@@ -376,8 +376,8 @@ if {$priority eq "set"} {
     hook $gate Y $next
 }
 
-# STATUS is the only register whose bit 4 read data is 0, so the multiplexer passes the new bit
-# on its address and the read data elsewhere.
+# Bit 4 of STATUS read 0 before the change, so the multiplexer passes the new bit on STATUS's
+# address and the read data elsewhere.
 set status_read [new_net image_done_read]
 set gate [take_spare sg13g2_mux2_1 $read_point]
 hook $gate A0 $read_data
