@@ -192,6 +192,14 @@ Each row is a failing test or a finding after RTL freeze, with the change it led
        The change was read before its RTL was written (next section).
        Release 1.3's trial of a bypass alone is superseded.
      - ``+test=drift`` (plane bound of 2,084 cycles and the five-cycle read asserted), ``make check-read-path-model``, ``make check-fetch-model``
+   * - R3
+     - A host cannot count images by polling ``STATUS`` bit 1.
+       The drain raises ``plane_ready`` while its last reads are in flight and beats wait in the output FIFO, so an unthrottled beamformer starts the next volume before the image's last pixel has left.
+       In ``+test=image_count`` bit 1 fell for one core cycle between volumes with the sink at full rate, and not at all with the sink stalled over the last beats, against an access of 40 core cycles; a host counting its falls counted 1 or 2 of 3 images.
+     - moderate
+     - Fixed in release 2.2 by ``STATUS`` bit 4, ``image_done``, set by an image's accepted last beat and cleared by writing 1, the set winning on one edge (interface specification, section Registers).
+       The bit was added to release 2.1's routed top by a metal-only ECO from its spare cells (record "Release 2.2"), and the partition is unchanged.
+     - ``+test=image_done`` (fails on release 2.1's RTL), ``make check-bench-status``, every drained image's check of bit 4
 
 Reading of the slab fetch change
 --------------------------------

@@ -26,13 +26,13 @@ lourmarin_vr,bench_volume_gap_cycles,11085
 lourmarin_vr,cell_area_um2,445468
 lourmarin_vr,core_area_um2,1.37038e+07
 lourmarin_vr,die_area_um2,1.3868e+07
-lourmarin_vr,excepted_endpoints,906
+lourmarin_vr,excepted_endpoints,908
 lourmarin_vr,exceptions,9
-lourmarin_vr,hold_slack_ns,0.059344
+lourmarin_vr,hold_slack_ns,0.059833
 lourmarin_vr,max_delays_ns,10
 lourmarin_vr,period_ns,10
-lourmarin_vr,power_mw,215.913
-lourmarin_vr,setup_slack_ns,0.855667
-lourmarin_vr,synth_cells,12692
-lourmarin_vr,timed_endpoints,33002
-lourmarin_vr,wire_length_um,4.17465e+06
+lourmarin_vr,power_mw,215.925
+lourmarin_vr,setup_slack_ns,0.855264
+lourmarin_vr,synth_cells,12678
+lourmarin_vr,timed_endpoints,33006
+lourmarin_vr,wire_length_um,4.17866e+06
