@@ -7,6 +7,26 @@ The beamformer's plane stream and the pixel stream to the display pipeline use t
 The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
+Release 2.2 is release 2.1's layout with one change in the metal layers of the top, described first below; everything else in these notes holds for both.
+
+Release 2.2
+-----------
+
+For software, ``STATUS`` bit 4, ``image_done``, is 1 once an image's last beat has been accepted on the pixel stream and stays 1 until the host writes ``STATUS`` with bit 4 at 1 (interface specification, section Registers).
+A driver counts images by reading ``STATUS`` and, when bit 4 is 1, writing it back with bit 4 at 1.
+An image that completes on the same edge as that write is not lost, since the set wins.
+``STATUS`` bit 1 stays what it was, and it is not a count of images: between two volumes from an unthrottled beamformer it falls for one core cycle or not at all.
+``ID`` is unchanged, and on release 2.1 bit 4 reads 0 at all times.
+
+For the chip, the change uses nine spare cells of the top and new wires and vias on Metal1 to Metal5, Metal1 only in the vias' landing shapes on the cells' pins, and no other layer.
+Every layer below Metal1, contacts included, equals release 2.1's (``make check-base-layers``, 11 layers compared), and so do the cells, their places, the pins, the outline and the TopMetal2 grid.
+So a chip that has release 2.1's masks needs new masks for Metal1 to Metal5 and Via1 to Via4 only; TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged (sign-off's frozen check, record-2.2).
+The partition is release 2.1's, and its GDS, abstract and timing views are unchanged.
+The top's abstract keeps its pins and obstructions; its timing views, netlist, parasitics and GDS come from the changed layout, and its timing at the ports moves by at most a few picoseconds (record "Release 2.2").
+
+Release 2.1
+-----------
+
 Release 2.1 lays out both levels anew from one commit: the partition from the RTL with design review S7's fix, and the top against that partition's own abstract and timing views.
 Both levels passed sign-off in run record-2.1 (``SIGNOFF PASS`` for ``compositor`` and for ``lourmarin_vr``), a fresh clone of commit 7d68c3f through ``make signoff``, and the figures below come from that run unless they name another.
 Run release-8 made the release from a fresh clone of commit e18de5f with the release bars: both levels passed sign-off again with the same DEFs and figures, and the hand-off (``make handoff``, read back by ``make check-handoff``) is that run's, its manifest naming e18de5f with a clean tree.

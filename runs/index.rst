@@ -6,7 +6,7 @@ Slack is at the slow corner with 5% derates and 0.3 ns setup uncertainty, read b
 Hold before the clock tree is read with ideal clocks and is not repaired yet.
 Overflow and DRC count are empty until global and detailed routing have run.
 
-``runs/signoff.csv`` holds the figures of both levels as run record-2.1 wrote them with ``--record``, after release 2.1's new layouts of both levels moved them.
+``runs/signoff.csv`` holds the figures of both levels as run record-2.2 wrote them with ``--record``, after release 2.2's metal-only change moved the top's.
 
 .. list-table::
    :header-rows: 1
@@ -704,3 +704,25 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - worst VDD drop 9.94 and 9.95 mV at virus power against 11.48; a channel VSS hot spot (20.3%) in port-band-2, none in port-band-4
      - :doc:`layout_2_1_top`
+   * - image-count-1, image-count-2, image-done-1, image-done-2
+     - lourmarin_vr
+     - 78154be
+     - the top's testbench: ``+test=image_count`` on release 2.1's and 2.2's RTL (bit 1 low for one core cycle between volumes, or not at all), ``+test=image_done`` on 2.1's RTL (BENCH FAIL, 16 errors) and on 2.2's (pass in both simulators and in the four-state run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_2_2`
+   * - record-2.2
+     - both
+     - 038458d
+     - the working build: release 2.1's layouts rebuilt (``make check-release-base``), the metal-only ECO, ``make signoff-compositor`` and ``make signoff-lourmarin_vr`` with ``--record`` (SIGNOFF PASS at both levels, frozen check 20 of 20), ``make ir-maps``, ``make check-ir-budget``, ``make density-lourmarin_vr``, the equivalence and base-layer checks and their faults
+     - +0.463, +0.855
+     - 0
+     - +0.083, +0.060
+     - 0, 0 edges
+     - 0
+     - 9 spares taken, no cell added, removed, resized or moved
+     - :doc:`release_2_2`

@@ -157,3 +157,64 @@ Sign-off's frozen check keeps ports, placement, base layers, pins, pin order, ou
 The clear-first variant differs from the RTL only when an image's last beat and a clear meet, 8,192 beats into a drain, which the equivalence search does not reach from reset, so it refuses the variant without a trace.
 With the top's resets named it also gives no answer for release 2.1's RTL, which differs as soon as bit 4 is read after an image; started without them it finds the difference at once.
 That the priority is proved only by the testbench and by the proof of the correct ECO is a weakness of this record.
+
+Run record-2.2
+--------------
+
+Record-2.2 signed off both levels with ``--record`` in the working build of commit 038458d, after the partition, its views and the top had been rebuilt there and ``make check-release-base`` had matched release-8's DEFs.
+The partition's run (``make signoff-compositor``) gave ``SIGNOFF PASS`` and wrote its rows of ``runs/signoff.csv`` unchanged, since its layout is release 2.1's.
+The top's run gave ``SIGNOFF PASS lourmarin_vr: 31 passed`` with the frozen check against ``7_eco`` (20 of 20 items), ``equiv`` against the synthesis of ``rtl/`` and ``rtl``, and wrote the top's rows; ``routing`` took 4,185 s under ``patience = 3``.
+In the same build ``make ir-maps``, ``make check-ir-budget`` (``IR BUDGET PASS``, 12.56 mV on ``VDD`` and 12.17 mV on ``VSS``) and ``make density-lourmarin_vr`` (37 rules, none over its limit, Activ 36.02%, TopMetal2 66.86%) passed.
+
+Release 2.1 against 2.2
+-----------------------
+
+Slack, power and drop come from sign-off's figures (``report.json``) of record-2.1 for 2.1 and of record-2.2 for 2.2, the worst of setup, recovery and output checks for setup and of hold, removal and output checks for hold; the partition is release 2.1's in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, 2.1
+     - Top, 2.2
+   * - setup, func, slow / typ / fast (ns)
+     - +0.856 / +2.727 / +3.451
+     - +0.855 / +2.727 / +3.451
+   * - setup, shift, slow / typ / fast (ns)
+     - +7.854 / +8.674 / +9.128
+     - +7.854 / +8.674 / +9.128
+   * - hold, func, slow / typ / fast (ns)
+     - +0.265 / +0.149 / +0.063
+     - +0.265 / +0.149 / +0.063
+   * - hold, shift, slow / typ / fast (ns)
+     - +0.265 / +0.149 / +0.059
+     - +0.265 / +0.149 / +0.060
+   * - power at virus activity
+     - 215.91 mW
+     - 215.93 mW
+   * - worst drop, VDD / VSS
+     - 11.48 / 9.49 mV
+     - 11.48 / 9.49 mV
+   * - hot spots at 1.25 times virus power
+     - the partitions' points only
+     - the partitions' points only
+   * - global route, edges over capacity
+     - 0, 0
+     - 0, 0 (the ECO's incremental route)
+   * - timed endpoints
+     - 33,002
+     - 33,006
+   * - logic cells, decap cells, fill cells
+     - 21,588, 184,882, 197,149
+     - the same cells in the same places
+   * - spare cells used and left, ties
+     - 0 and 540, 216
+     - 9 and 531, 216
+   * - synthesized cells of the RTL
+     - 12,692
+     - 12,678 (``rtl/``; the layout keeps 2.1's netlist)
+   * - global Activ and TopMetal2 density
+     - 36.02%, 66.86%
+     - 36.02%, 66.86%
+
+The partition's figures are release 2.1's: setup +0.463 ns, hold +0.083 ns, 47.25 mW, 0.35 mV on ``VDD``.
