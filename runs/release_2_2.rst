@@ -134,6 +134,8 @@ Checks of the change
 
 On a copy with one buffer moved by a site it fails on six layers (``1/0 5/0 6/0 14/0 31/0 189/4``), and on a copy with one Activ fill shape shrunk on ``1/22`` (``make check-fault-base-layers``).
 Sign-off's frozen check keeps ports, placement, base layers, pins, pin order, outline and every wire but those of the 22 nets that the stage lists.
+It found changes on Metal1 to Metal5 and Via1 to Via4 only, all on those nets.
+A one-off flat XOR in KLayout of TopVia1, TopMetal1 with its fill, TopVia2 and TopMetal2 between the two GDS of record-2.2 found no difference; it is not a check of the project.
 
 .. list-table::
    :header-rows: 1
