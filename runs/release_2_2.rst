@@ -108,9 +108,32 @@ The global router bridged one antenna violation by a change of layer, detailed r
 The stage takes about 20 seconds.
 
 The new register shares the clock leaf of the drain's ``image_sent`` register, 140 um south-west of it.
-The leaf's load rose from 0.019 to 0.056 pF (wire 0.006 to 0.041 pF) at the slow corner, and the clock arrives 22 ps later at its five old sinks at the fast corner (1.650 to 1.672 ns at ``image_sent``).
-The new register's clock arrives 2 ps after ``image_sent``'s.
-By the flow's own extraction its setup slack is 3.01 ns, from ``pix_tready`` through the last-beat gate and the two gates of cluster 46, and its hold slack 0.135 ns; the hold slack of ``image_sent`` rose from 0.092 to 0.167 ns with the new load on the last-beat net.
+By the flow's own extraction of ``7_eco`` and ``final``, the leaf's load rose from 0.019 to 0.056 pF (wire 0.006 to 0.041 pF) at the slow corner, the clock arrives 22 ps later at its five old sinks at the fast corner (1.650 to 1.672 ns at ``image_sent``), and the hold slack of ``image_sent`` rose from 0.092 to 0.167 ns with the new load on the last-beat net.
+Timed again from record-2.2's own sign-off inputs (its netlist, parasitics and constraints, by an ad-hoc copy of ``scripts/worst_paths.tcl`` that reports the new register's paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, func mode
+     - Slow corner
+     - Fast corner
+   * - load of ``clknet_leaf_205__00855_``
+     - 0.058 to 0.059 pF
+     - 0.052 pF
+   * - clock arrival, new register against the leaf's other five sinks
+     - 4.085 ns against 4.078 to 4.079 ns
+     - 1.683 ns against 1.677 to 1.678 ns
+   * - setup slack at the new register (from ``pix_tready``)
+     - +2.986 ns
+     - +4.056 ns
+   * - hold slack at the new register (from ``pix_tready`` at fast, from its own output at slow)
+     - +0.453 ns
+     - +0.154 ns
+   * - setup slack from the new register to the read register of bit 4
+     - +7.181 ns
+     - +8.769 ns
+
+So the new register's clock is 6 to 7 ps later than its neighbours' on the same leaf.
 
 The register is not on a scan chain.
 Its next-state gates (seven cells) end at its own input, which no chain captures, and its output is set only by the core reset, so about 46 of the 54 stuck-at faults on the nine cells' pins are untestable by scan; the multiplexer's read data and select and a stuck-at-1 of the bit remain observable through the read register, which is on a chain.
