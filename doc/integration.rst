@@ -22,7 +22,8 @@ For the chip, the change uses nine spare cells of the top and new wires and vias
 Every layer below Metal1, contacts included, equals release 2.1's (``make check-base-layers``, 11 layers compared), and so do the cells, their places, the pins, the outline and the TopMetal2 grid.
 So a chip that has release 2.1's masks needs new masks for Metal1 to Metal5 and Via1 to Via4 only; TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged (sign-off's frozen check, record-2.2).
 The partition is release 2.1's, and its GDS, abstract and timing views are unchanged.
-The top's abstract keeps its pins and obstructions; its timing views, netlist, parasitics and GDS come from the changed layout, and its timing at the ports moves by at most a few picoseconds (record "Release 2.2").
+The top's abstract keeps its pins and obstructions; its timing views, netlist, parasitics and GDS come from the changed layout, and the read-back of its views leaves the same least room at the ports as release 2.1's to the picosecond.
+Run release-9 made the release from a fresh clone of commit 7f5d308 with the release bars, and the hand-off is that run's, its manifest naming 7f5d308 with a clean tree.
 
 Release 2.1
 -----------

@@ -352,3 +352,25 @@ The manifest lists 53 files: release 2.0's set without the 12 IR maps from befor
 Every file of both levels is new, and the top's abstract keeps its pins.
 The top's IR maps before the repair show, besides the partitions' points, the channel tiles at the port edges of partitions 1 and 3 (x = 1,120 and 3,400 um, y = 1,640 um: 12.93 and 13.00 mV on ``VDD``, 12.32 and 12.42 mV on ``VSS``) and on ``VDD`` the tile at x = 1,200 um beside the first (9.85 against 8.19 mV); after the repair only the partitions' points remain on either rail.
 The read-back of the top's views left the least room in hold on ``pix_tready`` (0.086 ns) and on the ``plane_*`` inputs (0.119 ns) at the fast corner, and in setup on ``pix_tready`` at the slow corner (1.339 ns), where release-6 left 0.054 ns on ``plane_*`` and 1.519 ns on ``pix_tready`` (section Release 1.3).
+
+Release 2.2
+-----------
+
+Run release-9 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 7f5d308 (record Release 2.2, section Release run).
+``make ir-before``, ``make handoff`` and ``make check-handoff`` followed in the same clone with exit status 0, ``make ir-before`` beside the run's last project checks.
+The partition and the top before the ECO were laid out from the commit alone and equal release 2.1's DEFs; the top's hand-off views come from the ECO'd database.
+
+.. code-block:: text
+
+   SIGNOFF PASS compositor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lourmarin_vr: 32 passed; not applicable: rebuilt, faults
+   commit 7f5d308962640c6809f827bd1e2c2d2f086b9a20
+   tree clean
+   49730f5d68bad15d4c1b5c4fee98408035185dc26caf7a5ad9bdc5e334234386  33390357 compositor/compositor.def
+   b4d421d5c4019632cd71d3a65611dd9199adef147bb49ceee4bf1b2e2f1e3228  66182681 lourmarin_vr/lourmarin_vr.def
+   PORT BUDGET PASS (30 groups and corners)
+
+The manifest lists 53 files, the same set as release 2.1's.
+The partition's DEF is release 2.1's, and the top's is the ECO'd layout of record-2.2 (``b4d421d5...``, equal in the working build and in the clone).
+The read-back of the top's views left the same least room as release 2.1 to the picosecond: hold on ``pix_tready`` 0.086 ns and on the ``plane_*`` inputs 0.119 ns at the fast corner, setup on ``pix_tready`` 1.339 ns at the slow corner.
+The top's IR maps before the repair give a worst of 13.02 mV on ``VDD`` and 12.42 mV on ``VSS`` at 1.25 times virus power.

@@ -726,3 +726,14 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - 9 spares taken, no cell added, removed, resized or moved
      - :doc:`release_2_2`
+   * - release-9
+     - both
+     - 7f5d308
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone: SIGNOFF PASS at both levels with the release bars and the record, every step passing, DEFs equal to release-8's before the ECO and to record-2.2's after it; then ``make ir-before``, ``make handoff``, ``make check-handoff`` and ``make check-faults`` in the same clone, the release of 2.2
+     - +0.463, +0.855
+     - 0
+     - +0.083, +0.060
+     - 0, 0 edges
+     - 0
+     - as record-2.2
+     - :doc:`release_2_2`, :doc:`handoff`

@@ -243,3 +243,25 @@ Slack, power and drop come from sign-off's figures (``report.json``) of record-2
      - 36.02%, 66.86%
 
 The partition's figures are release 2.1's: setup +0.463 ns, hold +0.083 ns, 47.25 mW, 0.35 mV on ``VDD``.
+
+Release run
+-----------
+
+Run release-9 took a fresh clone of commit 7f5d308 with an empty build folder through ``make signoff SIGNOFF_ARGS=--release`` in 122 minutes.
+To save time a second make in the same clone built the top's layout, the GDS before the ECO and the synthesis of ``rtl/`` while the run signed off the partition; the run then found them made and used them, except the top's final GDS, which both makes wrote from the same DEF, the run's last.
+Both levels gave ``SIGNOFF PASS`` with the release bars, both outline goals and the record check, and every one of the 22 steps passed:
+
+.. code-block:: text
+
+   PASS check-release-base
+   PASS equiv-final-lourmarin_vr
+   PASS check-base-layers
+   SIGNOFF PASS compositor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lourmarin_vr: 32 passed; not applicable: rebuilt, faults
+   make signoff: every step passed
+
+The partition's final DEF and the top's ``7_eco`` equal release-8's, and the top's final DEF equals record-2.2's (``b4d421d5...``), so every figure of ``runs/signoff.csv`` was reproduced (record check 20 of 20).
+Flat timing gave +0.870 ns setup and +0.026 ns hold, as in release 2.1, and the IR budget 12.56 mV on ``VDD`` and 12.17 mV on ``VSS``.
+The scan shift through every chain, the four-state checks, the outline (53.4%), the virus ranking, the worst paths, the fetch and read-path models, all runs of both benches in the four-state simulator, the drift run and ``make check-bench-status`` passed.
+
+In the same clone ``make ir-before`` (beside the run's last checks), ``make handoff`` and ``make check-handoff`` passed, and the manifest names 7f5d308 with a clean tree (record "Hand-off views and their read-back", section Release 2.2).
