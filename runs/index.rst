@@ -729,7 +729,7 @@ Overflow and DRC count are empty until global and detailed routing have run.
    * - release-9
      - both
      - 7f5d308
-     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone: SIGNOFF PASS at both levels with the release bars and the record, every step passing, DEFs equal to release-8's before the ECO and to record-2.2's after it; then ``make ir-before``, ``make handoff``, ``make check-handoff`` and ``make check-faults`` in the same clone, the release of 2.2
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone: SIGNOFF PASS at both levels with the release bars and the record, every step passing, DEFs equal to release-8's before the ECO and to record-2.2's after it; then ``make ir-before``, ``make handoff`` and ``make check-handoff`` in the same clone, and ``make check-faults``, which failed on the equivalence fault of release 2.1's RTL (no answer where NOT-EQUIVALENT was expected), 45 other faulty inputs rejected
      - +0.463, +0.855
      - 0
      - +0.083, +0.060

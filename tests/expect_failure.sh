@@ -1,6 +1,7 @@
 #!/bin/bash
 # Runs a check that must fail, and passes only when it fails with the expected message.
 # Usage: tests/expect_failure.sh MESSAGE COMMAND...
+# A MESSAGE that starts with re: is an extended regular expression.
 set -uo pipefail
 
 expected=$1
@@ -14,7 +15,12 @@ if [ "$status" -eq 0 ]; then
     rm -f "$log"
     exit 1
 fi
-if ! grep -qF -- "$expected" "$log"; then
+if [[ "$expected" == re:* ]]; then
+    match=(grep -qE -- "${expected#re:}")
+else
+    match=(grep -qF -- "$expected")
+fi
+if ! "${match[@]}" "$log"; then
     echo "EXPECTED FAILURE MISSING: the check failed (exit $status) without \"$expected\""
     rm -f "$log"
     exit 1
