@@ -36,7 +36,7 @@ The top's pins stand where release 2.0 put them, and its wiring, grid and cells 
 What changes at the ports:
 
 - The slab ports keep their protocol, credits and queue sizes in the top. Within the view limit a partition no longer stalls at a window jump, so the four partitions stay in step, and every slab read returns four cycles after the request leaves the partition, or five when a late word of a neighbouring partition meets it on a bank at a column change. The interface promises five (interface specification, section Partition ports). Beyond the limit no read time is promised.
-- Every plane within the view limit takes at most 2,084 cycles from the first word accepted to the next plane's, whatever rays have stopped, where release 1.3 took up to 2,350. A beamformer that delivers a plane in 2,084 cycles (0.49 words a cycle) keeps the partitions busy.
+- Every plane within the view limit of a volume that starts after the previous one has drained takes at most 2,084 cycles from the first word accepted to the next plane's, whatever rays have stopped, where release 1.3 took up to 2,350. After an abandoned volume, the next volume's plane 1 waits for the abandoned volume's rendering plane, and its plane 2 follows plane 1 within the bound plus the write queue's backlog (2,094 cycles seen, implementation plan, section Throughput). A beamformer that delivers a plane in 2,084 cycles (0.49 words a cycle) keeps the partitions busy.
 - A ray step whose samples all lie outside the plane now fetches nothing and adds nothing, and a sample outside the plane has value 0 where it used to be clamped onto the edge line or wrapped to the opposite edge (design review S7). Images of views within the limit whose rays start inside the plane do not change. Images of rays that start outside the plane, and of views beyond the limit, can.
 - Nothing else at the pins. The partition's abstract keeps its pins and obstructions, and its timing views are those of the new layout.
 

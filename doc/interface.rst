@@ -251,7 +251,7 @@ Position fields are in the formats of the implementation plan, sign-extended to 
      - ``VOLUME_PLANES``
      - RW
      - 64
-     - 6:0 planes a volume, 1 to 96; 0 acts as 1
+     - 6:0 planes a volume, 1 to 96; 0 acts as 1; 97 to 127 are taken as written
    * - 0x10
      - ``VIEW_ORIGIN_LINE``
      - RW
@@ -313,7 +313,7 @@ Position fields are in the formats of the implementation plan, sign-extended to 
      - 1020
      - 9:0
 
-``STATUS`` bit 1 is 1 from the first word of a volume until its last pixel has been sent, and bit 2 while the drain runs.
+``STATUS`` bit 1 is 1 from the first word of a volume until its last pixel has been sent, and bit 2 from the start of the drain until the image's last pixel has been sent.
 Bit 1 is not a count of images: the next volume may start before the previous image's last pixel has left, and bit 1 then stays 1 across the boundary.
 
 ``STATUS`` bit 4, ``image_done`` (from release 2.2), counts images without a polling race:
@@ -327,6 +327,7 @@ Bit 1 is not a count of images: the next volume may start before the previous im
 ``ID`` stays 0x4C56_5201 in release 2.2. The bit was added by a change in the metal layers alone, and the identification value is a constant of the read logic that such a change would need further spare cells to alter. No register tells release 2.1 from 2.2. On release 2.1 bit 4 reads 0 at all times, so a driver that finds it 0 after it has received an image's last pixel is on release 2.1 and must count images on the pixel stream.
 The registers 0x10 to 0x1B read back the pending value.
 The committed and active sets are not readable.
+A core reset sets the committed set to the reset values of the pending registers.
 A write to a pending register during a volume changes nothing in that volume.
 
 Test access port
@@ -352,9 +353,10 @@ There is no boundary-scan register, since the block has no pads.
      - 0xF and every other code
      - 1 bit
 
+``tap_tms`` must be 1 for the first three rising edges of ``tap_tck`` after ``tap_trst_n`` rises, over which the TAP may stay in Test-Logic-Reset.
 Capture-IR loads 0b0001.
 The ``MBIST`` register captures ``{refused, fail, done, busy}`` in bits 3 to 0.
-An Update-DR with bit 0 shifted in as 1 asks for a memory test.
+An Update-DR with bit 0 of the ``MBIST`` register at 1, shifted in or captured, asks for a memory test, so a read of the status shifts all four bits with bit 0 at 0.
 
 A memory test is allowed only between volumes: no volume in progress (the last one drained or abandoned), no word of the next volume accepted, the write queue empty, and no plane or drain active.
 On a request the core first holds ``plane_ready`` low, waits two cycles, and then checks these conditions.
@@ -362,6 +364,9 @@ If they hold, the test runs March C- on all 16 banks at speed, the eight slab ba
 If not, ``refused`` is set and ``plane_ready`` is released at once.
 ``busy`` is 1 while the test runs, ``done`` when it has finished, and ``fail`` if any bank failed.
 ``refused``, ``done`` and ``fail`` are cleared by the next request.
+A request while a test runs sets ``refused``, and the running test ends normally.
+A core reset clears ``refused``, ``fail``, ``done`` and ``busy``.
+A request that meets a core reset or a TAP reset before the core has acknowledged it may run its test or not.
 After a test, slab and ray state hold test patterns, and the next volume starts with ``plane_first`` as usual.
 The memory enables are held low for one cycle on each side of every ``A_BIST_EN`` edge.
 

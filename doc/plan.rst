@@ -284,6 +284,7 @@ A view whose ``VIEW_COMMIT`` was acknowledged before the first word of a volume 
 A ``VIEW_COMMIT`` that starts after the first word is accepted takes effect at the next volume.
 Between the two the order is free.
 ``VOLUME_PLANES`` is read by ``plane_input`` when a volume starts and held for the volume.
+A ``VOLUME_PLANES`` write acknowledged before the first word of a volume is accepted sets that volume's planes, one that starts after it sets the next volume's, and between the two the order is free.
 
 The drain
 ---------
@@ -335,7 +336,7 @@ An assertion in ``ray_state`` fails on a read and a write to one bank in one cyc
 
 Each slab port keeps a window of two words of one line.
 When the window base moves up by one word, one request is issued.
-A window that is neither the last one nor one word past it (a new column, a new line, the first ray of a plane, or a window that moved back or two or more words on) is a jump and needs two requests on the port, one for each of its words that lies in the line.
+A window that is neither the last one nor one word past it (a new line, the first ray of a plane, or a window that moved back or two or more words on) is a jump and needs two requests on the port, one for each of its words that lies in the line.
 The decide stage puts both into the port's request queue in one cycle, and the queue issues one request a cycle, so the second word of a jump leaves one cycle after its step's decide stage.
 The queue has twelve entries, so that with the four-entry response buffer it holds both words of all eight steps from the decide to the consume stage.
 Beyond the view limit, where every step can jump, a full queue then still lets the step in the consume stage take its words and advance.
@@ -368,8 +369,14 @@ Within the view limit a partition never stalls and never waits, whatever rays ha
    limit                                      2,500
    margin                                       416   (16.6% of the limit)
 
-The plane bound is therefore 2,084 cycles for every plane within the view limit.
-Both benches hold every plane within the view limit to it.
+The plane bound is therefore 2,084 cycles for every plane within the view limit of a volume that starts after the previous one has drained.
+Both benches hold every such plane to it.
+
+A volume that follows an abandoned one can take longer.
+Its plane 0 fills the freed half while the abandoned volume's plane still renders from the same banks, so stream writes lose to reads and the 16-word write queue fills.
+A stream at full rate keeps that backlog, so plane 0 becomes full, and starts, up to about 16 cycles after its last word is accepted, while plane 1 enters at once.
+Plane 1 waits for the abandoned volume's rendering plane, which has no bound when that volume's view is beyond the limit (2,785 cycles from plane 0 to plane 1 seen).
+From plane 1 to plane 2 it takes at most the bound plus the write queue's backlog, and 2,094 cycles was the most seen within the view limit.
 
 Partitions in step
 ~~~~~~~~~~~~~~~~~~
