@@ -200,6 +200,16 @@ Each row is a failing test or a finding after RTL freeze, with the change it led
      - Fixed in release 2.2 by ``STATUS`` bit 4, ``image_done``, set by an image's accepted last beat and cleared by writing 1, the set winning on one edge (interface specification, section Registers).
        The bit was added to release 2.1's routed top by a metal-only ECO from its spare cells (record "Release 2.2"), and the partition is unchanged.
      - ``+test=image_done`` (fails on release 2.1's RTL), ``make check-bench-status``, every drained image's check of bit 4
+   * - R4
+     - The ``MBIST`` register's status is stale after a request and can be torn at a test's end.
+       A capture right after a request's Update-DR read the previous outcome, because the TAP's request and the core's cleared flags take several ``tap_tck`` edges to cross.
+       The four flags crossed through a synchronizer each, so a capture at a test's end could hold ``done`` without ``fail`` for a failed test.
+       On release 2.2's RTL ``+test=tap_status`` read ``done`` or ``refused`` of the previous request in seven captures, and ``+test=tap_jitter``, whose synchronizer model takes each change one edge late at random, read six torn words in a failing test.
+     - serious
+     - Fixed in release 2.3 (interface specification, section Test access port; implementation plan, section Test).
+       The core sends its acknowledge and the four flags as one word held stable under a toggle, and the TAP captures ``refused``, ``fail`` and ``done`` as 0 from a request's Update-DR until the word that carries its acknowledge.
+       The top is laid out anew from this RTL (record "Release 2.3"), and the partition is unchanged.
+     - ``+test=tap_status``, ``make check-bench-tap-status`` (the jitter runs with a forced memory fault and without), sign-off's ``crossings``
 
 Reading of the slab fetch change
 --------------------------------

@@ -324,7 +324,7 @@ Bit 1 is not a count of images: the next volume may start before the previous im
 - If the last beat of an image is accepted on the edge that performs a write clearing bit 4, the set wins and the bit reads 1 after it, so no completion is lost.
 - A host counts images by reading ``STATUS`` and, when bit 4 is 1, writing ``STATUS`` with bit 4 at 1 and counting one image. Images end at least 8,192 core cycles apart and a read and a write take about 80 core cycles, so a host that writes the clear right after the read that saw the bit loses no image.
 
-``ID`` stays 0x4C56_5201 in release 2.2. The bit was added by a change in the metal layers alone, and the identification value is a constant of the read logic that such a change would need further spare cells to alter. No register tells release 2.1 from 2.2. On release 2.1 bit 4 reads 0 at all times, so a driver that finds it 0 after it has received an image's last pixel is on release 2.1 and must count images on the pixel stream.
+``ID`` reads 0x4C56_5201 from release 2.1 on, so no register tells release 2.1 from later ones. On release 2.1 bit 4 reads 0 at all times, so a driver that finds it 0 after it has received an image's last pixel is on release 2.1 and must count images on the pixel stream.
 The registers 0x10 to 0x1B read back the pending value.
 The committed and active sets are not readable.
 A core reset sets the committed set to the reset values of the pending registers.
@@ -355,8 +355,10 @@ There is no boundary-scan register, since the block has no pads.
 
 ``tap_tms`` must be 1 for the first three rising edges of ``tap_tck`` after ``tap_trst_n`` rises, over which the TAP may stay in Test-Logic-Reset.
 Capture-IR loads 0b0001.
-The ``MBIST`` register captures ``{refused, fail, done, busy}`` in bits 3 to 0.
+The ``MBIST`` register captures ``{refused, fail, done, busy}`` in bits 3 to 0, as one word that the core held at one time.
+The first capture that reads a change of the core's status comes at most ten rising edges of ``tap_tck`` after the change.
 An Update-DR with bit 0 of the ``MBIST`` register at 1, shifted in or captured, asks for a memory test, so a read of the status shifts all four bits with bit 0 at 0.
+From that Update-DR until the request's outcome has reached the TAP, every capture reads ``refused``, ``fail`` and ``done`` as 0, and ``busy`` as 0 or 1.
 
 A memory test is allowed only between volumes: no volume in progress (the last one drained or abandoned), no word of the next volume accepted, the write queue empty, and no plane or drain active.
 On a request the core first holds ``plane_ready`` low, waits two cycles, and then checks these conditions.
@@ -365,7 +367,7 @@ If not, ``refused`` is set and ``plane_ready`` is released at once.
 ``busy`` is 1 while the test runs, ``done`` when it has finished, and ``fail`` if any bank failed.
 ``refused``, ``done`` and ``fail`` are cleared by the next request.
 A request while a test runs sets ``refused``, and the running test ends normally.
-A core reset clears ``refused``, ``fail``, ``done`` and ``busy``.
+A core reset clears ``refused``, ``fail``, ``done`` and ``busy``, and until ten rising edges of ``tap_tck`` after its release a capture may read the flags from before the reset, 0, or a mix of the two.
 A request that meets a core reset or a TAP reset before the core has acknowledged it may run its test or not.
 After a test, slab and ray state hold test patterns, and the next volume starts with ``plane_first`` as usual.
 The memory enables are held low for one cycle on each side of every ``A_BIST_EN`` edge.

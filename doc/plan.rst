@@ -848,6 +848,13 @@ Each read is followed by a write or by an idle cycle, so an address costs 11 cyc
    slab banks            11 x 256   =  2,816 cycles, all eight together
    whole test            about 11,300 core cycles (113 us), with all controllers running together
 
+The request crosses to the core through a ``cell_sync``.
+The core's acknowledge and its four flags cross back as one word, held stable under a toggle: each time the TAP's returned toggle matches its own, ``plane_control`` loads the word again and flips the toggle, and the TAP loads the word only when the synchronized toggle has changed.
+From the Update-DR of a request until the word that carries its acknowledge, the TAP captures ``refused``, ``fail`` and ``done`` as 0, since the word it holds is still the last request's outcome.
+A round takes at most four ``tap_tck`` edges, one of them for a late synchronizer, and three core cycles, so a change of the flags is loaded within two rounds, eight edges at 10 MHz.
+The request line falls one edge after the acknowledge is loaded and ends the mask, so the first capture that reads a refusal comes at most ten edges after the change, and one that reads the end of a test at most nine.
+A core reset clears the word and the toggle at once and stops the rounds, so the TAP may keep the word from before the reset until the rounds start again after the release, and a reset that meets the TAP's load can leave it a mix of the two words for one round.
+
 Spare cells
 -----------
 

@@ -74,8 +74,9 @@ module lourmarin_vr (
 
   logic                 mbist_req;
   logic                 mbist_request;
-  logic                 mbist_ack;
-  logic [3:0]           mbist_status;
+  logic [4:0]           mbist_word;
+  logic                 mbist_word_toggle;
+  logic                 mbist_word_taken;
 
   logic                 hold_ready;
   logic [1:0][1:0]      half_state;
@@ -212,9 +213,10 @@ module lourmarin_vr (
     .tms          (tap_tms),
     .tdi          (tap_tdi),
     .tdo          (tap_tdo),
-    .mbist_req    (mbist_req),
-    .mbist_ack    (mbist_ack),
-    .mbist_status (mbist_status)
+    .mbist_req         (mbist_req),
+    .mbist_word        (mbist_word),
+    .mbist_word_toggle (mbist_word_toggle),
+    .mbist_word_taken  (mbist_word_taken)
   );
 
   cell_sync u_mbist_request_sync (
@@ -354,8 +356,9 @@ module lourmarin_vr (
     .draining            (draining),
     .mbist_running       (mbist_running),
     .mbist_request       (mbist_request),
-    .mbist_ack           (mbist_ack),
-    .mbist_status        (mbist_status),
+    .mbist_word          (mbist_word),
+    .mbist_word_toggle   (mbist_word_toggle),
+    .mbist_word_taken    (mbist_word_taken),
     .bist_start          (bist_start),
     .slab_bist_busy      (slab_bist_busy),
     .slab_bist_done      (slab_bist_done),

@@ -38,8 +38,9 @@ module plane_control (
 
   // memory test
   input  logic            mbist_request,
-  output logic            mbist_ack,
-  output logic [3:0]      mbist_status,
+  output logic [4:0]      mbist_word,
+  output logic            mbist_word_toggle,
+  input  logic            mbist_word_taken,
   output logic            bist_start,
   input  logic            slab_bist_busy,
   input  logic            slab_bist_done,
@@ -91,6 +92,9 @@ module plane_control (
   logic [3:0] bist_fail_seen;
   logic       new_request;
   logic       system_idle;
+  logic       mbist_ack;
+  logic [4:0] status_now;
+  logic       word_returned;
 
   // PARTITION PORT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,7 +294,30 @@ module plane_control (
     end
   end
 
-  assign mbist_status  = {test_refused, test_fail, test_done, test_busy};
   assign mbist_running = test_busy;
+
+  // STATUS TO THE TAP
+  // The acknowledge and the four flags cross as one word, held stable under a toggle. Each time
+  // the TAP has returned the last toggle, the word is loaded again and the toggle flips, so the
+  // TAP loads only a word that this domain held as a whole, and after its own reset it has a
+  // fresh word within one round.
+  assign status_now = {mbist_ack, test_refused, test_fail, test_done, test_busy};
+
+  cell_sync u_word_taken_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (mbist_word_taken),
+    .data_out (word_returned)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_word        <= '0;
+      mbist_word_toggle <= 1'b0;
+    end else if (word_returned == mbist_word_toggle) begin
+      mbist_word        <= status_now;
+      mbist_word_toggle <= !mbist_word_toggle;
+    end
+  end
 
 endmodule

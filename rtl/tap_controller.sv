@@ -6,8 +6,9 @@ module tap_controller (
   input  logic       tdi,
   output logic       tdo,
   output logic       mbist_req,
-  input  logic       mbist_ack,
-  input  logic [3:0] mbist_status
+  input  logic [4:0] mbist_word,
+  input  logic       mbist_word_toggle,
+  output logic       mbist_word_taken
 );
 
   // STATES AND INSTRUCTIONS
@@ -42,8 +43,11 @@ module tap_controller (
   logic [31:0] data_shift;
   logic        idcode_selected;
   logic        mbist_selected;
-  logic [3:0]  status_seen;        // {refused, fail, done, busy}
+  logic [4:0]  word_seen;          // {acknowledge, refused, fail, done, busy}
+  logic        toggle_seen;
   logic        acknowledge_seen;
+  logic        request_in_flight;
+  logic [3:0]  status_seen;        // {refused, fail, done, busy}
   logic        request_pending;
   logic        issue;
 
@@ -139,22 +143,32 @@ module tap_controller (
   end
 
   // MEMORY TEST HANDSHAKE
-  genvar bit_index;
-  for (bit_index = 0; bit_index < 4; bit_index++) begin : g_status_sync
-    cell_sync u_status_sync (
-      .clk(tck),
-      .rst_n(trst_n),
-      .data_in(mbist_status[bit_index]),
-      .data_out(status_seen[bit_index])
-    );
-  end
-
-  cell_sync u_acknowledge_sync (
+  // The core sends its acknowledge and status as one word held stable under a toggle. A new
+  // toggle loads the word, and the toggle goes back as taken, after which the core may send
+  // the next word.
+  cell_sync u_word_toggle_sync (
     .clk(tck),
     .rst_n(trst_n),
-    .data_in(mbist_ack),
-    .data_out(acknowledge_seen)
+    .data_in(mbist_word_toggle),
+    .data_out(toggle_seen)
   );
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      word_seen        <= '0;
+      mbist_word_taken <= 1'b0;
+    end else if (toggle_seen != mbist_word_taken) begin
+      word_seen        <= mbist_word;
+      mbist_word_taken <= toggle_seen;
+    end
+  end
+
+  assign acknowledge_seen = word_seen[4];
+
+  // From the Update-DR of a request until the word that carries its acknowledge, the last
+  // outcome is not this request's, so a capture reads refused, fail and done as 0.
+  assign request_in_flight = request_pending || mbist_req;
+  assign status_seen = request_in_flight ? {3'b000, word_seen[0]} : word_seen[3:0];
 
   // A request made while the last one is still in its handshake waits for the acknowledge to fall.
   assign issue = request_pending && !mbist_req && !acknowledge_seen;

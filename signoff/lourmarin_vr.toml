@@ -116,8 +116,13 @@ reason = "the register port sees the core domain's reset as data, through a two-
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap_controller.mbist_req", "u_plane_control.mbist_ack", "u_plane_control.test_busy", "u_plane_control.test_done", "u_plane_control.test_fail", "u_plane_control.test_refused"]
-reason = "memory-test request from the TAP and its acknowledge and status back, one two-stage synchronizer a bit"
+from = ["u_tap_controller.mbist_req", "u_plane_control.mbist_word_toggle", "u_tap_controller.mbist_word_taken"]
+reason = "memory-test request from the TAP, the toggle that marks a new status word from the core, and the toggle that the TAP returns once it has taken the word, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_plane_control.mbist_word"]
+reason = "acknowledge and memory-test status as one word, loaded with the toggle and held until the returned toggle shows that the TAP has taken it, and loaded by the TAP only on a new synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
