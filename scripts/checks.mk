@@ -37,7 +37,7 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
     check-fault-ir check-fault-paths check-fault-handoff check-fetch-model-fault \
-    check-equiv-fault check-equiv-eco-fault check-bench-fault \
+    check-equiv-fault check-equiv-eco-fault check-bench-fault check-bench-tap-status-fault \
     check-fault-density check-read-path-fault check-release-base-fault check-fault-base-layers
 
 # SCAN SHIFT

@@ -70,12 +70,13 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # EXTRA BENCH RUNS
 # Sign-off allows twelve runs in design.json. The run at the plane's edges took the second
 # backpressure seed's place there, and that seed still counts here for coverage and mutants. The
-# run of STATUS bit 4 around an image's last beat came with release 2.2, when the twelve were taken.
+# run of STATUS bit 4 around an image's last beat came with release 2.2, when the twelve were taken,
+# and the run of the MBIST register around requests with release 2.3.
 [[extra_bench]]
 top = "lourmarin_vr_tb"
 files = ["model/render_model_pkg.sv", "tb/compositor_ports_pkg.sv", "tb/lourmarin_vr_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=backpressure +seed=2", "+test=image_done"]
+plusargs = ["+test=backpressure +seed=2", "+test=image_done", "+test=tap_status"]
 
 # SCAN
 [[inserted]]

@@ -2756,6 +2756,580 @@ module lourmarin_vr_tb;
     $display("image_done: bit 4 reads %b after the last image and %b after a clear", after_image, data[STATUS_IMAGE_DONE]);
   endtask
 
+  // TEST: MEMORY-TEST STATUS AT THE TAP
+  localparam int STATUS_EDGES = 10;             // rising edges of tap_tck from a status change to the capture that must read it
+  localparam int OUTCOME_POLLS = 6;
+  localparam logic [3:0] MBIST_BUSY = 4'b0001;
+  localparam logic [3:0] MBIST_DONE = 4'b0010;
+  localparam logic [3:0] MBIST_FAILED = 4'b0110;
+  localparam logic [3:0] MBIST_REFUSED = 4'b1000;
+
+  int ready_rises = 0;
+  real ready_rise_time = 0.0;
+  int ready_falls = 0;
+  real ready_fall_time = 0.0;
+  real status_capture_time = 0.0;
+  int status_captures = 0;
+  int status_early_reads = 0;                   // refused, fail or done read before a request's outcome
+  int status_late_reads = 0;                    // a change not in the register by its last edge
+  int status_missing_outcomes = 0;
+
+  always @(posedge plane_ready) begin
+    ready_rises++;
+    ready_rise_time = $realtime;
+  end
+
+  real core_reset_assert_time = 0.0;
+  real core_reset_release_time = 0.0;
+
+  always @(negedge rst_n) begin
+    core_reset_assert_time = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    core_reset_release_time = $realtime;
+  end
+
+  always @(negedge plane_ready) begin
+    ready_falls++;
+    ready_fall_time = $realtime;
+  end
+
+  // plane_control sets its flags and releases plane_ready on one edge, and plane_ready is a register
+  // of the plane input, so the flags change one core cycle before plane_ready rises. A rise that
+  // something else delays only moves the count later.
+  function automatic real ready_change_time();
+    return ready_rise_time - core_period;
+  endfunction
+
+  function automatic int edges_after_change(real change_time, real capture_time);
+    return tap_edges_by(capture_time) - tap_edges_by(change_time);
+  endfunction
+
+  // Rising edges of tap_tck up to and including a time. Only the test-mode run holds the test clock.
+  function automatic int tap_edges_by(real time_ns);
+    if (time_ns < test_phase) begin
+      return 0;
+    end
+    return int'($floor((time_ns - test_phase) / test_period + 0.001)) + 1;
+  endfunction
+
+  // From the assertion of a core reset up to its release's edge of the bound, a capture may read
+  // the flags from before the reset, 0 or a mix, so every checked capture must fall outside.
+  function automatic bit in_core_reset_window(real capture_time);
+    if (rst_n !== 1'b1 || core_reset_release_time < core_reset_assert_time) begin
+      return 1'b1;
+    end
+    return edges_after_change(core_reset_release_time, capture_time) < STATUS_EDGES;
+  endfunction
+
+  // The TAP follows tap_tms on every edge, so it waits in Run-Test/Idle whenever the test does
+  // something else.
+  task automatic tap_park();
+    bit tdo;
+    if (tap_state != RUN_TEST_IDLE) begin
+      tap_step(1'b0, 1'b0, tdo);
+    end
+    check(tap_state == RUN_TEST_IDLE, "testbench: TAP not parked in Run-Test/Idle");
+  endtask
+
+  // From Update-DR or Run-Test/Idle through the given Run-Test/Idle cycles to a capture of the
+  // MBIST register and a shift of four bits, ending in Update-DR, whose edge comes with the next step.
+  // The capture is on the third edge after the call, plus one for each idle cycle.
+  task automatic status_scan(input logic [3:0] data_in, input int idle_cycles, output logic [3:0] captured);
+    bit tdo;
+    captured = 'x;
+    if (tap_state == UPDATE_DR && idle_cycles > 0) begin
+      tap_step(1'b0, 1'b0, tdo);
+      idle_cycles--;
+    end
+    check(tap_state == UPDATE_DR || tap_state == RUN_TEST_IDLE, "testbench: status scan from a state other than Update-DR and Run-Test/Idle");
+    repeat (idle_cycles) begin
+      tap_step(1'b0, 1'b0, tdo);
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    status_capture_time = $realtime;
+    check(!in_core_reset_window(status_capture_time),
+          $sformatf("testbench: status capture within a core reset's window, %0d edges after its release",
+                    edges_after_change(core_reset_release_time, status_capture_time)));
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 3, data_in[bit_index], tdo);
+      captured[bit_index] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    status_captures++;
+  endtask
+
+  // Captures on the last edge by which a change at the given time must be in the register. Called
+  // just after a rising edge of tap_tck, in Update-DR or Run-Test/Idle.
+  task automatic status_scan_after(input real change_time, output logic [3:0] captured);
+    int idle_cycles;
+    idle_cycles = tap_edges_by(change_time) + STATUS_EDGES - tap_edges_by($realtime) - 3;
+    check(idle_cycles >= 0, "testbench: status change seen too late for its capture");
+    status_scan(4'b0000, (idle_cycles < 0) ? 0 : idle_cycles, captured);
+    check(edges_after_change(change_time, status_capture_time) == STATUS_EDGES,
+          $sformatf("testbench: capture %0d edges after the change", edges_after_change(change_time, status_capture_time)));
+  endtask
+
+  // Asks for a memory test and goes on from its Update-DR, after the given Run-Test/Idle cycles,
+  // with captures until the outcome shows. Before it, refused, fail and done must read 0. A refusal
+  // while idle releases plane_ready, and the status then needs two edges of a synchronizer on
+  // tap_tck before a capture can take it, so a refused 1 read sooner is the previous outcome.
+  task automatic status_request(input logic [3:0] previous, input int idle_cycles, input logic [3:0] outcome, input string when);
+    logic [3:0] captured;
+    int rises;
+    int edges_after;
+    rises = ready_rises;
+    status_scan(4'b0001, 0, captured);
+    check(captured === previous, $sformatf("MBIST register %b before a request %s, expected %b", captured, when, previous));
+    for (int poll = 0; poll < OUTCOME_POLLS; poll++) begin
+      status_scan(4'b0000, (poll == 0) ? idle_cycles : 0, captured);
+      if (outcome === MBIST_REFUSED && ready_rises > rises && captured !== outcome &&
+          edges_after_change(ready_change_time(), status_capture_time) >= STATUS_EDGES) begin
+        status_late_reads++;
+        report_error($sformatf("capture %0d after a request %s read %b on edge %0d after the refusal",
+                               poll + 1, when, captured, edges_after_change(ready_change_time(), status_capture_time)));
+      end
+      if (captured === outcome) begin
+        edges_after = (ready_rises > rises) ? tap_edges_by(status_capture_time) - tap_edges_by(ready_rise_time) : 0;
+        if (outcome === MBIST_REFUSED && edges_after < 3) begin
+          status_early_reads++;
+          report_error($sformatf("capture %0d after a request %s, %0d Run-Test/Idle cycles after Update-DR, read %b on edge %0d after the refusal",
+                                 poll + 1, when, idle_cycles, captured, edges_after));
+        end
+        return;
+      end
+      if (captured[3:1] !== 3'b000 || $isunknown(captured)) begin
+        status_early_reads++;
+        report_error($sformatf("capture %0d after a request %s, %0d Run-Test/Idle cycles after Update-DR, read %b before the outcome %b",
+                               poll + 1, when, idle_cycles, captured, outcome));
+      end
+    end
+    status_missing_outcomes++;
+    report_error($sformatf("no outcome %b in %0d captures after a request %s", outcome, OUTCOME_POLLS, when));
+  endtask
+
+  // Steps through Run-Test/Idle until plane_ready has risen more often than the given count.
+  task automatic idle_until_ready_rises(input int rises, input int cycles, output bit seen);
+    bit tdo;
+    seen = 1'b0;
+    for (int cycle = 0; cycle < cycles && !seen; cycle++) begin
+      tap_step(1'b0, 1'b0, tdo);
+      seen = (ready_rises > rises);
+    end
+  endtask
+
+  // A running test holds plane_ready low until it ends, so its rise marks the change to done.
+  task automatic status_end_expect(input logic [3:0] expected, input string when);
+    logic [3:0] captured;
+    int rises;
+    bit seen;
+    rises = ready_rises;
+    check(plane_ready === 1'b0, $sformatf("plane_ready high while the memory test runs %s", when));
+    idle_until_ready_rises(rises, 2000, seen);
+    if (!seen) begin
+      report_error($sformatf("memory test %s did not end", when));
+      return;
+    end
+    status_scan_after(ready_change_time(), captured);
+    if (captured !== expected) begin
+      status_late_reads++;
+      report_error($sformatf("capture on edge %0d after the end of the test %s read %b, expected %b", STATUS_EDGES, when, captured, expected));
+    end
+  endtask
+
+  // A second request straight after a first, in mid-volume. The first is refused while the second
+  // waits, and the second's own refusal comes with a plane_ready pulse of its own, so every capture
+  // before that must read refused at 0.
+  task automatic status_second_request_expect();
+    logic [3:0] captured;
+    int rises;
+    status_scan(4'b0001, 0, captured);
+    check(captured === MBIST_REFUSED, $sformatf("MBIST register %b before the first of two requests, expected %b", captured, MBIST_REFUSED));
+    status_scan(4'b0001, 0, captured);
+    if (captured[3:1] !== 3'b000) begin
+      status_early_reads++;
+      report_error($sformatf("capture straight after the first of two requests read %b", captured));
+    end
+    rises = ready_rises;
+    check(rises > 0, "testbench: no plane_ready rise before the second request");
+    for (int poll = 0; poll < OUTCOME_POLLS; poll++) begin
+      status_scan(4'b0000, 0, captured);
+      if ($isunknown(captured) || captured[2:1] !== 2'b00 ||
+          (captured[3] && (ready_rises == rises || tap_edges_by(status_capture_time) - tap_edges_by(ready_rise_time) < 3))) begin
+        status_early_reads++;
+        report_error($sformatf("capture %0d after the second of two requests read %b before its own refusal", poll + 1, captured));
+      end else if (captured === MBIST_REFUSED) begin
+        return;
+      end
+    end
+    status_missing_outcomes++;
+    report_error($sformatf("no outcome in %0d captures after the second of two requests", OUTCOME_POLLS));
+  endtask
+
+  // A refusal releases plane_ready at once, so its rise marks the change to refused.
+  task automatic status_refusal_expect(input logic [3:0] previous, input string when);
+    logic [3:0] captured;
+    int rises;
+    bit seen;
+    rises = ready_rises;
+    status_scan(4'b0001, 0, captured);
+    check(captured === previous, $sformatf("MBIST register %b before a request %s, expected %b", captured, when, previous));
+    idle_until_ready_rises(rises, 20, seen);
+    if (!seen) begin
+      report_error($sformatf("plane_ready did not rise after a request %s", when));
+      return;
+    end
+    status_scan_after(ready_change_time(), captured);
+    if (captured !== MBIST_REFUSED) begin
+      status_late_reads++;
+      report_error($sformatf("capture on edge %0d after a refusal %s read %b, expected %b", STATUS_EDGES, when, captured, MBIST_REFUSED));
+    end
+  endtask
+
+  // A round of the status word takes about three edges of tap_tck and its toggle alternates, so
+  // passes started on each residue of six edges meet every point of a round trip.
+  localparam int ROUND_PHASES = 6;
+
+  task automatic tap_idle_to_phase(input int phase, input real origin);
+    bit tdo;
+    while ((tap_edges_by($realtime) - tap_edges_by(origin)) % ROUND_PHASES != phase) begin
+      tap_step(1'b0, 1'b0, tdo);
+    end
+  endtask
+
+  // Refusals in mid-volume, each started on another edge of the status word's round.
+  localparam int REFUSAL_PHASES = 12;
+
+  task automatic status_refusal_phases(input int passes);
+    for (int pass = 0; pass < passes; pass++) begin
+      tap_idle_to_phase(pass % ROUND_PHASES, 0.0);
+      status_refusal_expect(MBIST_REFUSED, "in mid-volume");
+      tap_park();
+    end
+  endtask
+
+  // The reset is asserted the given time after a rising edge of tap_tck. No capture is taken from
+  // the assertion until the last edge of the bound after the release, where the flags must read 0.
+  task automatic status_core_reset_expect(input real length, input real delay, input string when);
+    logic [3:0] captured;
+    real start_time;
+    bit tdo;
+    tap_step(1'b0, 1'b0, tdo);
+    start_time = $realtime;
+    fork
+      begin
+        #(delay);
+        assert_core_reset(length);
+      end
+    join_none
+    while (core_reset_release_time <= start_time) begin
+      tap_step(1'b0, 1'b0, tdo);
+    end
+
+    status_scan_after(core_reset_release_time, captured);
+    if (captured !== 4'b0000) begin
+      status_late_reads++;
+      report_error($sformatf("capture on edge %0d after the release of a core reset of %0.0f ns asserted %0.1f ns after an edge %s read %b, expected 0000",
+                             STATUS_EDGES, length, delay, when, captured));
+    end
+    tap_park();
+  endtask
+
+  // Resets of a running test, each pass at another point of the status word's round: whole
+  // edges of tap_tck and tenths of its period after the edge. The rounds start again as the last
+  // reset ends, so the edges are counted from its release.
+  localparam int RESET_PHASES = 60;
+
+  task automatic status_reset_phases(input real length, input int passes);
+    for (int pass = 0; pass < passes; pass++) begin
+      status_request(4'b0000, 0, MBIST_BUSY, "before a core reset");
+      tap_park();
+      tap_idle_to_phase(pass % ROUND_PHASES, core_reset_release_time);
+      status_core_reset_expect(length, 1.0 + 9.7 * ((pass / ROUND_PHASES) % 10), "while a test runs");
+    end
+  endtask
+
+  task automatic print_status_figures();
+    $display("FIGURE status_captures %0d", status_captures);
+    $display("FIGURE status_early_reads %0d", status_early_reads);
+    $display("FIGURE status_late_reads %0d", status_late_reads);
+    $display("FIGURE status_missing_outcomes %0d", status_missing_outcomes);
+  endtask
+
+  task automatic test_tap_status();
+    view_t view;
+    logic [3:0] captured;
+    bit completed;
+    int target;
+
+    tap_reset_by_tms();
+    tap_instruction(INSTRUCTION_MBIST);
+
+    // tests while idle, each request after a finished one
+    status_request(4'b0000, 0, MBIST_BUSY, "after reset");
+    status_end_expect(MBIST_DONE, "after reset");
+    status_request(MBIST_DONE, 0, MBIST_BUSY, "after a finished test");
+    status_request(MBIST_BUSY, 1, 4'b1001, "while a test runs");
+    status_end_expect(4'b1010, "with a refused request");
+    status_request(4'b1010, 1, MBIST_BUSY, "after a test with a refused request");
+    status_end_expect(MBIST_DONE, "after a test with a refused request");
+    status_request(MBIST_DONE, 2, MBIST_BUSY, "after a finished test");
+    status_end_expect(MBIST_DONE, "after a finished test");
+    status_core_reset_expect(CORE_RESET_NS, 0.0, "after a finished test");
+
+    // requests between two planes of a volume
+    view = random_view_settings(position_view(8, 8, -6, 7));
+    configure(view, 2);
+    make_random_volume(2);
+    target = images_received + 1;
+    send_plane(0, 1'b1, 1023, 1024, completed);
+    stream_idle();
+    check(completed, "plane 0 not accepted");
+    status_request(4'b0000, 0, MBIST_REFUSED, "in mid-volume");
+    status_request(MBIST_REFUSED, 0, MBIST_REFUSED, "after a refused request");
+    status_request(MBIST_REFUSED, 1, MBIST_REFUSED, "after a refused request");
+    status_request(MBIST_REFUSED, 2, MBIST_REFUSED, "after a refused request");
+    status_second_request_expect();
+    tap_park();
+    status_refusal_phases(REFUSAL_PHASES);
+    send_plane(1, 1'b0, 1023, 1024, completed);
+    stream_idle();
+    check(completed, "plane 1 not accepted");
+    previous_volume_end_cycle = word_cycle;
+    push_expected_image(2);
+    wait_images(target, 300_000.0);
+
+    // a test after a refusal, a refused request while it runs, and a core reset
+    status_request(MBIST_REFUSED, 1, MBIST_BUSY, "after a refused request");
+    status_request(MBIST_BUSY, 0, 4'b1001, "while a test runs");
+    status_core_reset_expect(CORE_RESET_NS, 0.0, "while a test runs");
+    status_scan(4'b0000, 0, captured);
+    tap_park();
+    check(captured === 4'b0000, $sformatf("MBIST register %b after a core reset", captured));
+
+    // core resets across the status word's round
+    status_reset_phases(CORE_RESET_NS, RESET_PHASES);
+    print_status_figures();
+  endtask
+
+  // TEST: MEMORY-TEST STATUS AFTER LONG CORE RESETS
+  // The TAP may keep the word from before a reset until the rounds start again after the release,
+  // so the bound counts from the release however long the reset is held. The second length is no
+  // whole number of tap_tck periods, which moves the release against the edges.
+  localparam real LONG_RESET_NS = 1_000.0;
+  localparam real UNEVEN_RESET_NS = 650.0;
+
+  task automatic test_tap_status_reset();
+    tap_reset_by_tms();
+    tap_instruction(INSTRUCTION_MBIST);
+    status_reset_phases(LONG_RESET_NS, RESET_PHASES);
+    status_reset_phases(UNEVEN_RESET_NS, RESET_PHASES);
+    print_status_figures();
+  endtask
+
+  // TEST: STATUS WORD UNDER SYNCHRONIZER JITTER
+  // With tb/cell_sync_jitter.sv in place of the design's cell_sync, every synchronizer on the
+  // memory-test crossing takes each change one edge late at random, as silicon may, and with
+  // +word_skew and tb/lourmarin_vr_word_skew.sv each bit of the status word arrives late by its own
+  // delay. Back-to-back tests are captured on every capture that the TAP allows. Each test after
+  // the first, which measures the length, gets a capture placed on a given edge after the end,
+  // either where a word in flight shows or on the last edge of the bound. With +memory_fault and
+  // tb/lourmarin_vr_memory_fault.sv the tests fail.
+  localparam int JITTER_TESTS = 32;
+  localparam int END_POLLS = 250;
+  localparam int SCAN_EDGES = 8;                // from one capture to the next without idle cycles
+
+  // Edge after the end for the placed capture of each test. An edge close enough to the end is
+  // followed by a second capture on the bound's edge.
+  int jitter_offsets [JITTER_TESTS] = '{0, 3, 10, 2, 4, 10, 5, 1, 3, 10, 6, 2, 4, 10, 7, 1,
+                                        5, 10, 8, 2, 3, 10, 9, 1, 4, 10, 6, 2, 5, 10, 3, 1};
+
+  int sync_jitter_instances = 0;
+  int sync_jitter_delays = 0;
+  bit memory_fault_attached = 1'b0;
+  bit memory_fault_on = 1'b0;
+  bit word_skew_attached = 1'b0;
+  int status_torn_reads = 0;
+  int status_done_without_fail = 0;
+  int status_idle_between = 0;
+
+  function automatic void sync_jitter_attach(string path);
+    sync_jitter_instances++;
+    $display("synchronizer jitter on %s", path);
+  endfunction
+
+  function automatic void sync_jitter_delay();
+    sync_jitter_delays++;
+  endfunction
+
+  function automatic string status_fault(logic [3:0] value, bit failing);
+    if ($isunknown(value)) begin
+      return "an unknown bit";
+    end
+    if (value[3]) begin
+      return "refused with no request";
+    end
+    if (failing && value[1] && !value[2]) begin
+      return "done 1 with fail 0 in a failing test";
+    end
+    if (!failing && value[2]) begin
+      return "fail 1 in a passing test";
+    end
+    if (value[2] && !value[1]) begin
+      return "fail 1 with done 0";
+    end
+    if (!value[1] && !value[0]) begin
+      return "busy 0 and done 0 between busy and done";
+    end
+    return "busy 1 and done 1";
+  endfunction
+
+  task automatic test_tap_jitter();
+    bit failing;
+    logic [3:0] end_value;
+    logic [3:0] previous;
+    logic [3:0] captured;
+    real duration;
+    real predicted_change;
+    int rises;
+    int idle_cycles;
+    int targets [$];
+    int placed_edges [$];
+    real placed_times [$];
+    logic [3:0] placed_values [$];
+    int placed_captures;
+    int latest_old_edge;
+    int bound_captures;
+    int planned_bound;
+    int end_seen;
+    int after;
+    string fault;
+
+    failing = $test$plusargs("memory_fault");
+    check(sync_jitter_instances >= 3, "no synchronizer jitter, +test=tap_jitter needs tb/cell_sync_jitter.sv in place of the design's cell_sync");
+    if (failing) begin
+      check(memory_fault_attached, "no memory fault, +memory_fault needs tb/lourmarin_vr_memory_fault.sv");
+      memory_fault_on = 1'b1;
+    end
+    if ($test$plusargs("word_skew")) begin
+      check(word_skew_attached, "no status word skew, +word_skew needs tb/lourmarin_vr_word_skew.sv");
+    end
+    end_value = failing ? MBIST_FAILED : MBIST_DONE;
+    previous = 4'b0000;
+    duration = 0.0;
+    placed_captures = 0;
+    latest_old_edge = 0;
+    bound_captures = 0;
+    planned_bound = 0;
+
+    tap_reset_by_tms();
+    tap_instruction(INSTRUCTION_MBIST);
+
+    for (int trial = 0; trial < JITTER_TESTS; trial++) begin
+      status_request(previous, trial % 9, MBIST_BUSY, failing ? "after a failed test" : "after a finished test");
+      check(plane_ready === 1'b0, "plane_ready high while the memory test runs");
+      rises = ready_rises;
+      predicted_change = ready_fall_time + duration - core_period;
+      targets.delete();
+      placed_edges.delete();
+      placed_times.delete();
+      placed_values.delete();
+      if (trial > 0) begin
+        targets.push_back(jitter_offsets[trial]);
+        if (jitter_offsets[trial] + SCAN_EDGES <= STATUS_EDGES) begin
+          targets.push_back(STATUS_EDGES);
+        end
+        foreach (targets[index]) begin
+          planned_bound += (targets[index] == STATUS_EDGES);
+        end
+      end
+      end_seen = 0;
+
+      // every capture from the outcome to two after the end
+      for (int poll = 0; poll < END_POLLS && end_seen < 3; poll++) begin
+        idle_cycles = 0;
+        if (targets.size() > 0) begin
+          idle_cycles = tap_edges_by(predicted_change) + targets[0] - tap_edges_by($realtime) - 3;
+          if (idle_cycles < SCAN_EDGES) begin
+            check(idle_cycles >= 0, "testbench: edge for the placed capture passed");
+            idle_cycles = (idle_cycles < 0) ? 0 : idle_cycles;
+            placed_edges.push_back(targets.pop_front());
+          end else begin
+            idle_cycles = 0;
+          end
+        end
+        status_scan(4'b0000, idle_cycles, captured);
+        if (placed_edges.size() > placed_times.size()) begin
+          placed_times.push_back(status_capture_time);
+          placed_values.push_back(captured);
+        end
+
+        // bound from the end, counted from the change of the flags
+        after = (ready_rises > rises) ? edges_after_change(ready_change_time(), status_capture_time) : 0;
+        if (after >= STATUS_EDGES && captured !== end_value) begin
+          status_late_reads++;
+          report_error($sformatf("test %0d: capture on edge %0d after the end read %b, expected %b", trial, after, captured, end_value));
+        end
+
+        if (captured === end_value) begin
+          end_seen++;
+        end else if (end_seen > 0) begin
+          report_error($sformatf("MBIST register %b after %b at the end of test %0d", captured, end_value, trial));
+        end else if (captured !== MBIST_BUSY) begin
+          fault = status_fault(captured, failing);
+          status_torn_reads++;
+          if (fault == "done 1 with fail 0 in a failing test") begin
+            status_done_without_fail++;
+          end
+          if (fault == "busy 0 and done 0 between busy and done") begin
+            status_idle_between++;
+          end
+          if (ready_rises > rises) begin
+            report_error($sformatf("test %0d: capture on edge %0d after the end read %b, %s", trial, after, captured, fault));
+          end else begin
+            report_error($sformatf("test %0d: capture before the end read %b, %s", trial, captured, fault));
+          end
+        end
+      end
+      check(end_seen > 0, $sformatf("memory test %0d did not end", trial));
+      if (trial == 0) begin
+        duration = ready_rise_time - ready_fall_time;
+        $display("FIGURE memory_test_cycles %0.0f", duration / core_period);
+      end
+
+      // The placement rests on the first test's length, so each placed capture is checked
+      // against the end that really came.
+      foreach (placed_times[index]) begin
+        after = edges_after_change(ready_change_time(), placed_times[index]);
+        check(after == placed_edges[index], $sformatf("testbench: test %0d capture placed on edge %0d after the end, meant for %0d", trial, after, placed_edges[index]));
+        placed_captures++;
+        bound_captures += (after == STATUS_EDGES);
+        if (placed_values[index] !== end_value && after > latest_old_edge) begin
+          latest_old_edge = after;
+        end
+      end
+      check(targets.size() == 0, $sformatf("testbench: test %0d ended with %0d captures not placed", trial, targets.size()));
+      previous = end_value;
+    end
+
+    status_core_reset_expect(CORE_RESET_NS, 0.0, failing ? "after a failed test" : "after a finished test");
+    memory_fault_on = 1'b0;
+    check(bound_captures == planned_bound, $sformatf("testbench: %0d of %0d captures on the bound's edge", bound_captures, planned_bound));
+    check(sync_jitter_delays > 0, "the jitter model delayed no change");
+    $display("FIGURE sync_jitter_instances %0d", sync_jitter_instances);
+    $display("FIGURE sync_jitter_delays %0d", sync_jitter_delays);
+    $display("FIGURE status_placed_captures %0d", placed_captures);
+    $display("FIGURE status_bound_captures %0d", bound_captures);
+    $display("FIGURE status_latest_old_edge %0d", latest_old_edge);
+    $display("FIGURE status_torn_reads %0d", status_torn_reads);
+    $display("FIGURE status_done_without_fail %0d", status_done_without_fail);
+    $display("FIGURE status_idle_between %0d", status_idle_between);
+    print_status_figures();
+  endtask
+
   // MAIN
   bit settings_ready = 1'b0;
 
@@ -2805,6 +3379,9 @@ module lourmarin_vr_tb;
       "registers": watchdog_ns = 1_000_000.0;
       "framing": watchdog_ns = 1_500_000.0;
       "tap": watchdog_ns = 2_000_000.0;
+      "tap_status": watchdog_ns = 1_500_000.0;
+      "tap_status_reset": watchdog_ns = 1_000_000.0;
+      "tap_jitter": watchdog_ns = 5_000_000.0;
       "resets": watchdog_ns = 2_000_000.0;
       "reset_sweep": watchdog_ns = 1_000_000.0;
       "test_mode": watchdog_ns = 500_000.0;
@@ -2849,6 +3426,9 @@ module lourmarin_vr_tb;
       "registers": test_registers();
       "framing": test_framing();
       "tap": test_tap();
+      "tap_status": test_tap_status();
+      "tap_status_reset": test_tap_status_reset();
+      "tap_jitter": test_tap_jitter();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "test_mode": test_test_mode();

@@ -196,7 +196,7 @@ signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr_rtl/1_synt
 signoff_steps := gds-compositor equiv-final-compositor signoff-compositor views-compositor \
     check-release-base gds-lourmarin_vr equiv-final-lourmarin_vr check-base-layers signoff-lourmarin_vr \
     check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths \
-    check-fetch-model check-read-path-model check-bench-four-state check-bench-drift check-bench-status
+    check-fetch-model check-read-path-model check-bench-four-state check-bench-drift check-bench-status check-bench-tap-status
 
 signoff:
 	@failed=""; \
