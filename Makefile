@@ -172,7 +172,6 @@ ci:
 -include scripts/fetch.mk
 -include scripts/read_path.mk
 -include scripts/density.mk
--include scripts/base_layers.mk
 -include scripts/bench_tap.mk
 
 # README PICTURES

@@ -932,65 +932,9 @@ The other steps treat the spares as follows:
 - LVS and sign-off's layout checks: the spares are ordinary cells of the netlist and the layout.
 - Utilization: the outline check counts them apart from the logic, like the decap cells.
 
-Release 2.2 takes its first spares, for ``STATUS`` bit 4 (``image_done``), in release 2.1's routed top:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Cell
-     - Place (um)
-     - Function
-   * - ``spare_46_11``
-     - ``sg13g2_dfrbp_1``
-     - 2342.6, 1994.0
-     - the bit, on clock leaf ``clknet_leaf_205__00855_`` and the core reset net of ``image_sent``
-   * - ``spare_46_4``
-     - ``sg13g2_inv_2``
-     - 2316.5, 1994.0
-     - inverted last beat
-   * - ``spare_46_9``
-     - ``sg13g2_nor2_2``
-     - 2329.4, 1994.0
-     - bit held unless cleared
-   * - ``spare_46_5``
-     - ``sg13g2_inv_2``
-     - 2318.4, 1994.0
-     - inverted hold
-   * - ``spare_46_7``
-     - ``sg13g2_nand2_2``
-     - 2323.7, 1994.0
-     - next state, the last beat or the held bit
-   * - ``spare_42_7``
-     - ``sg13g2_nand2_2``
-     - 1378.1, 1975.1
-     - write strobe and ``STATUS`` address decode
-   * - ``spare_42_5``
-     - ``sg13g2_inv_2``
-     - 1372.8, 1975.1
-     - inverted write data bit 4
-   * - ``spare_42_8``
-     - ``sg13g2_nor2_2``
-     - 1381.0, 1975.1
-     - clear
-   * - ``spare_42_10``
-     - ``sg13g2_mux2_1``
-     - 1387.7, 1975.1
-     - read data bit 4, the bit at address 0x01 and the old read data elsewhere
-
-The register and its next-state logic stand in cluster 46, the nearest to the drain's last-beat gate, because the last beat comes from ``pix_tready`` within its input budget.
-The clear and the read multiplexer stand in cluster 42, beside the register file's address decode.
-The top keeps 531 of its 540 spare cells: 52 clusters are untouched, cluster 42 keeps 6 of its 10 and cluster 46 keeps 5.
-The partition keeps all of its 220.
-
-The stage ``flow/lourmarin_vr/image_done.tcl`` opens release 2.1's routed top (``7_eco``) and finds the nets by their cones, not by name: the last beat is the input of the drain's ``image_sent`` register, whose cone is ``pix_tready``, ``pix_tvalid`` and ``output_final``; the write strobe and the ``STATUS`` address decode are the inputs of the framing error's clear gate whose cones are the port's write enable and handshake and the eight address bits; the read data of bit 4 is the input before the read register whose cone holds the register file but not the read register itself.
-It takes each cell from the nearest cluster with a free cell of its kind, moves the cell's inputs off the tie cells, and routes again, incrementally, only the nets whose pins changed, the tie nets among them.
-It stops if a cell was added, removed, resized or moved, or if an antenna violation is left, since a metal-only change has no diode to add.
-
-The top's layout is built from release 2.1's RTL, which make writes to ``build/base/rtl`` by taking ``eco/image_done.patch`` back out of ``rtl/``.
-``make base-sources`` compares that copy with the digests of release 2.1's RTL (``eco/release_2_1_rtl.sha256``), and ``make check-release-base`` the rebuilt partition and top before the change with the digests of release 2.1's final DEFs (``eco/release_2_1.sha256``).
-The synthesis of ``rtl/`` itself (``make synth-rtl-lourmarin_vr``) is sign-off's reference netlist.
-Release 2.1 stays buildable from its own commit.
+Release 2.2 took nine spares of release 2.1's routed top for ``STATUS`` bit 4 by a metal-only ECO (record "Release 2.2").
+From release 2.3 the top is laid out anew from RTL that holds the bit, so every spare of both levels is free.
+That ECO's stage, patch, digests and base-layer comparison stay in ``eco/`` and run at commit 2818f2e, not in this build.
 
 Power virus
 -----------

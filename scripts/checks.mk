@@ -37,8 +37,8 @@ CHECK_PARTITION_LIB ?= build/compositor_views/compositor_slow.lib
 checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
     check-fault-ir check-fault-paths check-fault-handoff check-fetch-model-fault \
-    check-equiv-fault check-equiv-eco-fault check-bench-fault check-bench-tap-status-fault \
-    check-fault-density check-read-path-fault check-release-base-fault check-fault-base-layers
+    check-equiv-fault check-bench-fault check-bench-tap-status-fault \
+    check-fault-density check-read-path-fault
 
 # SCAN SHIFT
 .PHONY: check-scan check-scan-partition check-scan-top
@@ -251,20 +251,6 @@ check-equiv-fault: build/compositor/final.odb
 	! cmp -s build/compositor/final.v build/compositor/equiv_fault/final.v
 	EQUIV_WORK=build/compositor/equiv_fault/work $(expect_failure) "equivalence: exit 1" \
 	    $(EQUIV_CHECK) compositor build/compositor build/compositor/equiv_fault/final.v
-
-# The top's final netlist against release 2.1's RTL, and the variant of the metal-only change in
-# which a clear wins over the set against release 2.2's RTL, must not be proved equal. The first
-# differs at once when the registers start anywhere, since release 2.1 never reads bit 4 as 1, but
-# the search may then fail to find the difference again after a reset and end with no answer (run
-# release-9), so either verdict is a refusal. The second differs only after an image's last beat,
-# 8,192 beats into a drain, which the search does not reach, and it ends with no answer within ten
-# minutes. The image_done run of the testbench catches that fault on the RTL.
-.PHONY: check-equiv-eco-fault
-check-equiv-eco-fault: build/lourmarin_vr/final.odb build/lourmarin_vr/eco_clear_first/final.v base-sources
-	EQUIV_WORK=build/lourmarin_vr/equiv_fault/release_2_1 EQUIV_FILES="$(base_files)" EQUIV_RESETS=off \
-	    $(expect_failure) "re:Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)" $(EQUIV_CHECK) lourmarin_vr build/lourmarin_vr build/lourmarin_vr/final.v
-	EQUIV_WORK=build/lourmarin_vr/equiv_fault/clear_first EQUIV_BUDGET=600 \
-	    $(expect_failure) "re:Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)" $(EQUIV_CHECK) lourmarin_vr build/lourmarin_vr build/lourmarin_vr/eco_clear_first/final.v
 
 check-outline-fault:
 	tests/cases/outline_moved_partition.sh $(CHECK_TOP_DEF) $(CHECK_DIR)/outline_fault/lourmarin_vr.def u_compositor_2 60

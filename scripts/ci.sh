@@ -56,8 +56,7 @@ step "floorplan check rejects an unmirrored ray bank" \
 step "partition early sign-off" make early-compositor
 
 # TOP
-step "release 2.1's RTL rebuilt from rtl/ and the change's patch" make base-sources
-step "partition views and top synthesis" make views-compositor synth-lourmarin_vr synth-rtl-lourmarin_vr
+step "partition views and top synthesis" make views-compositor synth-lourmarin_vr
 step "top early sign-off" \
     signoff run signoff/lourmarin_vr.toml --early build/lourmarin_vr/1_synth.v --out build/ci/top_early
 

@@ -9,39 +9,10 @@ patience = 3
 [vars]
 layout = "final"
 
-# The layout's netlist is synthesized from release 2.1's RTL, and the change of release 2.2 is
-# made in its metal layers, so the reference netlist is the synthesis of rtl/.
 [files]
-synth = "build/lourmarin_vr_rtl/1_synth.v"
+synth = "build/lourmarin_vr/1_synth.v"
 def = "build/lourmarin_vr/$layout.def"
 gds = "build/lourmarin_vr/final.gds"
-
-# METAL-ONLY CHANGE
-# Release 2.2 makes STATUS bit 4 from spare cells of release 2.1's routed top, which is the start.
-# Only the spares' pin connections and the wires of the nets that they join may change.
-[frozen]
-start = "build/lourmarin_vr/7_eco.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["image_done*", "_08048_", "net10308", "u_reg_port.xfer_wdata[4]", "net5905", "net11584", "clknet_leaf_205__00855_", "net11421",
-    "spare_42_0_L_LO", "spare_42_1_L_LO", "spare_46_0_L_LO", "spare_46_1_L_LO", "spare_46_3_L_HI"]
-reason = "a metal-only functional ECO: no cell is added, removed, resized or moved, and only the nets whose pins changed are routed again: the ten new nets of the bit, the six that it taps (STATUS address decode, write strobe, write data bit 4, read data bit 4, last beat, clock leaf and core reset), and the five tie nets that the spares left, as the stage lists them"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
 
 [[mode]]
 name = "func"
@@ -70,8 +41,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # EXTRA BENCH RUNS
 # Sign-off allows twelve runs in design.json. The run at the plane's edges took the second
 # backpressure seed's place there, and that seed still counts here for coverage and mutants. The
-# run of STATUS bit 4 around an image's last beat came with release 2.2, when the twelve were taken,
-# and the run of the MBIST register around requests with release 2.3.
+# run of STATUS bit 4 around an image's last beat came with release 2.2, when the twelve were taken.
 [[extra_bench]]
 top = "lourmarin_vr_tb"
 files = ["model/render_model_pkg.sv", "tb/compositor_ports_pkg.sv", "tb/lourmarin_vr_tb.sv"]

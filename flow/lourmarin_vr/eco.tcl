@@ -58,8 +58,8 @@ check_antennas -report_file $build/reports/7_eco_antenna.rpt
 filler_placement $kit_fill_cells
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $build/reports/7_eco_check_drc.rpt
+detailed_route -check_only -output_drc $build/reports/final_drc.rpt
 
-stage_save 7_eco
+stage_save final
 extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
-stage_report 7_eco
+stage_report final

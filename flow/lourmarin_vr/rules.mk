@@ -19,52 +19,21 @@ $(view_dir)/compositor.lef: $(view_dir)/compositor_slow.lib ;
 .PHONY: views-compositor
 views-compositor: $(view_dir)/compositor.lef $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corner).lib) ;
 
-# RELEASE 2.1 SOURCES
-# Release 2.2 changes release 2.1's routed top in its metal layers alone, so the top's layout is
-# built from release 2.1's RTL: rtl/ with eco/image_done.patch taken back out, in build/base.
-base_rtl   := build/base/rtl
-base_files  = $(patsubst rtl/%,$(base_rtl)/%,$(call json_list,lourmarin_vr,files))
-
-build/base/sources.sum: FORCE
-	$(call content_sum,$(sort $(wildcard rtl/*.sv)) eco/image_done.patch,)
-
-$(base_rtl)/lourmarin_vr.sv: build/base/sources.sum
-	rm -rf $(base_rtl)
-	mkdir -p $(base_rtl)
-	cp rtl/*.sv $(base_rtl)/
-	patch --reverse --batch --silent --no-backup-if-mismatch -p1 -d build/base < eco/image_done.patch
-
-.PHONY: base-sources
-base-sources: $(base_rtl)/lourmarin_vr.sv
-	cd build/base && sha256sum --check --quiet $(CURDIR)/eco/release_2_1_rtl.sha256 && echo "base sources: release 2.1's RTL"
-
 # TOP SYNTHESIS
-# The partitions are black boxes, timed by their slow view. The layout's netlist comes from
-# release 2.1's RTL, and the netlist of rtl/ is sign-off's reference for the changed top.
+# The partitions are black boxes, timed by their slow view.
 top_partitions := compositor
 top_views      := $(view_dir)/compositor.lef $(view_dir)/compositor_slow.lib
-top_synth_run   = SYNTH_TOP=lourmarin_vr SYNTH_SDC=constraints/lourmarin_vr.sdc \
-	SYNTH_MACROS="$(filter-out $(top_partitions),$(call json_list,lourmarin_vr,macros))" SYNTH_PARTITIONS="$(top_partitions)" SYNTH_PARTITION_VIEWS=$(view_dir) \
-	SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/synth/stages SYNTH_REPORTS=$(@D)/synth MODE=func $(SYNTH_TOP_RUN)
 
-build/lourmarin_vr/synth.sum: $(top_views) $(base_rtl)/lourmarin_vr.sv FORCE
-	$(call content_sum,$(base_files) constraints/lourmarin_vr.sdc design.json $(top_views) $(SYNTH_TOP_SCRIPT) tools/top.mk tools/tools.mk,)
+build/lourmarin_vr/synth.sum: $(top_views) FORCE
+	$(call content_sum,$(call json_list,lourmarin_vr,files) constraints/lourmarin_vr.sdc design.json $(top_views) $(SYNTH_TOP_SCRIPT) tools/top.mk tools/tools.mk,)
 
 build/lourmarin_vr/1_synth.v: build/lourmarin_vr/synth.sum
 	mkdir -p $(@D)/synth
-	SYNTH_FILES="$(base_files)" $(top_synth_run) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
+	SYNTH_TOP=lourmarin_vr SYNTH_FILES="$(call json_list,lourmarin_vr,files)" SYNTH_SDC=constraints/lourmarin_vr.sdc \
+	SYNTH_MACROS="$(filter-out $(top_partitions),$(call json_list,lourmarin_vr,macros))" SYNTH_PARTITIONS="$(top_partitions)" SYNTH_PARTITION_VIEWS=$(view_dir) \
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/synth/stages SYNTH_REPORTS=$(@D)/synth MODE=func \
+	$(SYNTH_TOP_RUN) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	grep -h "FLOW-040" $(@D)/logs/1_synth.log
-
-build/lourmarin_vr_rtl/synth.sum: $(top_views) FORCE
-	$(call content_sum,$(call json_list,lourmarin_vr,files) constraints/lourmarin_vr.sdc design.json $(top_views) $(SYNTH_TOP_SCRIPT) tools/top.mk tools/tools.mk,)
-
-build/lourmarin_vr_rtl/1_synth.v: build/lourmarin_vr_rtl/synth.sum
-	mkdir -p $(@D)/synth
-	SYNTH_FILES="$(call json_list,lourmarin_vr,files)" $(top_synth_run) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
-	grep -h "FLOW-040" $(@D)/logs/1_synth.log
-
-.PHONY: synth-rtl-lourmarin_vr
-synth-rtl-lourmarin_vr: build/lourmarin_vr_rtl/1_synth.v ;
 
 # FLOOR PLAN AND LATER STAGES
 # The generic rules build these, with the partitions' views as further inputs. Sign-off reads
@@ -123,44 +92,6 @@ partition_libs := $(foreach corner,$(view_corners),$(view_dir)/compositor_$(corn
 build/lourmarin_vr/clock.sum: build/lourmarin_vr/3_place.odb $(partition_libs) FORCE
 	$(call content_sum,build/lourmarin_vr/3_place.def constraints/lourmarin_vr.sdc $(stage_lib) flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/clock.tcl tools/tools.mk $(partition_libs))
 
-# METAL-ONLY CHANGE
-# The ECO round's result is release 2.1's routed top, and the STATUS bit of release 2.2 is made
-# from its spare cells and new wires in a stage of its own, whose result is the final database.
-build/lourmarin_vr/7_eco.odb: build/lourmarin_vr/eco.sum
-	BUILD_DIR=$(@D) $(PNR_RUN) flow/lourmarin_vr/eco.tcl > $(@D)/logs/7_eco.log 2>&1 || (tail -30 $(@D)/logs/7_eco.log; false)
-	grep -h "^7_eco: " $(@D)/logs/7_eco.log
-
-build/lourmarin_vr/7_eco.def: build/lourmarin_vr/7_eco.odb ;
-
-build/lourmarin_vr/image_done.sum: build/lourmarin_vr/7_eco.odb FORCE
-	$(call content_sum,build/lourmarin_vr/7_eco.def constraints/lourmarin_vr.sdc $(stage_lib) flow/lourmarin_vr/setup.tcl flow/lourmarin_vr/image_done.tcl tools/tools.mk $(partition_libs))
-
-build/lourmarin_vr/final.odb: build/lourmarin_vr/image_done.sum
-	BUILD_DIR=$(@D) $(PNR_RUN) flow/lourmarin_vr/image_done.tcl > $(@D)/logs/8_image_done.log 2>&1 || (tail -30 $(@D)/logs/8_image_done.log; false)
-	grep -h "^image done eco: [0-9]\|^final: " $(@D)/logs/8_image_done.log
-
-# The variant in which a clear wins over the set, for the equivalence check that must refuse it.
-build/lourmarin_vr/eco_clear_first/final.v: build/lourmarin_vr/7_eco.odb flow/lourmarin_vr/image_done.tcl
-	mkdir -p $(@D)
-	ln -sf ../7_eco.odb $(@D)/7_eco.odb
-	BUILD_DIR=$(@D) ECO_PRIORITY=clear $(PNR_RUN) flow/lourmarin_vr/image_done.tcl > $(@D)/image_done.log 2>&1 || (tail -30 $(@D)/image_done.log; false)
-
-.PHONY: eco-lourmarin_vr
-eco-lourmarin_vr: build/lourmarin_vr/final.odb ;
-
-# RELEASE 2.1 REBUILT
-# The partition and the top before the change must be release 2.1's layouts, byte for byte in the
-# DEF (digests of run release-8). A copy of the top's DEF with one cell moved must be refused.
-.PHONY: check-release-base check-release-base-fault
-check-release-base: build/compositor/final.odb build/lourmarin_vr/7_eco.odb
-	sha256sum --check eco/release_2_1.sha256
-
-check-release-base-fault: build/lourmarin_vr/7_eco.odb
-	mkdir -p build/lourmarin_vr/fault
-	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' build/lourmarin_vr/7_eco.def > build/lourmarin_vr/fault/7_eco.def
-	sed -n 's|build/lourmarin_vr/7_eco.def|build/lourmarin_vr/fault/7_eco.def|p' eco/release_2_1.sha256 > build/lourmarin_vr/fault/release_2_1.sha256
-	tests/expect_failure.sh "7_eco.def: FAILED" sha256sum --check build/lourmarin_vr/fault/release_2_1.sha256
-
 # GDS
 # The routed top is merged with the kit's cells, the slab SRAMs and the partition's own GDS,
 # which brings the ray-bank SRAMs with it.
@@ -174,10 +105,6 @@ build/lourmarin_vr/final.gds: build/lourmarin_vr/final.odb $(top_gds_inputs)
 	$(top_gds_run) --def $(@D)/final.def --out $@ > $(@D)/logs/8_gds.log 2>&1 || (tail -30 $(@D)/logs/8_gds.log; false)
 	grep -h "^gds: " $(@D)/logs/8_gds.log
 
-build/lourmarin_vr/7_eco.gds: build/lourmarin_vr/7_eco.odb $(top_gds_inputs)
-	$(top_gds_run) --def $(@D)/7_eco.def --out $@ > $(@D)/logs/7_eco_gds.log 2>&1 || (tail -30 $(@D)/logs/7_eco_gds.log; false)
-	grep -h "^gds: " $(@D)/logs/7_eco_gds.log
-
 # PICTURES
 # The top's picture needs the partition's abstract, and both leave out the supply grid, which
 # would cover the cells.
@@ -187,14 +114,14 @@ build/%/3_place.png: export PICTURE_SUPPLIES = hide
 
 # SIGN-OFF
 .PHONY: signoff-lourmarin_vr signoff
-signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr_rtl/1_synth.v build/lourmarin_vr/7_eco.def
+signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
 	signoff run signoff/lourmarin_vr.toml -j 6 --out build/signoff_top $(SIGNOFF_ARGS)
 
 # Every level is rebuilt to its GDS and signed off, the partition first, then its views and the
 # top, and the project's own checks follow. A step that fails is reported and the later steps
 # still run, so that one run shows every failure; the rule fails at the end if any step failed.
 signoff_steps := gds-compositor equiv-final-compositor signoff-compositor views-compositor \
-    check-release-base gds-lourmarin_vr equiv-final-lourmarin_vr check-base-layers signoff-lourmarin_vr \
+    gds-lourmarin_vr equiv-final-lourmarin_vr signoff-lourmarin_vr \
     check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths \
     check-fetch-model check-read-path-model check-bench-four-state check-bench-drift check-bench-status check-bench-tap-status
 
