@@ -23,16 +23,16 @@ lourmarin_vr,bench_plane_cycles,2082
 lourmarin_vr,bench_virus_end_ns,99888
 lourmarin_vr,bench_virus_start_ns,37525
 lourmarin_vr,bench_volume_gap_cycles,11085
-lourmarin_vr,cell_area_um2,445468
+lourmarin_vr,cell_area_um2,446903
 lourmarin_vr,core_area_um2,1.37038e+07
 lourmarin_vr,die_area_um2,1.3868e+07
-lourmarin_vr,excepted_endpoints,908
+lourmarin_vr,excepted_endpoints,904
 lourmarin_vr,exceptions,9
-lourmarin_vr,hold_slack_ns,0.059833
+lourmarin_vr,hold_slack_ns,0.051261
 lourmarin_vr,max_delays_ns,10
 lourmarin_vr,period_ns,10
-lourmarin_vr,power_mw,215.925
-lourmarin_vr,setup_slack_ns,0.855264
-lourmarin_vr,synth_cells,12678
-lourmarin_vr,timed_endpoints,33006
-lourmarin_vr,wire_length_um,4.17866e+06
+lourmarin_vr,power_mw,216.444
+lourmarin_vr,setup_slack_ns,0.736088
+lourmarin_vr,synth_cells,12700
+lourmarin_vr,timed_endpoints,33057
+lourmarin_vr,wire_length_um,4.19881e+06
