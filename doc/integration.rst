@@ -7,7 +7,24 @@ The beamformer's plane stream and the pixel stream to the display pipeline use t
 The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
-Release 2.2 is release 2.1's layout with one change in the metal layers of the top, described first below; everything else in these notes holds for both.
+Release 2.3 lays the top out anew with a fix of the memory-test status at the TAP, described first below, and the partition is release 2.1's.
+
+Release 2.3
+-----------
+
+For the tester, the ``MBIST`` register now captures ``{refused, fail, done, busy}`` as one word that the core held at one time, so a capture that reads ``done`` at 1 reads the test's ``fail`` with it.
+From the Update-DR that asks for a test until that request's outcome has reached the TAP, every capture reads ``refused``, ``fail`` and ``done`` as 0, so a capture straight after a request no longer shows the previous test's result.
+The first capture that reads a change comes at most ten rising edges of ``tap_tck`` after it, and after a core reset's release at most ten edges later it reads 0000 (interface specification, section Test access port).
+A tester requests a test, polls until ``done`` is 1 and takes ``fail`` from the same capture.
+Release 2.2 and earlier could show the previous outcome right after a request, and for one ``tap_tck`` period at a test's end ``done`` without ``fail`` (design review R4).
+
+For software nothing changes: ``STATUS`` bit 4 works as in release 2.2, and ``ID`` is unchanged.
+
+For the chip, the top is laid out anew from one commit against the partition of release 2.1, so every layer of the top's GDS changes, and a chip with release 2.2's masks needs all of them new.
+The top's pins, their layers and the outline are those of release 2.2, since the floorplan places them by the same script (the floorplans' pin sections are equal byte for byte).
+The partition's GDS, abstract and timing views are release 2.1's.
+The top's timing views, netlist, parasitics and GDS come from the new layout.
+In run record-2.3 the top's setup slack is +0.736 ns and hold +0.051 ns, power at virus activity 216.44 mW, and the worst static drop 10.5 mV on ``VDD`` and 9.5 mV on ``VSS``.
 
 Release 2.2
 -----------
@@ -19,7 +36,7 @@ An image that completes on the same edge as that write is not lost, since the se
 ``ID`` is unchanged, and on release 2.1 bit 4 reads 0 at all times.
 
 For the chip, the change uses nine spare cells of the top and new wires and vias on Metal1 to Metal5, Metal1 only in the vias' landing shapes on the cells' pins, and no other layer.
-Every layer below Metal1, contacts included, equals release 2.1's (``make check-base-layers``, 11 layers compared), and so do the cells, their places, the pins, the outline and the TopMetal2 grid.
+Every layer below Metal1, contacts included, equals release 2.1's (``make check-base-layers`` at commit 2818f2e, 11 layers compared), and so do the cells, their places, the pins, the outline and the TopMetal2 grid.
 So a chip that has release 2.1's masks needs new masks for Metal1 to Metal5 and Via1 to Via4 only; TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged (sign-off's frozen check, record-2.2).
 The partition is release 2.1's, and its GDS, abstract and timing views are unchanged.
 The top's abstract keeps its pins and obstructions; its timing views, netlist, parasitics and GDS come from the changed layout, and the read-back of its views leaves the same least room at the ports as release 2.1's to the picosecond.
@@ -401,19 +418,17 @@ Test
 The block has full scan with eight chains.
 Chain ``c`` runs from ``scan_in[c]`` through a segment of the top's registers, then through chain ``c%2`` of partition ``c/2``, to ``scan_out[c]``.
 Each segment starts on a ``core_clk`` register (record Routing margin, test-port path and reset root), so a scan input reaches only the core domain in the functional mode (in release-4 ``scan_in[0]`` reaches ``u_reg_file.pending_tint[22]`` through three buffers).
-The scan shift simulation of release-4 (``make check-scan``) shifted every chain of the routed netlists:
+The scan shift simulation of record-2.3 (``make check-scan``) shifted every chain of the routed netlists:
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Length
-   * - top, ``scan_in[c]`` to ``scan_out[c]``, c = 0 to 6
-     - 2,448 flops
-   * - top, chain 7
-     - 2,447 flops
+   * - top, ``scan_in[c]`` to ``scan_out[c]``, c = 0 to 7
+     - 2,473 flops
    * - partition, each of its two chains
-     - 1,949 flops
+     - 1,973 flops
 
 For scan test ``test_mode`` is held at 1, which hands ``tap_tck`` to every register through the clock muxes and bypasses the reset synchronizers.
 ``scan_en`` is 1 while shifting and 0 in a capture cycle.

@@ -1001,6 +1001,12 @@ The self-checking testbench compares every image with the reference model, bit f
      - ``STATUS`` bit 4 in every case of the specification: a clear on the edge of an image's last beat (the set must win), one a cycle before and after it, a clear with the bit at 0, clears of bits 0 and 4 alone, writes of ones to other registers and a read with write data at ones, a read in the first cycle after each reset, and a core reset in mid-drain. It runs as an extra bench of the top, since the design's twelve runs are taken. ``make check-bench-status`` runs it again with a probe that places each held last beat on the edge on which the core performs the access, so that a bit set a cycle late fails too
    * - ``+test=image_count``
      - three volumes back to back with an unthrottled beamformer, the sink unthrottled in one and stalled over the image's last beats in another, and the host polling ``STATUS``. It measures how long bit 1 stays low between volumes and decides nothing about the design (``make check-bench-status``)
+   * - ``+test=tap_status``
+     - the ``MBIST`` register around requests: captures straight after a request's Update-DR with 0, 1 and 2 Run-Test/Idle cycles after a passing, a failing and a refused test, a second request while the first is in flight, refusals on six phases of the status round, a request while a test runs, a capture on the tenth ``tap_tck`` edge after each change and after each core reset's release, and the image of the volume that met the refused requests. It runs as an extra bench of the top
+   * - ``+test=tap_status_reset``
+     - core resets of 650 and 1,000 ns swept over the status round, each followed by a capture on the tenth ``tap_tck`` edge after the release (``make check-bench-tap-status``)
+   * - ``+test=tap_jitter``
+     - 32 memory tests back to back, captured on every capture the TAP allows and on placed edges up to the tenth after each end; no capture may read a word that the core never held or miss the bound. ``make check-bench-tap-status`` runs it with a forced compare mismatch in slab bank 5 and without, on a model of the memory-test synchronizers that takes a change one edge late at random and with each bit of the status word delayed by up to 150 ns, and runs ``tap_status`` and ``tap_status_reset`` on the same model
    * - ``+test=edges``
      - rays whose samples pass the 12-bit range of a position, on a volume lit everywhere and brightest on its edge lines and samples: the last column of partition 3 past line 127 (design review S7), its mirror in partition 0 below line -128, and rows past sample 255 and below sample -256 with their lines inside the plane. It is one of the top's sign-off runs, in place of the second backpressure seed, which still runs as an extra bench of the top for coverage and mutants
 

@@ -177,6 +177,16 @@ The partition's survivors are ``first_plane`` without reset and the read gate's 
 The mutant that holds ``sampler.sample_inside[1]`` at 1 is caught only by ``compositor_tb`` ``+test=edges``, through its count of slab requests for rays with no sample inside.
 The figures of 2.0's README were inconsistent: the top's control survivors are two of 20 (18 of 20 caught), not three, and the partition caught 27 of 30 in record-2.0 and 28 of 30 in the later run above.
 
+Release 2.3
+~~~~~~~~~~~
+
+The status crossing of design review R4 changed the top's draw.
+Sign-off of record-2.3 caught 29 of 30 at the top and 18 of 20 control mutants, the same two control survivors as in release 2.1.
+The new survivor is ``u_clock_reset.u_tap_reset_sync.stage1`` stuck at 1, which releases the TAP's reset one ``tap_tck`` edge early.
+The interface specification asks for ``tap_tms`` at 1 over the first three rising edges after ``tap_trst_n`` rises and lets the TAP stay in Test-Logic-Reset over them, so the mutant and the design differ only where a tester may not drive.
+In a scratch copy, a TMS sequence of 1, 0, 1, 0, 0 from the first edge told them apart, and no run within the specification does.
+The hand mutants of the status crossing are in the record Release 2.3, section Tests.
+
 Seen to fail and open
 ~~~~~~~~~~~~~~~~~~~~~
 

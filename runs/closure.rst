@@ -372,7 +372,7 @@ Sign-off
      - 0, 0, clean
      - 0, 0, clean
 
-The three worst paths of each group at each level were written from closure-d into ``runs/paths/`` by ``make worst-paths`` (``scripts/worst_paths.py``); the tables there are now record-2.1's, of release 2.1's layouts, flat timing included.
+The three worst paths of each group at each level were written from closure-d into ``runs/paths/`` by ``make worst-paths`` (``scripts/worst_paths.py``); the tables there are now record-2.3's, of release 2.3's top and release 2.1's partition, flat timing included.
 
 Open
 ----

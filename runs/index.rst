@@ -6,7 +6,7 @@ Slack is at the slow corner with 5% derates and 0.3 ns setup uncertainty, read b
 Hold before the clock tree is read with ideal clocks and is not repaired yet.
 Overflow and DRC count are empty until global and detailed routing have run.
 
-``runs/signoff.csv`` holds the figures of both levels as run record-2.2 wrote them with ``--record``, after release 2.2's metal-only change moved the top's.
+``runs/signoff.csv`` holds the figures of both levels as run record-2.3 wrote them with ``--record``, after release 2.3's new top layout moved the top's.
 
 .. list-table::
    :header-rows: 1
@@ -737,3 +737,47 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - as record-2.2
      - :doc:`release_2_2`, :doc:`handoff`
+   * - tap-status-1
+     - lourmarin_vr
+     - 856f9c0's testbench on 2818f2e's RTL
+     - the top's testbench: ``+test=tap_status`` (BENCH FAIL, 7 errors on every seed 1 to 8), ``+test=tap_jitter`` with and without a forced memory fault (12 to 14 and 9 to 14 errors, torn words among them), ``+test=tap_status_reset`` (pass)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_2_3`
+   * - top-layout-2.3
+     - lourmarin_vr
+     - 858cafc
+     - the working build: the top's flow from ``rtl/`` to the final database and GDS, against release 2.1's partition rebuilt there
+     - +1.287, flow
+     - 0
+     - +0.048, flow
+     - 0 edges short of tracks
+     - 0
+     - 540 spares and 216 ties, 184,909 decap cells
+     - :doc:`release_2_3`
+   * - record-2.3
+     - both
+     - 858cafc, the top's testbench then stricter
+     - the working build: ``make signoff-compositor`` and ``signoff run signoff/lourmarin_vr.toml --record`` (SIGNOFF PASS at both levels, record check 21 of 21 at the partition), ``make check-scan``, ``check-xcheck``, ``check-outline``, ``check-flat-timing``, ``ir-maps``, ``check-ir-budget``, ``worst-paths``, ``equiv-final-lourmarin_vr``
+     - +0.463, +0.736
+     - 0
+     - +0.083, +0.051
+     - 0, 0 edges
+     - 0
+     - worst VDD drop 10.5 mV at virus power
+     - :doc:`release_2_3`
+   * - tap-status-2
+     - lourmarin_vr
+     - 955ddaf
+     - ``make check-bench-tap-status``: six runs on the RTL and the jittered model, all passing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_2_3`

@@ -187,7 +187,7 @@ Before the repair, the channels between partitions 0 and 1 and between partition
 Worst paths
 -----------
 
-``runs/paths/`` holds the tables that ``make worst-paths`` wrote in record-2.1, each level timed again from its sign-off run's inputs and the flat tables from the run's flat timing.
+``make worst-paths`` wrote record-2.1's tables into ``runs/paths/``, each level timed again from its sign-off run's inputs and the flat tables from the run's flat timing; record-2.3 has renewed them since.
 The partition's worst setup path is now ``rst_n`` into the step clock gate's enable (+0.463 ns, within the input's budget), and ``scan_en`` into a clock gate's test enable follows at +0.614 ns.
 
 Pending rows

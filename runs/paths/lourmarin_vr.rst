@@ -8,112 +8,112 @@
      - Slack (ns)
      - Limiter
    * - setup, func, slow
-     - ``u_slab.g_bank[0].read_register[30]$_DFF_PP0_/Q``
-     - ``u_compositor_0/slab_even_resp_data[30]``
+     - ``u_slab.g_bank[6].read_register[36]$_DFF_PP0_/Q``
+     - ``u_compositor_0/slab_even_resp_data[36]``
      - 6
-     - 0.856
+     - 0.736
      - port budget
    * - setup, func, slow
-     - ``u_slab.g_bank[7].read_register[21]$_DFF_PP0_/Q``
-     - ``u_compositor_0/slab_odd_resp_data[21]``
+     - ``u_slab.g_bank[7].read_register[37]$_DFF_PP0_/Q``
+     - ``u_compositor_0/slab_odd_resp_data[37]``
      - 5
-     - 1.275
+     - 1.305
      - port budget
    * - setup, func, slow
-     - ``u_slab.g_bank[6].read_register[31]$_DFF_PP0_/Q``
-     - ``u_compositor_0/slab_even_resp_data[31]``
-     - 8
-     - 1.290
+     - ``u_slab.g_bank[6].read_register[34]$_DFF_PP0_/Q``
+     - ``u_compositor_0/slab_even_resp_data[34]``
+     - 6
+     - 1.308
      - port budget
    * - setup, shift, slow
      - ``tap_trst_n``
-     - ``u_tap_controller.data_shift[27]$_DFFE_PP0P_/RESET_B``
-     - 10
-     - 7.854
+     - ``u_tap_controller.tdo$_DFF_NP0_/RESET_B``
+     - 16
+     - 7.202
      - port budget
    * - setup, shift, slow
      - ``tap_trst_n``
-     - ``u_tap_controller.data_shift[28]$_DFFE_PP0P_/RESET_B``
-     - 10
-     - 7.854
+     - ``u_tap_controller.instruction[1]$_DFFE_PP0P_/RESET_B``
+     - 12
+     - 7.759
      - port budget
    * - setup, shift, slow
      - ``tap_trst_n``
-     - ``u_tap_controller.data_shift[29]$_DFFE_PP0P_/RESET_B``
-     - 10
-     - 7.854
+     - ``u_tap_controller.instruction[3]$_DFFE_PP0P_/RESET_B``
+     - 12
+     - 7.759
      - port budget
    * - hold, func, fast
-     - ``u_plane_input.g_entry[5].stored[16]$_DFF_PP0_/Q``
-     - ``u_slab.g_bank[5].u_bank.u_sram/A_DIN[16]``
-     - 5
-     - 0.063
-     - SRAM hold
-   * - hold, func, fast
-     - ``u_plane_input.g_entry[5].stored[16]$_DFF_PP0_/Q``
-     - ``u_slab.g_bank[4].u_bank.u_sram/A_DIN[16]``
-     - 5
-     - 0.063
-     - SRAM hold
-   * - hold, func, fast
-     - ``u_slab.u_mbist.element[2]$_DFFE_PP0P_/Q``
-     - ``u_slab.g_bank[2].u_bank.u_sram/A_BIST_DIN[39]``
+     - ``u_plane_input.g_entry[1].stored[58]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[3].u_bank.u_sram/A_DIN[58]``
      - 4
-     - 0.070
+     - 0.051
+     - SRAM hold
+   * - hold, func, fast
+     - ``u_plane_input.g_entry[1].stored[58]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[58]``
+     - 4
+     - 0.054
+     - SRAM hold
+   * - hold, func, fast
+     - ``u_plane_input.g_entry[8].stored[17]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[17]``
+     - 5
+     - 0.055
      - SRAM hold
    * - hold, shift, fast
-     - ``u_mbist_request_sync.stage1$_DFF_PP0_/Q``
-     - ``u_reg_port.xfer_wdata[6]$_DFFE_PP_/SCD``
-     - 1
-     - 0.059
-     - clock skew
-   * - hold, shift, fast
-     - ``u_plane_input.g_entry[5].stored[16]$_DFF_PP0_/Q``
-     - ``u_slab.g_bank[5].u_bank.u_sram/A_DIN[16]``
-     - 5
-     - 0.063
+     - ``u_plane_input.g_entry[1].stored[58]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[3].u_bank.u_sram/A_DIN[58]``
+     - 4
+     - 0.051
      - SRAM hold
    * - hold, shift, fast
-     - ``u_plane_input.g_entry[5].stored[16]$_DFF_PP0_/Q``
-     - ``u_slab.g_bank[4].u_bank.u_sram/A_DIN[16]``
+     - ``u_plane_input.g_entry[1].stored[58]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[58]``
+     - 4
+     - 0.054
+     - SRAM hold
+   * - hold, shift, fast
+     - ``u_plane_input.g_entry[8].stored[17]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[17]``
      - 5
-     - 0.063
+     - 0.055
      - SRAM hold
    * - SRAM hold, func, slow
-     - ``u_plane_input.g_entry[5].stored[16]$_DFF_PP0_/Q``
-     - ``u_slab.g_bank[5].u_bank.u_sram/A_DIN[16]``
-     - 5
-     - 0.265
+     - ``u_plane_input.g_entry[1].stored[58]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[3].u_bank.u_sram/A_DIN[58]``
+     - 4
+     - 0.268
      - SRAM hold
    * - SRAM hold, func, slow
-     - ``u_plane_input.g_entry[5].stored[16]$_DFF_PP0_/Q``
-     - ``u_slab.g_bank[4].u_bank.u_sram/A_DIN[16]``
-     - 5
-     - 0.265
+     - ``u_plane_input.g_entry[1].stored[58]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[58]``
+     - 4
+     - 0.270
      - SRAM hold
    * - SRAM hold, func, slow
-     - ``u_slab.u_mbist.address[5]$_DFFE_PP0P_/Q``
-     - ``u_slab.g_bank[5].u_bank.u_sram/A_BIST_ADDR[5]``
-     - 2
-     - 0.316
-     - SRAM hold
-   * - SRAM hold, shift, slow
-     - ``u_plane_input.g_entry[5].stored[16]$_DFF_PP0_/Q``
-     - ``u_slab.g_bank[5].u_bank.u_sram/A_DIN[16]``
+     - ``u_plane_input.g_entry[8].stored[17]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[17]``
      - 5
-     - 0.265
+     - 0.272
      - SRAM hold
    * - SRAM hold, shift, slow
-     - ``u_plane_input.g_entry[5].stored[16]$_DFF_PP0_/Q``
-     - ``u_slab.g_bank[4].u_bank.u_sram/A_DIN[16]``
+     - ``u_plane_input.g_entry[1].stored[58]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[3].u_bank.u_sram/A_DIN[58]``
+     - 4
+     - 0.268
+     - SRAM hold
+   * - SRAM hold, shift, slow
+     - ``u_plane_input.g_entry[1].stored[58]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[58]``
+     - 4
+     - 0.270
+     - SRAM hold
+   * - SRAM hold, shift, slow
+     - ``u_plane_input.g_entry[8].stored[17]$_DFF_PP0_/Q``
+     - ``u_slab.g_bank[2].u_bank.u_sram/A_DIN[17]``
      - 5
-     - 0.265
-     - SRAM hold
-   * - SRAM hold, shift, slow
-     - ``u_slab.u_mbist.address[5]$_DFFE_PP0P_/Q``
-     - ``u_slab.g_bank[5].u_bank.u_sram/A_BIST_ADDR[5]``
-     - 2
-     - 0.316
+     - 0.272
      - SRAM hold
 
 Depth counts the cells on the data path after the launching register or port. The limiter is the first of these that applies: an SRAM input at the end (SRAM setup or SRAM hold); for setup, an SRAM output at the start (SRAM access); a port of the level or a pin of a partition's timing view at either end (port budget); a clock latency difference against the path, after pessimism removal, of more than a third of the slack that the path would have without it (clock skew); for setup, wire delay over half of the data path's delay (long wire), else logic depth; for hold, short path. Wire delay is each net's delay from driver to load, and the load that a wire puts on its driver counts as cell delay.
