@@ -2838,27 +2838,30 @@ module lourmarin_vr_tb;
   // The capture is on the third edge after the call, plus one for each idle cycle.
   task automatic status_scan(input logic [3:0] data_in, input int idle_cycles, output logic [3:0] captured);
     bit tdo;
+    int check_step;
+    int shift_step;
+    int bit_index;
     captured = 'x;
-    if (tap_state == UPDATE_DR && idle_cycles > 0) begin
-      tap_step(1'b0, 1'b0, tdo);
-      idle_cycles--;
+    check_step = (tap_state == UPDATE_DR && idle_cycles > 0) ? 1 : 0;
+    shift_step = idle_cycles + 3;
+
+    // Every step goes through one call of tap_step, to keep the scan small where it is inlined.
+    for (int step = 0; step < shift_step + 5; step++) begin
+      bit_index = step - shift_step;
+      if (step == check_step) begin
+        check(tap_state == UPDATE_DR || tap_state == RUN_TEST_IDLE, "testbench: status scan from a state other than Update-DR and Run-Test/Idle");
+      end
+      if (step == shift_step) begin
+        status_capture_time = $realtime;
+        check(!in_core_reset_window(status_capture_time),
+              $sformatf("testbench: status capture within a core reset's window, %0d edges after its release",
+                        edges_after_change(core_reset_release_time, status_capture_time)));
+      end
+      tap_step(step == idle_cycles || bit_index >= 3, (bit_index >= 0 && bit_index < 4) ? data_in[bit_index] : 1'b0, tdo);
+      if (bit_index >= 0 && bit_index < 4) begin
+        captured[bit_index] = tdo;
+      end
     end
-    check(tap_state == UPDATE_DR || tap_state == RUN_TEST_IDLE, "testbench: status scan from a state other than Update-DR and Run-Test/Idle");
-    repeat (idle_cycles) begin
-      tap_step(1'b0, 1'b0, tdo);
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    status_capture_time = $realtime;
-    check(!in_core_reset_window(status_capture_time),
-          $sformatf("testbench: status capture within a core reset's window, %0d edges after its release",
-                    edges_after_change(core_reset_release_time, status_capture_time)));
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      tap_step(bit_index == 3, data_in[bit_index], tdo);
-      captured[bit_index] = tdo;
-    end
-    tap_step(1'b1, 1'b0, tdo);
     status_captures++;
   endtask
 
@@ -2882,10 +2885,16 @@ module lourmarin_vr_tb;
     int rises;
     int edges_after;
     rises = ready_rises;
-    status_scan(4'b0001, 0, captured);
-    check(captured === previous, $sformatf("MBIST register %b before a request %s, expected %b", captured, when, previous));
-    for (int poll = 0; poll < OUTCOME_POLLS; poll++) begin
-      status_scan(4'b0000, (poll == 0) ? idle_cycles : 0, captured);
+    for (int poll = -1; poll < OUTCOME_POLLS; poll++) begin
+      status_scan((poll < 0) ? 4'b0001 : 4'b0000, (poll == 0) ? idle_cycles : 0, captured);
+
+      // request
+      if (poll < 0) begin
+        check(captured === previous, $sformatf("MBIST register %b before a request %s, expected %b", captured, when, previous));
+        continue;
+      end
+
+      // polls for the outcome
       if (outcome === MBIST_REFUSED && ready_rises > rises && captured !== outcome &&
           edges_after_change(ready_change_time(), status_capture_time) >= STATUS_EDGES) begin
         status_late_reads++;
@@ -2946,17 +2955,25 @@ module lourmarin_vr_tb;
   task automatic status_second_request_expect();
     logic [3:0] captured;
     int rises;
-    status_scan(4'b0001, 0, captured);
-    check(captured === MBIST_REFUSED, $sformatf("MBIST register %b before the first of two requests, expected %b", captured, MBIST_REFUSED));
-    status_scan(4'b0001, 0, captured);
-    if (captured[3:1] !== 3'b000) begin
-      status_early_reads++;
-      report_error($sformatf("capture straight after the first of two requests read %b", captured));
-    end
-    rises = ready_rises;
-    check(rises > 0, "testbench: no plane_ready rise before the second request");
-    for (int poll = 0; poll < OUTCOME_POLLS; poll++) begin
-      status_scan(4'b0000, 0, captured);
+    for (int poll = -2; poll < OUTCOME_POLLS; poll++) begin
+      status_scan((poll < 0) ? 4'b0001 : 4'b0000, 0, captured);
+
+      // two requests
+      if (poll == -2) begin
+        check(captured === MBIST_REFUSED, $sformatf("MBIST register %b before the first of two requests, expected %b", captured, MBIST_REFUSED));
+        continue;
+      end
+      if (poll == -1) begin
+        if (captured[3:1] !== 3'b000) begin
+          status_early_reads++;
+          report_error($sformatf("capture straight after the first of two requests read %b", captured));
+        end
+        rises = ready_rises;
+        check(rises > 0, "testbench: no plane_ready rise before the second request");
+        continue;
+      end
+
+      // polls for the second one's refusal
       if ($isunknown(captured) || captured[2:1] !== 2'b00 ||
           (captured[3] && (ready_rises == rises || tap_edges_by(status_capture_time) - tap_edges_by(ready_rise_time) < 3))) begin
         status_early_reads++;
@@ -3017,17 +3034,21 @@ module lourmarin_vr_tb;
     logic [3:0] captured;
     real start_time;
     bit tdo;
-    tap_step(1'b0, 1'b0, tdo);
-    start_time = $realtime;
-    fork
-      begin
-        #(delay);
-        assert_core_reset(length);
-      end
-    join_none
-    while (core_reset_release_time <= start_time) begin
+    bit started;
+    started = 1'b0;
+    do begin
       tap_step(1'b0, 1'b0, tdo);
-    end
+      if (!started) begin
+        started = 1'b1;
+        start_time = $realtime;
+        fork
+          begin
+            #(delay);
+            assert_core_reset(length);
+          end
+        join_none
+      end
+    end while (core_reset_release_time <= start_time);
 
     status_scan_after(core_reset_release_time, captured);
     if (captured !== 4'b0000) begin
@@ -3059,6 +3080,55 @@ module lourmarin_vr_tb;
     $display("FIGURE status_missing_outcomes %0d", status_missing_outcomes);
   endtask
 
+  typedef enum int {
+    STATUS_REQUEST,                             // a request and captures until its outcome
+    STATUS_END,                                 // the capture on the bound's edge after a test ends
+    STATUS_CORE_RESET,                          // a core reset and the capture on the bound's edge after it
+    STATUS_SECOND_REQUEST,
+    STATUS_REFUSALS,
+    FIRST_PLANE,                                // configures a volume of two planes and sends the first
+    LAST_PLANE                                  // sends the second and waits for the image
+  } status_action_t;
+
+  typedef struct {
+    status_action_t action;
+    logic [3:0] previous;
+    int idle_cycles;
+    logic [3:0] outcome;                        // or the register after the end of a test
+    string when;
+  } status_step_t;
+
+  // Steps of the tap_status run. Each action is called from one place in its loop, because the
+  // compiled bench copies a task's body into every place that calls it.
+  status_step_t tap_status_steps [$] = '{
+    // tests while idle, each request after a finished one
+    '{STATUS_REQUEST, 4'b0000, 0, MBIST_BUSY, "after reset"},
+    '{STATUS_END, 4'b0000, 0, MBIST_DONE, "after reset"},
+    '{STATUS_REQUEST, MBIST_DONE, 0, MBIST_BUSY, "after a finished test"},
+    '{STATUS_REQUEST, MBIST_BUSY, 1, 4'b1001, "while a test runs"},
+    '{STATUS_END, 4'b0000, 0, 4'b1010, "with a refused request"},
+    '{STATUS_REQUEST, 4'b1010, 1, MBIST_BUSY, "after a test with a refused request"},
+    '{STATUS_END, 4'b0000, 0, MBIST_DONE, "after a test with a refused request"},
+    '{STATUS_REQUEST, MBIST_DONE, 2, MBIST_BUSY, "after a finished test"},
+    '{STATUS_END, 4'b0000, 0, MBIST_DONE, "after a finished test"},
+    '{STATUS_CORE_RESET, 4'b0000, 0, 4'b0000, "after a finished test"},
+
+    // requests between two planes of a volume
+    '{FIRST_PLANE, 4'b0000, 0, 4'b0000, ""},
+    '{STATUS_REQUEST, 4'b0000, 0, MBIST_REFUSED, "in mid-volume"},
+    '{STATUS_REQUEST, MBIST_REFUSED, 0, MBIST_REFUSED, "after a refused request"},
+    '{STATUS_REQUEST, MBIST_REFUSED, 1, MBIST_REFUSED, "after a refused request"},
+    '{STATUS_REQUEST, MBIST_REFUSED, 2, MBIST_REFUSED, "after a refused request"},
+    '{STATUS_SECOND_REQUEST, 4'b0000, 0, 4'b0000, ""},
+    '{STATUS_REFUSALS, 4'b0000, 0, 4'b0000, ""},
+    '{LAST_PLANE, 4'b0000, 0, 4'b0000, ""},
+
+    // a test after a refusal, a refused request while it runs, and a core reset
+    '{STATUS_REQUEST, MBIST_REFUSED, 1, MBIST_BUSY, "after a refused request"},
+    '{STATUS_REQUEST, MBIST_BUSY, 0, 4'b1001, "while a test runs"},
+    '{STATUS_CORE_RESET, 4'b0000, 0, 4'b0000, "while a test runs"}
+  };
+
   task automatic test_tap_status();
     view_t view;
     logic [3:0] captured;
@@ -3068,44 +3138,38 @@ module lourmarin_vr_tb;
     tap_reset_by_tms();
     tap_instruction(INSTRUCTION_MBIST);
 
-    // tests while idle, each request after a finished one
-    status_request(4'b0000, 0, MBIST_BUSY, "after reset");
-    status_end_expect(MBIST_DONE, "after reset");
-    status_request(MBIST_DONE, 0, MBIST_BUSY, "after a finished test");
-    status_request(MBIST_BUSY, 1, 4'b1001, "while a test runs");
-    status_end_expect(4'b1010, "with a refused request");
-    status_request(4'b1010, 1, MBIST_BUSY, "after a test with a refused request");
-    status_end_expect(MBIST_DONE, "after a test with a refused request");
-    status_request(MBIST_DONE, 2, MBIST_BUSY, "after a finished test");
-    status_end_expect(MBIST_DONE, "after a finished test");
-    status_core_reset_expect(CORE_RESET_NS, 0.0, "after a finished test");
+    foreach (tap_status_steps[index]) begin
+      case (tap_status_steps[index].action)
+        STATUS_REQUEST: status_request(tap_status_steps[index].previous, tap_status_steps[index].idle_cycles,
+                                       tap_status_steps[index].outcome, tap_status_steps[index].when);
+        STATUS_END: status_end_expect(tap_status_steps[index].outcome, tap_status_steps[index].when);
+        STATUS_CORE_RESET: status_core_reset_expect(CORE_RESET_NS, 0.0, tap_status_steps[index].when);
+        STATUS_SECOND_REQUEST: begin
+          status_second_request_expect();
+          tap_park();
+        end
+        STATUS_REFUSALS: status_refusal_phases(REFUSAL_PHASES);
+        FIRST_PLANE: begin
+          view = random_view_settings(position_view(8, 8, -6, 7));
+          configure(view, 2);
+          make_random_volume(2);
+          target = images_received + 1;
+          send_plane(0, 1'b1, 1023, 1024, completed);
+          stream_idle();
+          check(completed, "plane 0 not accepted");
+        end
+        LAST_PLANE: begin
+          send_plane(1, 1'b0, 1023, 1024, completed);
+          stream_idle();
+          check(completed, "plane 1 not accepted");
+          previous_volume_end_cycle = word_cycle;
+          push_expected_image(2);
+          wait_images(target, 300_000.0);
+        end
+      endcase
+    end
 
-    // requests between two planes of a volume
-    view = random_view_settings(position_view(8, 8, -6, 7));
-    configure(view, 2);
-    make_random_volume(2);
-    target = images_received + 1;
-    send_plane(0, 1'b1, 1023, 1024, completed);
-    stream_idle();
-    check(completed, "plane 0 not accepted");
-    status_request(4'b0000, 0, MBIST_REFUSED, "in mid-volume");
-    status_request(MBIST_REFUSED, 0, MBIST_REFUSED, "after a refused request");
-    status_request(MBIST_REFUSED, 1, MBIST_REFUSED, "after a refused request");
-    status_request(MBIST_REFUSED, 2, MBIST_REFUSED, "after a refused request");
-    status_second_request_expect();
-    tap_park();
-    status_refusal_phases(REFUSAL_PHASES);
-    send_plane(1, 1'b0, 1023, 1024, completed);
-    stream_idle();
-    check(completed, "plane 1 not accepted");
-    previous_volume_end_cycle = word_cycle;
-    push_expected_image(2);
-    wait_images(target, 300_000.0);
-
-    // a test after a refusal, a refused request while it runs, and a core reset
-    status_request(MBIST_REFUSED, 1, MBIST_BUSY, "after a refused request");
-    status_request(MBIST_BUSY, 0, 4'b1001, "while a test runs");
-    status_core_reset_expect(CORE_RESET_NS, 0.0, "while a test runs");
+    // register cleared by the last core reset
     status_scan(4'b0000, 0, captured);
     tap_park();
     check(captured === 4'b0000, $sformatf("MBIST register %b after a core reset", captured));
@@ -3121,12 +3185,14 @@ module lourmarin_vr_tb;
   // whole number of tap_tck periods, which moves the release against the edges.
   localparam real LONG_RESET_NS = 1_000.0;
   localparam real UNEVEN_RESET_NS = 650.0;
+  real long_reset_lengths [2] = '{LONG_RESET_NS, UNEVEN_RESET_NS};
 
   task automatic test_tap_status_reset();
     tap_reset_by_tms();
     tap_instruction(INSTRUCTION_MBIST);
-    status_reset_phases(LONG_RESET_NS, RESET_PHASES);
-    status_reset_phases(UNEVEN_RESET_NS, RESET_PHASES);
+    foreach (long_reset_lengths[index]) begin
+      status_reset_phases(long_reset_lengths[index], RESET_PHASES);
+    end
     print_status_figures();
   endtask
 
