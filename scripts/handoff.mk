@@ -213,11 +213,11 @@ check-handoff: $(handoff_top_views) $(handoff_top)/lourmarin_vr_func.sdc $(hando
 	    --liberty $(foreach corner,$(handoff_corners),$(corner)=$(handoff_top)/lourmarin_vr_$(corner).lib) > $(handoff_work)/check/port_budgets.txt; \
 	    status=$$?; cat $(handoff_work)/check/port_budgets.txt; exit $$status
 
-# A copy of the slow view in which plane_valid needs 2 ns more setup, so its group breaks
-# the 4.0 ns budget.
+# A copy of the slow view in which plane_valid needs 6 ns more setup, so its group breaks
+# the 4.0 ns budget. Release 2.3's top leaves the input 6.56 ns, where 2 ns more no longer broke it.
 check-fault-handoff: $(handoff_top_views) $(handoff_top)/lourmarin_vr_func.sdc $(handoff_work)/lourmarin_vr/layout.done
 	mkdir -p $(handoff_work)/fault
-	tests/cases/handoff_late_input.py $(handoff_top)/lourmarin_vr_slow.lib $(handoff_work)/fault/lourmarin_vr_slow.lib plane_valid 2.0
+	tests/cases/handoff_late_input.py $(handoff_top)/lourmarin_vr_slow.lib $(handoff_work)/fault/lourmarin_vr_slow.lib plane_valid 6.0
 	$(call handoff_read_views,$(handoff_work)/fault/pins.txt,slow $(handoff_work)/fault/lourmarin_vr_slow.lib)
 	tests/expect_failure.sh "FAIL plane_* inputs at slow" \
 	    python3 scripts/port_budgets.py --pins $(handoff_work)/fault/pins.txt $(handoff_budget_inputs) \
