@@ -25,6 +25,7 @@ The top's pins, their layers and the outline are those of release 2.2, since the
 The partition's GDS, abstract and timing views are release 2.1's.
 The top's timing views, netlist, parasitics and GDS come from the new layout.
 In run record-2.3 the top's setup slack is +0.736 ns and hold +0.051 ns, power at virus activity 216.44 mW, and the worst static drop 10.5 mV on ``VDD`` and 9.5 mV on ``VSS``.
+The hand-off of release 2.3 has not been made by a release run yet, so release 2.2's hand-off views do not describe it.
 
 Release 2.2
 -----------

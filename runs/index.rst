@@ -781,3 +781,25 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 
      - 
      - :doc:`release_2_3`
+   * - faults-2.3
+     - both
+     - 397c405
+     - the working build: ``make check-fetch-model``, ``make check-read-path-model`` and ``make -k check-faults`` (47 faulty inputs rejected, after the hand-off fault was raised to 6 ns), ``make check-handoff`` (PORT BUDGET PASS, 30 groups and corners), ``make density-lourmarin_vr`` (37 rules passing)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_2_3`
+   * - release-10
+     - both
+     - a2f6e14
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone: SIGNOFF PASS at both levels with the release bars and the record, all 21 steps passing, DEFs equal to record-2.3's; stopped before ``check-faults``, ``ir-before`` and the hand-off
+     - +0.463, +0.736
+     - 0
+     - +0.083, +0.051
+     - 0, 0 edges
+     - 0
+     - as record-2.3
+     - :doc:`release_2_3`

@@ -132,3 +132,39 @@ Slack, power and drop come from sign-off's figures (``report.json``) of record-2
 
 The worst setup path moves from the slab's read registers into a partition's port, as in release 2.1, and stays the binding one; hold at the fast corner is an SRAM data input behind the plane input's register.
 The worst ``VDD`` point is on the port band above partition 1, as in release 2.1, and reads 1 mV less.
+
+Faulty inputs and the hand-off check
+------------------------------------
+
+``make -k check-faults`` in the working build of commit 9356d2a found one fault target that no longer failed: the hand-off's port budget check on a copy of the top's slow view in which ``plane_valid`` needs 2 ns more setup.
+Release 2.3's top lets the plane inputs take 6.56 ns outside the block at the slow corner, against their 4.0 ns budget, so 2 ns more still passed:
+
+.. code-block:: text
+
+   plane_*       input          67    core_clk        slow       4.000       4.557 plane_valid ...  PASS
+   PORT BUDGET PASS (10 groups and corners)
+   EXPECTED FAILURE MISSING: the check passed on a faulty input
+
+Commit 397c405 raises the fault to 6 ns, and the check then refuses it (``outside may take 0.557 ns (budget 4.000)``, ``PORT BUDGET FAIL``).
+Two more targets stopped there only because their models had not run in that build (``check-fetch-model`` and ``check-read-path-drift`` come first in ``make signoff``).
+With those run, ``make -k check-faults`` at 397c405 rejected all 47 faulty inputs with the messages they expect (673 s, the fetch model included).
+``make check-handoff`` read the top's hand-off views back in the same build: ``PORT BUDGET PASS (30 groups and corners)``.
+
+Release run
+-----------
+
+Run release-10 took a fresh clone of commit a2f6e14 (the record commit after 858cafc) with an empty build folder through ``make signoff SIGNOFF_ARGS=--release``, one make alone in the clone, in 195 minutes beside CI runs and the working build's checks.
+Both levels gave ``SIGNOFF PASS`` with the release bars, both outline goals and the record check, and every one of the 21 steps passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS compositor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lourmarin_vr: 31 passed; not applicable: frozen, rebuilt, faults
+   FLAT TIMING PASS
+   IR BUDGET PASS
+   four-state bench: 27 of 27 runs passed
+   make signoff: every step passed
+
+The clone's final DEFs equal the working build's (top ``c319845c...``, partition ``49730f5d...``, release 2.1's), so every figure above was made again from the commit alone.
+The run was stopped after ``make signoff``: ``make check-faults``, ``make ir-before``, ``make handoff`` and ``make check-handoff`` did not run in the clone.
+At a2f6e14 the hand-off fault would have failed as it did in the working build (previous section), and the commits after it change the testbench's structure (9356d2a, the same simulation logs) and that fault's size (397c405), so no release run passes every step on one commit.
