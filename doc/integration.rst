@@ -196,7 +196,7 @@ The implementation plan, section Power grid and IR drop, derives it.
 - Metal1 rails along the cell rows, tied to TopMetal1 through stacks of four cuts.
 - TopMetal1 strap pairs running north-south, a ``VDD`` and a ``VSS`` strap of 3 um, 2 um apart, at a pitch of 79.2 um (11 cells of the router's 7.2 um grid). Between the partitions' port edges and the top of the upper bank row every other pair is cut out over the crossbar strip and the banks, the pair nearest the die's middle among them (58 straps), and within 200 um of the port edges a kept pair meets only every other rail of its net. Across the slab channel every pair is kept, with a stack on every rail of its net, except the two cut pairs within two gcells of a bank's side edge beside banks 2 and 3 (54 channel segments). Release 1.0 had 4 um straps at an 80 um pitch, none cut.
 - In each of the three channels between partitions the hot-spot repair carries the channel's TopMetal1 straps on from the port edge to the north end of the grid, with a via to every TopMetal2 strap of their net that they cross: 7 straps with 102 vias in release 2.1 (106 in release-4) (record IR hot spots and their repair). A crossing that already has a via, such as a strap end's, gets no second one.
-- TopMetal2 straps running east-west at an 80 um pitch, 38 a rail, from the west edge to the east edge. They are 24 um wide, and 34 um wide from the strap that crosses the lower bank row (``VSS`` at y = 2,170.34 to 2,204.34 um) to the north edge, 6 um from the other rail, a widening that release 1.2 made as a metal-only ECO and release 2.1 draws with the grid. They cover 66.9% of the die, against the kit's maximum of 70%.
+- TopMetal2 straps running east-west at an 80 um pitch, 38 a rail, from the west edge to the east edge. They are 24 um wide, and 30 um wide from the strap that crosses the lower bank row (``VSS`` at y = 2,172.34 to 2,202.34 um) to the north edge, 10 um from the other rail. 30 um is the widest TopMetal2 that needs no slit (Slt.c.TM2). They cover 64.1% of the die, against the kit's maximum of 70%.
 - The ``VDD`` TopMetal2 strap along the partitions' port edge (y = 1,651.34 to 1,675.34 um) is widened by 2.2 um to the north between x = 119.80 and 4,399.60 um. The 28 ``VDD`` straps of the kept pairs start inside it and meet it through vias of 2 x 2 cuts, which the repair adds, since the grid alone placed none there. The same repair adds such a via at the 29 ``VDD`` strap ends at the top of the upper bank row (y = 2,547.11 um). In release 2.1 it adds 84 such vias in all, 27 more than on the grid of release 1.2, at the ends of the channel segments.
 - Metal5 straps over the slab SRAMs, crossing their Metal4 supply pins.
 - Each partition joined from the TopMetal2 straps that cross it to its own TopMetal1 straps.

@@ -820,11 +820,11 @@ Two cut pairs stand within two gcells of a bank's side edge (beside banks 2 and 
 They get no segment, and no stacks within two gcells north of the upper bank row, since their stacks left single Metal2 edges over capacity in the global route beside banks 2 and 3 (record "Top layout of release 2.1").
 Each segment starts 10 um clear of a TopMetal2 strap of its net that ends just short of the channel, so that the repair stage does not widen that strap into the other rail's to join it.
 
-The TopMetal2 straps from the one that crosses the lower bank row to the north edge are 34 um wide instead of 24, grown into the gaps beside them and 6 um from the other rail.
+The TopMetal2 straps from the one that crosses the lower bank row to the north edge are 30 um wide instead of 24, grown into the gaps beside them and 10 um from the other rail.
 Both rails enter the north of the die only at its corners, and the current of the north half, about 13 mA a corner at virus power, runs along these straps towards the middle.
-The straps stay under 35 um, above which a plate needs slits, and TopMetal2 density rises from about 60% to about 67% of the die against the kit's maximum of 70%.
+30 um is the widest TopMetal2 that needs no slit (the kit's extra rule Slt.c.TM2), and TopMetal2 density rises from about 60% to about 64% of the die against the kit's maximum of 70%.
 TopMetal2 carries power only, so they take no signal track.
-The widening was release 1.2's metal-only IR ECO on the routed top (record "IR ECO of release 1.2"), and it is now drawn with the rest of the grid before placement.
+The widening began as release 1.2's metal-only IR ECO on the routed top (record "IR ECO of release 1.2"), and it is now drawn with the rest of the grid before placement.
 
 Test
 ----

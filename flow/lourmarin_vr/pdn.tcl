@@ -62,10 +62,11 @@ pdngen
 # The north taps sit at the die's corners, and their current reaches the slab banks and the
 # crossbar along the TopMetal2 straps, the northmost strap carrying most of it over its first
 # millimetre. Every strap of both rails from the one that crosses the lower bank row to the north
-# edge is 34 um wide instead of 24, grown into the gaps beside it. A strap stays under 35 um,
-# above which a plate needs slits (Slt.i), and 6 um from the other rail, above the 5 um that wide
-# straps need (TM2.bR). TopMetal2 carries power only, so no signal track is lost.
-set wide_strap [ord::microns_to_dbu 34.0]
+# edge is 30 um wide instead of 24, grown into the gaps beside it. 30 um is the widest TopMetal2
+# that needs no slit (Slt.c.TM2, one of the kit's extra rules, which sign-off leaves out at the
+# top), and a strap stays 6 um or more from the other rail, above the 5 um that wide straps need
+# (TM2.bR). TopMetal2 carries power only, so no signal track is lost.
+set wide_strap [ord::microns_to_dbu 30.0]
 set rail_space [ord::microns_to_dbu 6.0]
 set supply_tech_layer [[ord::get_db_tech] findLayer $supply_layer]
 set block [ord::get_db_block]
