@@ -173,6 +173,7 @@ ci:
 -include scripts/read_path.mk
 -include scripts/density.mk
 -include scripts/bench_tap.mk
+-include scripts/drc_extra.mk
 
 # README PICTURES
 # The committed pictures of the routed top and partition, redrawn by hand after a release run.

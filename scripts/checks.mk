@@ -38,7 +38,7 @@ checks: check-scan check-xcheck check-flat-timing check-outline
 check-faults: check-scan-fault check-xcheck-fault check-flat-timing-fault check-outline-fault \
     check-fault-ir check-fault-paths check-fault-handoff check-fetch-model-fault \
     check-equiv-fault check-bench-fault check-bench-tap-status-fault \
-    check-fault-density check-read-path-fault
+    check-fault-density check-read-path-fault check-fault-drc-extra
 
 # SCAN SHIFT
 .PHONY: check-scan check-scan-partition check-scan-top

@@ -101,7 +101,10 @@ from = ["u_reg_port.xfer_we", "u_reg_port.xfer_addr", "u_reg_port.xfer_wdata", "
 reason = "access and read data held stable from before the synchronized request or acknowledge that enables their use until the handshake ends"
 
 # DECKS
-# The die is over 10,000 cells and 12 mm2, where the extra rules take over an hour.
+# Sign-off leaves the kit's extra rules out of every release of a design over 10,000 cells, and
+# both levels are. At the top, whose die is 13.9 mm2, they would take over an hour of each working
+# run as well, so they are off there too, and make drc-extra runs the kit's extra-rules deck on
+# both levels' GDS in tiles in every make signoff (signoff/pending, drc_extra_rules).
 [decks]
 extra_rules = false
 

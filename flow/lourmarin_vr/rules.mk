@@ -123,7 +123,8 @@ signoff-lourmarin_vr: build/lourmarin_vr/final.gds build/lourmarin_vr/1_synth.v
 signoff_steps := gds-compositor equiv-final-compositor signoff-compositor views-compositor \
     gds-lourmarin_vr equiv-final-lourmarin_vr signoff-lourmarin_vr \
     check-scan check-xcheck check-flat-timing check-outline check-virus ir-maps check-ir-budget worst-paths \
-    check-fetch-model check-read-path-model check-bench-four-state check-bench-drift check-bench-status check-bench-tap-status
+    check-fetch-model check-read-path-model check-bench-four-state check-bench-drift check-bench-status check-bench-tap-status \
+    drc-extra
 
 signoff:
 	@failed=""; \
