@@ -7,7 +7,21 @@ The beamformer's plane stream and the pixel stream to the display pipeline use t
 The supply enters on TopMetal2.
 
 These notes are for the chip team that places the block.
-Release 2.3 lays the top out anew with a fix of the memory-test status at the TAP, described first below, and the partition is release 2.1's.
+Release 2.4 draws the top's wide TopMetal2 straps within the kit's slit rule, described first below; release 2.3 laid the top out anew with a fix of the memory-test status at the TAP, and the partition is release 2.1's.
+
+Release 2.4
+-----------
+
+For the chip, the top's TopMetal2 straps from the one that crosses the lower bank row to the north edge are 30 um wide, where release 2.3 drew them 34 um wide and broke the kit's rule Slt.c.TM2 (at most 30 um of TopMetal2 without a slit) on all 21 of them.
+TopMetal2 covers 64.1% of the die, from 66.9%.
+The top was laid out again from the grid on, so the decap and fill cells stand differently, and eleven cells round one path of the register port's read data in the north-west stand one site aside or changed, since the final hold repair came out differently; every layer of the top's GDS changes, and a chip with release 2.3's masks needs all of them new.
+The top's pins, their layers and the outline are release 2.3's, and so is the netlist, except that the final hold repair puts a delay cell where release 2.3 had a buffer on one path into the register port's read data and swaps two hold cells' names.
+The partition's GDS, abstract and timing views are release 2.1's.
+In run release-11, a fresh clone of commit e68d13f with the release bars, the top's setup slack is +0.737 ns and hold +0.051 ns, power at virus activity 216.44 mW, and the worst static drop 10.5 mV on ``VDD`` and 9.51 mV on ``VSS``, against 10.5 and 9.5 mV in release 2.3.
+The kit's extra rules, which sign-off's release leaves out, are run by ``make drc-extra`` (``runs/release_2_4.rst``): the partition passed in release-11 (6 tiles), and the whole top passed in 24 tiles of the working build's GDS, whose DEF release-11 signed off.
+The hand-off of release 2.4 has not been made by a release run yet: release-11 was stopped before ``make handoff``, so no hand-off views describe release 2.4.
+
+For software and the tester nothing changes from release 2.3.
 
 Release 2.3
 -----------
@@ -461,5 +475,5 @@ Not checked, and estimates
 - The timing views are of the functional mode only, and they leave out the clock-domain crossing bounds. In release 1.0 ``scan_in[0]`` reached a ``reg_clk`` register in the functional mode, so its view arc was not against its budget's clock. In release-4 every scan input starts on a ``core_clk`` register, and the read-back compared all eight against their budget.
 - The stand-alone constraints take their reference pins at the slow corner, while sign-off chooses one at each corner.
 - The mid-south supply taps have no pin in the abstract.
-- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off. On the GDS of record-2.1's layouts (``make density``, run density-6) they fail only the partition's TopMetal2 minimum, since the top's straps cover TopMetal2. Decap cells bring the global Activ to 36.12% in the partition and 36.02% at the top, and TopMetal2 covers 66.86% of the top die, against the kit's maximum of 70%. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
+- The GDS holds the kit's fill on Activ, Metal1 to Metal5 and TopMetal1. The kit's density rules are not part of sign-off. On the GDS of record-2.1's layouts (``make density``, run density-6) they fail only the partition's TopMetal2 minimum, since the top's straps cover TopMetal2. Decap cells bring the global Activ to 36.12% in the partition and 36.03% at the top (release 2.4, run density-2.4), and TopMetal2 covers 64.10% of the top die, against the kit's maximum of 70%. The kit's extra rules are not part of sign-off's release either; ``make drc-extra`` runs them. The kit's stricter antenna deck was run only once, by hand, on the first signed-off GDS.
 - The five-cycle slab read is checked at the partitions' ports in the project's bench runs on the RTL (``make check-bench-four-state``, ``make check-bench-drift``) and by the read-path model's search, not in sign-off's bench runs, which refuse a check bound into the design.

@@ -24,7 +24,7 @@ A rule over its limit is a FAIL row and not a failed target.
 The deck's slit rule is an antenna check of slit area against plate area, and it passes over a plate that carries no slit at all.
 On a test layout with three 100 um plates, it marked the plate with 1% of slits and left the plate without slits unmarked.
 The script therefore counts a plate without slits as a disagreement, so that such a plate fails the target instead of passing unseen.
-Neither level has a plate over 35 um on any metal. The widest straps, on TopMetal2 at the top, are 34 um.
+Neither level of these layouts has a plate over 35 um on any metal. The widest straps, on TopMetal2 at the top, are 34 um, over the 30 um that the kit's extra rule Slt.c.TM2 allows without a slit, which this deck does not check; release 2.4 draws them 30 um wide, and ``make drc-extra`` runs the extra rules (``runs/release_2_4.rst``).
 
 Layouts
 -------

@@ -6,7 +6,7 @@ Slack is at the slow corner with 5% derates and 0.3 ns setup uncertainty, read b
 Hold before the clock tree is read with ideal clocks and is not repaired yet.
 Overflow and DRC count are empty until global and detailed routing have run.
 
-``runs/signoff.csv`` holds the figures of both levels as run record-2.3 wrote them with ``--record``, after release 2.3's new top layout moved the top's.
+``runs/signoff.csv`` holds the figures of both levels as run record-2.3 wrote them with ``--record``, after release 2.3's new top layout moved the top's; release 2.4's layout kept them within sign-off's 2% (release-11).
 
 .. list-table::
    :header-rows: 1
@@ -803,3 +803,69 @@ Overflow and DRC count are empty until global and detailed routing have run.
      - 0
      - as record-2.3
      - :doc:`release_2_3`
+   * - drc-extra-2.3
+     - lourmarin_vr
+     - 5e97452's layout (record-2.3's DEF), e68d13f's check
+     - ``make drc-extra-lourmarin_vr`` on release 2.3's top GDS, one tile over x = 0 to 600 um and y = 2,100 to 3,046.68 um: DRC EXTRA FAIL, Slt.c.TM2 on all 21 wide TopMetal2 straps and no other rule
+     - 
+     - 
+     - 
+     - 
+     - 21 markers
+     - 
+     - :doc:`release_2_4`
+   * - top-layout-2.4
+     - lourmarin_vr
+     - a81dd09
+     - the working build: the top's flow from the grid to the final database and GDS with 30 um straps, against release 2.1's partition rebuilt there; final DEF ``07a95915...``
+     - +1.288, flow
+     - 0
+     - +0.047, flow
+     - 0 edges short of tracks
+     - 0
+     - TopMetal2 64.10% of the die, no shape wider than 30 um
+     - :doc:`release_2_4`
+   * - drc-extra-2.4-window
+     - lourmarin_vr
+     - e68d13f
+     - the same tile on release 2.4's top GDS: DRC EXTRA PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`release_2_4`
+   * - density-2.4
+     - lourmarin_vr
+     - a81dd09
+     - ``make density-lourmarin_vr`` on top-layout-2.4's GDS: 37 rules, none over its limit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Activ 36.03%, TopMetal2 64.10%
+     - :doc:`release_2_4`
+   * - drc-extra-2.4
+     - both
+     - e68d13f's check on top-layout-2.4's working build
+     - ``make drc-extra``: partition DRC EXTRA PASS (6 tiles); top no marker in 24 tiles
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`release_2_4`
+   * - release-11
+     - both
+     - e68d13f
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone: SIGNOFF PASS at both levels with the release bars and the record against record-2.3's figures, all 21 earlier steps and ``drc-extra-compositor`` passing, top DEF equal to top-layout-2.4's; stopped at landing during the top's extra rules (5 of 24 tiles done, no marker), before ``check-faults``, ``ir-before`` and the hand-off
+     - +0.463, +0.737
+     - 0
+     - +0.083, +0.051
+     - 0, 0 edges
+     - 0
+     - worst VDD drop 10.5 mV at virus power
+     - :doc:`release_2_4`
